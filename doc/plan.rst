@@ -1,0 +1,139 @@
+Terrace-JTX design plan
+=======================
+
+Terrace-JTX is one transmit link of an RF-sampling DAC. It packs a 256-bit sample stream into 10-bit symbols, protects every 514 symbols with an RS(528,514) code over GF(2^10), buffers four codewords at a time in ten single-port SRAMs, and sends them interleaved over four 40-bit lanes to the serializer. A 512-bit observation bus from the observation receiver to the predistortion block passes through the outline in two register stages. The DAC has two links, so the block ``jtx_link`` is hardened once and placed twice.
+
+What is seen at the ports and registers is specified in the interface specification (``doc/interface.rst``). This plan covers the structure, clocking, timing budgets and floorplan. The encoding, interleave, marker and ping-pong buffer scheme follows the RSDL ASIC functional specification (Cassini), sections 6.3.4 (sync pattern block), 6.3.5 (RS encoder block) and 6.3.6 (timing and control block).
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``jtx_sample_buffer``
+     - ``dclk`` to ``lclk``
+     - Input register, acceptance and drop count, sample FIFO of six beats
+   * - ``jtx_mapper``
+     - ``lclk``
+     - Cuts the sample stream into chunks of 2 or 16 symbols, inserts fill, escapes real samples equal to the fill code
+   * - ``jtx_rs_encoder``
+     - ``lclk``
+     - RS(528,514), 16 symbols a cycle, remainder update in one cycle, realignment into buffer rows
+   * - ``jtx_pingpong``
+     - ``lclk``
+     - Two SRAM sets of five macros, preload of each group's first rows, interleaved read, transpose to lane order
+   * - ``jtx_framer``
+     - ``lclk``
+     - SYSREF alignment, slot control, markers, test patterns, lane enables
+   * - ``jtx_lane_fifo`` (one a lane)
+     - ``lclk`` to ``wclk``
+     - Eight-word asynchronous FIFO with Gray pointers and a shared read start
+   * - ``jtx_obs_stage`` (two)
+     - ``dclk``
+     - One 512-bit register stage each, no reset, no clock gate
+   * - ``jtx_regs``
+     - ``aclk`` to ``lclk``
+     - AXI4-Lite slave, staged, pending and in-force copies, commit handshake by toggles
+   * - wrappers
+     -
+     - ``jtx_sram`` (fakeram7_256x32), ``jtx_clock_gate`` (ICG), ``jtx_clock_mux``, ``jtx_sync``, ``jtx_reset_sync``
+
+Group timing
+------------
+
+Every unit on ``lclk`` runs on a slot of 133 cycles, the time of one group. The write side takes 132 chunks and idles one cycle. The read side sends one marker and 132 data words. Both sides follow one slot counter that the first SYSREF edge after reset starts, so the SYSREF period must be a multiple of 798 cycles (six slots, the least common multiple of 133 and the 3:2 and 2:1 clock ratios).
+
+The pipeline, counted from the write-slot start ``Bg`` of group ``g``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - ``Bg + p``
+     - mapper decides how many samples position ``p`` takes (``p`` from 0 to 131)
+   * - ``Bg + p + 1``
+     - mapper forms the chunk
+   * - ``Bg + p + 2``
+     - encoder input register, remainder update
+   * - ``Bg + 4 + 33c + k``
+     - row ``k`` of codeword ``c`` in the SRAM write register
+   * - ``Bg + 136``
+     - first read of the set, the cycle after its last write
+   * - ``Bg + 137``
+     - marker in the framer register, preload copied into a transpose half
+   * - ``Bg + 138 + r``
+     - data word ``r`` in the framer register
+   * - ``Bg + 139`` on
+     - lane FIFO write, then two synchronizer stages and the output register on ``wclk``
+
+Row 31 and row 32 of a codeword both complete with the codeword's last chunk. Row 32 (two payload symbols and the parity) is therefore written one cycle later, in the cycle of the next codeword's first chunk, which completes no row. The rows of a group then fill 132 consecutive cycles.
+
+A set is read in the order codeword 0 to 3 of row ``q``, then row ``q + 1``. Four reads fill one half of the transpose register, which then gives four data words while the other half fills. Rows 0 of the four codewords are kept in a 640-bit preload register as they are written, so data words 0 to 3 leave right after the marker while the reads of row 1 begin. The preload is copied into a transpose half at the marker, because the next group's rows 0 start to overwrite it one cycle later.
+
+Latency budget
+--------------
+
+The requirement is at most 156 ``lclk`` cycles from the input register to the lane pins for a group's first sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Cycles
+   * - input register to sample FIFO readable on ``lclk``
+     - 2 to 2.5
+   * - wait for the group start (worst case of the reference model)
+     - 4
+   * - mapper and encoder input
+     - 2
+   * - encoding and writing the group, up to the first read of the set
+     - 134
+   * - marker, then data word 0 from the preload
+     - 2
+   * - lane FIFO write, synchronizer and output register
+     - 4
+   * - total, worst group
+     - 148.5
+
+Clocks
+------
+
+``lclk``, ``dclk`` and ``aclk`` come from one PLL, edge-aligned at the pins, in the ratio 3:2 and 2:1. Their crossings are timed as synchronous paths, register to register with no logic between. The tightest setup window is half an ``lclk`` period (444 ps), from a ``dclk`` edge to the next ``lclk`` edge. Hold binds where edges coincide, so the three trees are built to one insertion target and must end within 30 ps of each other.
+
+``wclk`` is mesochronous and treated as asynchronous. Only the lane FIFOs cross into it: the Gray pointers and the shared read start through ``jtx_sync``, and the resets. Those paths are bounded by ``set_max_delay -ignore_clock_latency`` of one ``wclk`` period with ``set_false_path -hold``.
+
+Each functional clock passes a ``jtx_clock_mux`` that selects ``sclk`` when ``test_mode`` is high, so in shift mode every register is clocked by ``sclk`` through its own domain's tree.
+
+The neighbours' trees are built to 350 ps, and our port budgets count from our own mean arrival. A shorter tree would pass our sign-off and fail hold at integration. Every domain, ``wclk`` included, is therefore built to a mean insertion of 330 to 350 ps at SS, padded after the clock mux where the tree is small. Skew is at most 80 ps in every domain. The trees start at the south edge centre (``wclk`` at the east edge centre), and clock nets run on M5 and M6 with double width and spacing. The SRAM clock pins are balanced with the registers. Their 50 ps input hold is met by delay cells on the SRAM input pins in the channels, because an early SRAM clock built from buffers shrinks at FF.
+
+Resets
+------
+
+Each domain has its own reset input. ``jtx_reset_sync`` asserts asynchronously and releases after two ``lclk`` edges, and every flop outside it uses a synchronous reset, because the ASAP7 scan flop has no asynchronous reset. A two-clock FIFO is one reset unit: either side's reset clears both pointers. The commit handshake between ``aclk`` and ``lclk`` is realigned by either reset without creating a request. Every clock-gate enable includes its domain's reset, so a gated bank takes its reset without traffic.
+
+Scan
+----
+
+Full scan in sixteen chains, built per clock domain so that no chain crosses a tree: nine on ``lclk``, five on ``dclk``, one on ``aclk`` and one on ``wclk``. Flops are swapped for their scan twins and stitched by our own odb scripts, since the flow's scan replacement does not work on ASAP7. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide as tall at 50% utilization (standard cells and macros over the core). Data flows west to east.
+
+- The macro field holds five columns of two SRAMs. Column ``c`` holds bits ``32c+31:32c`` of set A (north row, flush with the north core edge) and of set B (south row, flush with the south edge). Each macro's pins are on its west edge, facing a channel of at least 14 um that holds tap cells, the SRAM interface registers and the hold buffers.
+- The west region holds the input registers by the west pins, the sample FIFO, the mapper and the encoder.
+- The corridor between the two SRAM rows carries the write and read buses.
+- The east region holds the read capture, transpose, framer, lane FIFOs and the lane output registers by the east pins.
+- The observation bus runs over the SRAM rows on M6 (the SRAMs block M1 to M4). Stage 0 sits in the west third and stage 1 in the east third. The ``obs_in`` and ``obs_out`` pins of each bit are at the same height.
+- Power uses M1 and M2 rails, M5 and M6 straps (M5 over the SRAMs' M4 rails) and an M8 and M9 mesh whose top straps are the block's supply pins. Signals route on M1 to M7.
+
+Sizing
+------
+
+The RTL elaborates at ``LANES`` = 4 and 6. The lane count must carry the input at nine beats in ten (172.8 Gb/s of payload), so three lanes (130 Gb/s) is not a candidate. ``LANES`` stays 4 unless the cell count at 6 is nearer 50,000 than the count at 4.
