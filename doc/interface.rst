@@ -153,14 +153,14 @@ Test patterns
    * - 3
      - zeros
 
-PRBS31 is the sequence b(n) = b(n-31) xor b(n-28). Each lane has its own generator, set to all ones by ``lclk`` reset and advanced by 40 bits every ``lclk`` cycle, selected or not. Word ``n`` holds b(40n) in bit 39 down to b(40n+39) in bit 0. A receiver checks it by the recurrence, ignoring the first 31 bits after a change of selection.
+PRBS31 is the sequence b(n) = b(n-31) xor b(n-28), started with b(0) to b(30) all ones. Each lane has its own generator, restarted by ``lclk`` reset and advanced by 40 bits every ``lclk`` cycle, selected or not, so word 0 is 0xFFFFFFFE00. Word ``n`` holds b(40n) in bit 39 down to b(40n+39) in bit 0. The cycle that shows word 0 depends on the release of the reset, so a receiver checks the pattern by the recurrence, ignoring the first 31 bits after a change of selection.
 
 Multiblock timing and SYSREF
 ----------------------------
 
 Everything on ``lclk`` runs in slots of 133 cycles. ``sysref`` is registered on ``lclk``. Let ``E`` be the first cycle in which the register reads 1 after reading 0. After reset the link is unaligned, and the first rising edge of ``sysref`` aligns it: write slot 0 starts in cycle ``B0 = E + 1``, and write slot ``g`` starts in cycle ``Bg = B0 + 133 g``. The ``sysref`` period must be a multiple of 798 cycles (six slots, so that every edge meets ``dclk`` and ``aclk`` in the same phase).
 
-While aligned, each later rising edge is checked. An edge is on time when ``E + 1`` is a write-slot start. An edge that is not on time sets the sticky bit ``STATUS.sysref_error``. If ``CONTROL.realign`` is 0, nothing else changes. If it is 1, the link restarts on that edge exactly as after reset: it is unaligned in cycle ``E``, write slot 0 starts in ``E + 1``, and the group count starts again at 0. The sample FIFO is emptied, and the lanes send zeros until the marker of the new group 0.
+While aligned, each later rising edge is checked. An edge is on time when ``E + 1`` is a write-slot start. An edge that is not on time sets the sticky bit ``STATUS.sysref_error``. If ``CONTROL.realign`` is 0, nothing else changes. If it is 1, the link restarts on that edge exactly as after reset: it is unaligned in cycle ``E``, write slot 0 starts in ``E + 1``, and the group count starts again at 0. The sample FIFO is emptied, so beats taken up to cycle ``E`` never reach a group. The framer register holds the old words up to cycle ``E`` and zeros from ``E + 1`` until the marker of the new group 0.
 
 Pipeline timing
 ---------------
@@ -241,7 +241,7 @@ Committing changes
 
 Committed registers have three copies: the staged copy that AXI writes, the pending copy that a commit fills, and the copy in force on ``lclk``. A write to ``COMMIT`` with bit 0 set copies every staged register into the pending copy and sets ``STATUS.pending``. A commit written while ``pending`` is 1 is ignored.
 
-While the link is aligned, a pending change is taken at the next write-slot start ``Bg``. The write-side fields (``link_enable``, ``realign`` and ``FILL_CODE``) apply from group ``g`` on. The read-side fields (``lane_enable``, ``MARKER``, ``LANE_NUMBER``, ``TEST_SELECT`` and the test words) apply from the marker of group ``g`` on, so every group is sent with one complete set of settings. ``pending`` reads 1 until the read-side fields are in force. While the link is unaligned, a pending change is taken within eight ``lclk`` cycles, both sides at once.
+While the link is aligned, a pending change is taken at the first write-slot start ``Bg`` that comes at least eight ``lclk`` cycles after the ``COMMIT`` write is taken on AXI. A commit taken in the eight cycles before ``Bg`` applies at ``Bg`` or at the next write-slot start, and the order is free. The write-side fields (``link_enable``, ``realign`` and ``FILL_CODE``) apply from group ``g`` on. The read-side fields (``lane_enable``, ``MARKER``, ``LANE_NUMBER``, ``TEST_SELECT`` and the test words) apply from the marker of group ``g`` on, so every group is sent with one complete set of settings. ``pending`` reads 1 until the read-side fields are in force. While the link is unaligned, a pending change is taken within eight ``lclk`` cycles, both sides at once.
 
 A write to ``STATUS`` clears each sticky bit whose written bit is 1. An event in the cycle of the clear leaves the bit set.
 
