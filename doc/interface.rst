@@ -153,7 +153,7 @@ Test patterns
    * - 3
      - zeros
 
-PRBS31 is the sequence b(n) = b(n-31) xor b(n-28), started with b(0) to b(30) all ones. Each lane has its own generator, restarted by ``lclk`` reset and advanced by 40 bits every ``lclk`` cycle, selected or not, so word 0 is 0xFFFFFFFE00. Word ``n`` holds b(40n) in bit 39 down to b(40n+39) in bit 0. The cycle that shows word 0 depends on the release of the reset, so a receiver checks the pattern by the recurrence, ignoring the first 31 bits after a change of selection.
+PRBS31 is the sequence b(n) = b(n-31) xor b(n-28), started with b(0) to b(30) all ones. One generator serves every lane. It is restarted by ``lclk`` reset and advanced by 40 bits every ``lclk`` cycle, selected or not, so word 0 is 0xFFFFFFFE00. Word ``n`` holds b(40n) in bit 39 down to b(40n+39) in bit 0. The cycle that shows word 0 depends on the release of the reset, so a receiver checks the pattern by the recurrence, ignoring the first 31 bits after a change of selection.
 
 Multiblock timing and SYSREF
 ----------------------------
@@ -167,7 +167,7 @@ Pipeline timing
 
 The timing below is exact. The reference model follows it, so the model and the RTL agree on every lane word.
 
-*Acceptance.* While the link is unaligned, or is in a group that is not sent, beats are dropped at the port and counted in ``DROP_COUNT``. Acceptance starts at a write-slot start ``Bg`` of a group that is sent, after alignment or after the link is enabled again: the first beat accepted is the one taken at the first ``dclk`` edge strictly after ``lclk`` edge ``Bg``. Acceptance stops in the same way at the write-slot start of a group that is not sent, or in cycle ``E`` of a realignment. A beat that meets a full sample FIFO is dropped, is not counted in ``DROP_COUNT``, and sets the sticky bit ``STATUS.overflow``.
+*Acceptance.* While the link is unaligned, or is in a group that is not sent, beats are dropped at the port and counted in ``DROP_COUNT``. Acceptance starts at a write-slot start ``Bg`` of a group that is sent, after alignment or after the link is enabled again: the first beat accepted is the one taken at the first ``dclk`` edge strictly after the ``lclk`` edge that ends cycle ``Bg`` (time ``Bg + 1``). Acceptance stops in the same way after the edge that ends cycle ``Bg`` of a group that is not sent. On a realignment in cycle ``E``, beats taken up to time ``E + 1`` are accepted and then emptied from the FIFO without being counted, and acceptance for the new group 0 starts after time ``E + 2``. The sample FIFO holds six beats, and a source that keeps the nine-in-ten rule never fills it (the reference model's worst case is four). A beat that meets a full sample FIFO is dropped, is not counted in ``DROP_COUNT``, and sets the sticky bit ``STATUS.overflow``.
 
 *Availability.* A beat taken at ``dclk`` edge time ``D`` (in ``lclk`` periods) can be used by the mapper from cycle ``floor(D + 1.5) + 1`` on.
 
@@ -234,7 +234,7 @@ Registers are 32 bits wide at 4-byte aligned addresses. Bits not listed read 0 a
      - RW, committed
      - [7:0] bits 39:32 of lane ``l``'s test word (0)
 
-Write strobes apply to every RW register byte by byte. A read of a committed register returns the staged value, which may differ from the value in force.
+Write strobes apply to every RW register byte by byte and are ignored for ``COMMIT`` and ``STATUS``. The address is decoded in full, so an address that is not a multiple of four reads 0. A read of a committed register returns the staged value, which may differ from the value in force.
 
 Committing changes
 ------------------
@@ -243,12 +243,12 @@ Committed registers have three copies: the staged copy that AXI writes, the pend
 
 While the link is aligned, a pending change is taken at the first write-slot start ``Bg`` that comes at least eight ``lclk`` cycles after the ``COMMIT`` write is taken on AXI. A commit taken in the eight cycles before ``Bg`` applies at ``Bg`` or at the next write-slot start, and the order is free. The write-side fields (``link_enable``, ``realign`` and ``FILL_CODE``) apply from group ``g`` on. The read-side fields (``lane_enable``, ``MARKER``, ``LANE_NUMBER``, ``TEST_SELECT`` and the test words) apply from the marker of group ``g`` on, so every group is sent with one complete set of settings. ``pending`` reads 1 until the read-side fields are in force. While the link is unaligned, a pending change is taken within eight ``lclk`` cycles, both sides at once.
 
-A write to ``STATUS`` clears each sticky bit whose written bit is 1. An event in the cycle of the clear leaves the bit set.
+A write to ``STATUS`` clears each sticky bit whose written bit is 1. The clear reaches the bit's own domain within four ``aclk`` cycles, so a read in those cycles may still show it. An event in the cycle of the clear leaves the bit set.
 
 AXI4-Lite behaviour
 -------------------
 
-The slave takes a write when ``axi_awvalid`` and ``axi_wvalid`` are both high while ``axi_awready`` and ``axi_wready`` are high, and answers with ``axi_bvalid`` in the next cycle. It takes a read when ``axi_arvalid`` and ``axi_arready`` are high, and answers with ``axi_rvalid`` in the next cycle. Each channel has at most one transaction outstanding: a ready output is low while its response waits for ``axi_bready`` or ``axi_rready``. The ready outputs are low during ``aclk`` reset and rise in the first cycle after it.
+The slave takes a write when ``axi_awvalid`` and ``axi_wvalid`` are both high while ``axi_awready`` and ``axi_wready`` are high, and answers with ``axi_bvalid`` in the next cycle. It takes a read when ``axi_arvalid`` and ``axi_arready`` are high, and answers with ``axi_rvalid`` in the next cycle. Each channel has at most one transaction outstanding: a ready output is low while its response waits for ``axi_bready`` or ``axi_rready``. The ready outputs are low during ``aclk`` reset and rise within two cycles after it.
 
 A read and a write to the same register taken in one cycle do not interact: the read returns the value before the write. A read of ``STATUS`` in the cycle of a commit returns ``pending`` before the commit. Reads have no side effects.
 

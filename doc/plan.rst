@@ -31,7 +31,7 @@ Data flow
      - SYSREF alignment, slot control, markers, test patterns, lane enables
    * - ``jtx_lane_fifo`` (one a lane)
      - ``lclk`` to ``wclk``
-     - Eight-word asynchronous FIFO with Gray pointers and a shared read start
+     - Eight-word mesochronous FIFO, written every ``lclk`` cycle and read every ``wclk`` cycle from a shared read start
    * - ``jtx_obs_stage`` (two)
      - ``dclk``
      - One 512-bit register stage each, no reset, no clock gate
@@ -87,25 +87,32 @@ The requirement is at most 156 ``lclk`` cycles from the input register to the la
      - Cycles
    * - input register to sample FIFO readable on ``lclk``
      - 2 to 2.5
-   * - wait for the group start (worst case of the reference model)
-     - 4
-   * - mapper and encoder input
+   * - wait for the group start, worst case
+     - 3.5
+   * - mapper, encoder and writing the group, up to the first read of the set
+     - 136
+   * - marker, then data word 0 from the preload, in the framer register
      - 2
-   * - encoding and writing the group, up to the first read of the set
-     - 134
-   * - marker, then data word 0 from the preload
-     - 2
-   * - lane FIFO write, synchronizer and output register
-     - 4
+   * - lane FIFO write, synchronizer and output register, worst ``wclk`` phase
+     - 5
    * - total, worst group
-     - 148.5
+     - 149
+
+The reference model (``python3 model/jtx_model.py --figures``) gives 140 to 144 cycles from the input register to the framer register over every phase of a nine-in-ten source, and 149 with a lane delay of four cycles at the worst ``wclk`` phase. The 7 cycles left under the requirement cover one extra pipeline stage if timing closure needs it.
+
+Sample FIFO depth
+-----------------
+
+The mapper takes every available sample at each position, so the FIFO holds only what arrives while the mapper needs little: the two-symbol chunk at the start of each codeword and the idle position at the end of the group. The model's search over every phase of the nine-in-ten pattern and of the slot found at most 3 beats waiting from availability to their last take, or 4 counted from the ``dclk`` edge after capture. Six entries leave two beats of margin, and an overflow drops the beat and sets a sticky status bit.
 
 Clocks
 ------
 
 ``lclk``, ``dclk`` and ``aclk`` come from one PLL, edge-aligned at the pins, in the ratio 3:2 and 2:1. Their crossings are timed as synchronous paths, register to register with no logic between. The tightest setup window is half an ``lclk`` period (444 ps), from a ``dclk`` edge to the next ``lclk`` edge. Hold binds where edges coincide, so the three trees are built to one insertion target and must end within 30 ps of each other.
 
-``wclk`` is mesochronous and treated as asynchronous. Only the lane FIFOs cross into it: the Gray pointers and the shared read start through ``jtx_sync``, and the resets. Those paths are bounded by ``set_max_delay -ignore_clock_latency`` of one ``wclk`` period with ``set_false_path -hold``.
+``wclk`` is mesochronous and treated as asynchronous. Only the lane FIFOs cross into it. Because ``wclk`` has the frequency of ``lclk``, the writer writes one word every ``lclk`` cycle and the reader reads one every ``wclk`` cycle, so the occupancy is fixed at the restart and no pointer needs to cross. One read-start flag crosses through one ``jtx_sync`` and starts every lane's reader on the same ``wclk`` edge, so the lanes cannot start apart. The FIFO words are held for several cycles before the reader selects them. The start flag, the words and the resets are bounded by ``set_max_delay -ignore_clock_latency`` of one ``wclk`` period with ``set_false_path -hold``.
+
+The FIFO has no overflow or underflow detection, because a mesochronous clock cannot drift. A ``wclk`` that stops or slips a cycle would move the lane words silently until the next restart. The synchronizer can also resolve the start flag one cycle apart after two resets at a marginal phase, which moves the latency by one cycle (review case S1), and this is open.
 
 Each functional clock passes a ``jtx_clock_mux`` that selects ``sclk`` when ``test_mode`` is high, so in shift mode every register is clocked by ``sclk`` through its own domain's tree.
 

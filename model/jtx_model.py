@@ -482,7 +482,7 @@ def self_test(codeword_path):
     control, _, _, _ = build_case("control")
     offered = sum(valid for valid, _ in control.scenario.stim)
     in_sent_window = all(
-        control.scenario.settings_for(0, (3 * beat.edge - 2 * control.epochs[0].start - 1) // (2 * SLOT))["link_enable"]
+        control.scenario.settings_for(0, (3 * beat.edge - 2 * (control.epochs[0].start + link_model.ACCEPT_EDGE) - 1) // (2 * SLOT))["link_enable"]
         for beat in control.beats)
     checks.check("control accepts beats only for groups sent, counts the rest",
                  in_sent_window and offered - len(control.beats) == control.drop_count,

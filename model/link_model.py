@@ -13,6 +13,7 @@ SAMPLES_PER_BEAT = 16
 GROUP_BITS = CODEWORDS * rs_code.PAYLOAD_LENGTH * rs_code.FIELD_BITS
 GROUP_SAMPLES = GROUP_BITS // SAMPLE_BITS
 MARKER_OFFSET = 137                 # marker leaves the framer register in Bg + 137
+ACCEPT_EDGE = 1                     # acceptance follows the lclk edge that ends cycle Bg
 WORD_MASK = (1 << 40) - 1
 
 RESET_SETTINGS = {
@@ -233,9 +234,9 @@ class LinkModel:
     def _epoch_at_half(self, half_time):
         """Epoch whose accepting span holds a beat taken at this half-period time."""
         for epoch in self.epochs:
-            if half_time <= 2 * epoch.start:
+            if half_time <= 2 * (epoch.start + ACCEPT_EDGE):
                 continue
-            if epoch.end is not None and half_time > 2 * epoch.end:
+            if epoch.end is not None and half_time > 2 * (epoch.end + ACCEPT_EDGE):
                 continue
             return epoch
         return None
@@ -252,7 +253,7 @@ class LinkModel:
             if epoch is None:
                 self.drop_count += 1
                 continue
-            group = (half_time - 2 * epoch.start - 1) // (2 * SLOT)
+            group = (half_time - 2 * (epoch.start + ACCEPT_EDGE) - 1) // (2 * SLOT)
             if not self.scenario.settings_for(epoch.index, group)["link_enable"]:
                 self.drop_count += 1
                 continue
