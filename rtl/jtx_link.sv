@@ -224,7 +224,6 @@ module jtx_link #(
     .chunk_data   (chunk_data)
   );
 
-  // The buffer times its writes from read_load, so row_valid is left open.
   jtx_rs_encoder #(
     .LANES (LANES)
   ) encoder (
@@ -235,7 +234,6 @@ module jtx_link #(
     .chunk_first (chunk_first),
     .chunk_last  (chunk_last),
     .chunk_data  (chunk_data),
-    .row_valid   (),
     .row_data    (row_data)
   );
 

@@ -9,7 +9,6 @@ module jtx_rs_encoder #(
   input  logic                 chunk_first,    // 14 zeros and the first S-14 payload symbols
   input  logic                 chunk_last,
   input  logic [40*LANES-1:0]  chunk_data,
-  output logic                 row_valid,
   output logic [40*LANES-1:0]  row_data
 );
 
@@ -155,10 +154,8 @@ module jtx_rs_encoder #(
   always_ff @(posedge clk) begin
     if (reset) begin
       parity_ready <= 1'b0;
-      row_valid <= 1'b0;
     end else begin
       parity_ready <= chunk_valid & chunk_last;
-      row_valid <= parity_ready | (chunk_valid & ~chunk_first);
     end
   end
 
