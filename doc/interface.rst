@@ -1,7 +1,7 @@
 Terrace-JTX interface specification
 ===================================
 
-The link takes a stream of 16-bit samples on ``dclk``, packs them into 10-bit symbols, encodes each block of 514 symbols as a systematic RS(528,514) codeword over GF(2^10), and sends groups of four codewords interleaved over ``LANES`` 40-bit lanes on ``wclk``. Each group is preceded by one marker word on every lane. A 512-bit observation bus passes through the block in two registered stages. The parameter ``LANES`` is 4 in this design. Where a rule depends on it, the symbols per cycle are ``S = 4 * LANES`` and a codeword takes ``528 / S`` rows.
+The link takes a stream of 16-bit samples on ``dclk``, packs them into 10-bit symbols, encodes each block of 514 symbols as a systematic RS(528,514) codeword over GF(2^10), and sends groups of four codewords interleaved over ``LANES`` 40-bit lanes on ``wclk``. Each group is preceded by one marker word on every lane. A 512-bit observation bus passes through the block in two registered stages. The design has six lanes (``LANES`` = 6). The RTL also elaborates at four. Where a rule depends on the lane count, a row holds ``S = 4 * LANES`` symbols (24), a codeword takes ``R = 528 / S`` rows (22), and a slot takes ``4 R + 1`` cycles (89). The figures below are for six lanes.
 
 This document is the reference for the testbench and the reference model. Times are counted in ``lclk`` cycles unless stated otherwise.
 
@@ -109,6 +109,8 @@ Sample stream
 
 A beat is taken from ``smp_data`` at a rising edge of ``dclk`` when ``smp_valid`` is high. The source sends at most nine beats in any ten ``dclk`` cycles. The samples of all accepted beats form one bit stream, each sample most significant bit first, in the order of the beats and of the sample index within a beat.
 
+A group carries 1285 samples and leaves every 89 ``lclk`` cycles, so at nine beats in ten about a third of the payload is fill.
+
 Samples are 16-bit two's complement values. The register ``FILL_CODE`` names one code as fill. A real sample equal to the fill code in force for its group is changed by one step toward zero before it enters the stream: a positive code is sent as code minus one, a negative code as code plus one, and code ``0x0000`` as ``0x0001``. A receiver can therefore drop every sample equal to the fill code and keep all real samples in order.
 
 Group format
@@ -121,9 +123,9 @@ The bit stream fills the payload of codewords 0 to 3 in order, 10 bits per symbo
 Lane format
 -----------
 
-Every lane sends one 40-bit word per ``wclk`` cycle. A group occupies 133 consecutive words on each lane, called a read slot: one marker word and then 132 data words.
+Every lane sends one 40-bit word per ``wclk`` cycle. A group occupies 89 consecutive words on each lane, called a read slot: one marker word and then 88 data words.
 
-Data word ``r`` of a read slot (``r`` from 0 to 131) on lane ``l`` holds symbol ``LANES * r + l`` of each codeword: codeword 0 in bits 39:30, codeword 1 in 29:20, codeword 2 in 19:10 and codeword 3 in 9:0. A burst of four consecutive symbols on one lane therefore hits each codeword once.
+Data word ``r`` of a read slot (``r`` from 0 to 87) on lane ``l`` holds symbol ``LANES * r + l`` of each codeword: codeword 0 in bits 39:30, codeword 1 in 29:20, codeword 2 in 19:10 and codeword 3 in 9:0. A burst of four consecutive symbols on one lane therefore hits each codeword once.
 
 The marker word holds the register ``MARKER`` in bits 39:8, the lane's number from ``LANE_NUMBER`` in bits 7:4 and the group count modulo 16 in bits 3:0. The group count is 0 for the first group after alignment and rises by one at every write slot.
 
@@ -158,7 +160,7 @@ PRBS31 is the sequence b(n) = b(n-31) xor b(n-28), started with b(0) to b(30) al
 Multiblock timing and SYSREF
 ----------------------------
 
-Everything on ``lclk`` runs in slots of 133 cycles. ``sysref`` is registered on ``lclk``. Let ``E`` be the first cycle in which the register reads 1 after reading 0. After reset the link is unaligned, and the first rising edge of ``sysref`` aligns it: write slot 0 starts in cycle ``B0 = E + 1``, and write slot ``g`` starts in cycle ``Bg = B0 + 133 g``. The ``sysref`` period must be a multiple of 798 cycles (six slots, so that every edge meets ``dclk`` and ``aclk`` in the same phase).
+Everything on ``lclk`` runs in slots of 89 cycles. ``sysref`` is registered on ``lclk``. Let ``E`` be the first cycle in which the register reads 1 after reading 0. After reset the link is unaligned, and the first rising edge of ``sysref`` aligns it: write slot 0 starts in cycle ``B0 = E + 1``, and write slot ``g`` starts in cycle ``Bg = B0 + 89 g``. The ``sysref`` period must be a multiple of 534 cycles (six slots, so that every edge meets ``dclk`` and ``aclk`` in the same phase).
 
 While aligned, each later rising edge is checked. An edge is on time when ``E + 1`` is a write-slot start. An edge that is not on time sets the sticky bit ``STATUS.sysref_error``. If ``CONTROL.realign`` is 0, nothing else changes. If it is 1, the link restarts on that edge exactly as after reset: it is unaligned in cycle ``E``, write slot 0 starts in ``E + 1``, and the group count starts again at 0. The sample FIFO is emptied, so beats taken up to cycle ``E`` never reach a group. The framer register holds the old words up to cycle ``E`` and zeros from ``E + 1`` until the marker of the new group 0.
 
@@ -167,13 +169,13 @@ Pipeline timing
 
 The timing below is exact. The reference model follows it, so the model and the RTL agree on every lane word.
 
-*Acceptance.* While the link is unaligned, or is in a group that is not sent, beats are dropped at the port and counted in ``DROP_COUNT``. Acceptance starts at a write-slot start ``Bg`` of a group that is sent, after alignment or after the link is enabled again: the first beat accepted is the one taken at the first ``dclk`` edge strictly after the ``lclk`` edge that ends cycle ``Bg`` (time ``Bg + 1``). Acceptance stops in the same way after the edge that ends cycle ``Bg`` of a group that is not sent. On a realignment in cycle ``E``, beats taken up to time ``E + 1`` are accepted and then emptied from the FIFO without being counted, and acceptance for the new group 0 starts after time ``E + 2``. The sample FIFO holds six beats, and a source that keeps the nine-in-ten rule never fills it (the reference model's worst case is four). A beat that meets a full sample FIFO is dropped, is not counted in ``DROP_COUNT``, and sets the sticky bit ``STATUS.overflow``.
+*Acceptance.* While the link is unaligned, or is in a group that is not sent, beats are dropped at the port and counted in ``DROP_COUNT``. Acceptance starts at a write-slot start ``Bg`` of a group that is sent, after alignment or after the link is enabled again: the first beat accepted is the one taken at the first ``dclk`` edge strictly after the ``lclk`` edge that ends cycle ``Bg`` (time ``Bg + 1``). Acceptance stops in the same way after the edge that ends cycle ``Bg`` of a group that is not sent. On a realignment in cycle ``E``, beats taken up to time ``E + 1`` are accepted and then emptied from the FIFO without being counted, and acceptance for the new group 0 starts after time ``E + 2``. The sample FIFO holds six beats, and a source that keeps the nine-in-ten rule never fills it (the plan gives the reference model's worst case). A beat that meets a full sample FIFO is dropped, is not counted in ``DROP_COUNT``, and sets the sticky bit ``STATUS.overflow``.
 
 *Availability.* A beat taken at ``dclk`` edge time ``D`` (in ``lclk`` periods) can be used by the mapper from cycle ``floor(D + 1.5) + 1`` on.
 
-*Mapping.* Write position ``p`` of a group (``p`` from 0 to 132) is cycle ``Bg + p``. Position ``p = 33c + j`` with ``c`` from 0 to 3 takes the chunk of codeword ``c`` for encoder step ``j``: 2 payload symbols for ``j = 0`` and 16 for ``j`` from 1 to 32. Position 132 takes nothing. For each position the mapper needs the samples that overlap the chunk and were not taken before. It takes as many of them as are available in that cycle, in stream order, and uses the fill code for the rest. Samples that are not needed stay in the FIFO for the next position. When a group is not sent, the mapper still takes every available sample, and those samples are discarded.
+*Mapping.* Write position ``p`` of a group (``p`` from 0 to 88) is cycle ``Bg + p``. Position ``p = 22c + j`` with ``c`` from 0 to 3 takes the chunk of codeword ``c`` for encoder step ``j``: 10 payload symbols for ``j = 0`` (behind 14 zero symbols, as a shortened code) and 24 for ``j`` from 1 to 21. Position 88 takes nothing. For each position the mapper needs the samples that overlap the chunk and were not taken before. It takes as many of them as are available in that cycle, in stream order, and uses the fill code for the rest. Samples that are not needed stay in the FIFO for the next position. When a group is not sent, the mapper still takes every available sample, and those samples are discarded.
 
-*Lane words.* The lane words of group ``g`` leave the framer register in these ``lclk`` cycles: the marker in ``Bg + 137`` and data word ``r`` in ``Bg + 138 + r``. The lane FIFOs then carry every word to ``wclk`` with a fixed delay that depends on the phase of ``wclk``. That delay is set when the lane FIFOs restart after a reset of ``lclk`` or ``wclk``, is the same on every lane, and stays constant until the next restart.
+*Lane words.* The lane words of group ``g`` leave the framer register in these ``lclk`` cycles: the marker in ``Bg + 93`` and data word ``r`` in ``Bg + 94 + r``. The lane FIFOs then carry every word to ``wclk`` with a fixed delay that depends on the phase of ``wclk``. That delay is set when the lane FIFOs restart after a reset of ``lclk`` or ``wclk``, is the same on every lane, and stays constant until the next restart.
 
 *Latency.* The latency of a group is counted from the ``dclk`` edge at which the input register takes the beat holding the group's position 0 to the ``wclk`` edge at which lane 0 shows data word 0 of that group, in ``lclk`` periods rounded up. It is defined only for groups whose position 0 is a real sample. For a source that starts at a fixed ``dclk`` offset from ``sysref`` and a fixed ``wclk`` phase, the sequence of latencies is the same after every reset. The requirement is at most 156 cycles.
 

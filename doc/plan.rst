@@ -1,7 +1,7 @@
 Terrace-JTX design plan
 =======================
 
-Terrace-JTX is one transmit link of an RF-sampling DAC. It packs a 256-bit sample stream into 10-bit symbols, protects every 514 symbols with an RS(528,514) code over GF(2^10), buffers four codewords at a time in ten single-port SRAMs, and sends them interleaved over four 40-bit lanes to the serializer. A 512-bit observation bus from the observation receiver to the predistortion block passes through the outline in two register stages. The DAC has two links, so the block ``jtx_link`` is hardened once and placed twice.
+Terrace-JTX is one transmit link of an RF-sampling DAC. It packs a 256-bit sample stream into 10-bit symbols, protects every 514 symbols with an RS(528,514) code over GF(2^10), buffers four codewords at a time in sixteen single-port SRAMs, and sends them interleaved over six 40-bit lanes to the serializer. The lane count was set to six by the first synthesis (see Sizing). A 512-bit observation bus from the observation receiver to the predistortion block passes through the outline in two register stages. The DAC has two links, so the block ``jtx_link`` is hardened once and placed twice.
 
 What is seen at the ports and registers is specified in the interface specification (``doc/interface.rst``). This plan covers the structure, clocking, timing budgets and floorplan. The encoding, interleave, marker and ping-pong buffer scheme follows the RSDL ASIC functional specification (Cassini), sections 6.3.4 (sync pattern block), 6.3.5 (RS encoder block) and 6.3.6 (timing and control block).
 
@@ -19,13 +19,13 @@ Data flow
      - Input register, acceptance and drop count, sample FIFO of six beats
    * - ``jtx_mapper``
      - ``lclk``
-     - Cuts the sample stream into chunks of 2 or 16 symbols, inserts fill, escapes real samples equal to the fill code
+     - Cuts the sample stream into chunks of 10 or 24 symbols, inserts fill, escapes real samples equal to the fill code
    * - ``jtx_rs_encoder``
      - ``lclk``
-     - RS(528,514), 16 symbols a cycle, remainder update in one cycle, realignment into buffer rows
+     - RS(528,514), 24 symbols a cycle, remainder update in one cycle, realignment into buffer rows
    * - ``jtx_pingpong``
      - ``lclk``
-     - Two SRAM sets of five macros, preload of each group's first rows, interleaved read, transpose to lane order
+     - Two SRAM sets of eight macros, preload of each group's first rows, interleaved read, transpose to lane order
    * - ``jtx_framer``
      - ``lclk``
      - SYSREF alignment, slot control, markers, test patterns, lane enables
@@ -45,7 +45,7 @@ Data flow
 Group timing
 ------------
 
-Every unit on ``lclk`` runs on a slot of 133 cycles, the time of one group. The write side takes 132 chunks and idles one cycle. The read side sends one marker and 132 data words. Both sides follow one slot counter that the first SYSREF edge after reset starts, so the SYSREF period must be a multiple of 798 cycles (six slots, the least common multiple of 133 and the 3:2 and 2:1 clock ratios).
+Every unit on ``lclk`` runs on a slot of 89 cycles, the time of one group. The write side takes 88 chunks (22 for each of four codewords) and idles one cycle. The read side sends one marker and 88 data words. Both sides follow one slot counter that the first SYSREF edge after reset starts, so the SYSREF period must be a multiple of 534 cycles (six slots, the least common multiple of 89 and the 3:2 and 2:1 clock ratios).
 
 The pipeline, counted from the write-slot start ``Bg`` of group ``g``:
 
@@ -55,25 +55,25 @@ The pipeline, counted from the write-slot start ``Bg`` of group ``g``:
    * - Cycle
      - Step
    * - ``Bg + p``
-     - mapper decides how many samples position ``p`` takes (``p`` from 0 to 131)
+     - mapper decides how many samples position ``p`` takes (``p`` from 0 to 87)
    * - ``Bg + p + 1``
      - mapper forms the chunk
    * - ``Bg + p + 2``
      - encoder input register, remainder update
-   * - ``Bg + 4 + 33c + k``
+   * - ``Bg + 4 + 22c + k``
      - row ``k`` of codeword ``c`` in the SRAM write register
-   * - ``Bg + 136``
+   * - ``Bg + 92``
      - first read of the set, the cycle after its last write
-   * - ``Bg + 137``
+   * - ``Bg + 93``
      - marker in the framer register, preload copied into a transpose half
-   * - ``Bg + 138 + r``
+   * - ``Bg + 94 + r``
      - data word ``r`` in the framer register
-   * - ``Bg + 139`` on
+   * - ``Bg + 95`` on
      - lane FIFO write, then two synchronizer stages and the output register on ``wclk``
 
-Row 31 and row 32 of a codeword both complete with the codeword's last chunk. Row 32 (two payload symbols and the parity) is therefore written one cycle later, in the cycle of the next codeword's first chunk, which completes no row. The rows of a group then fill 132 consecutive cycles.
+A codeword is treated as a shortened code with 14 leading zero symbols, so its first chunk holds 10 payload symbols behind 14 zeros and the next 21 chunks hold 24 each. Row 20 and row 21 of a codeword both complete with the codeword's last chunk. Row 21 (ten payload symbols and the parity) is therefore written one cycle later, in the cycle of the next codeword's first chunk, which completes no row. The rows of a group then fill 88 consecutive cycles.
 
-A set is read in the order codeword 0 to 3 of row ``q``, then row ``q + 1``. Four reads fill one half of the transpose register, which then gives four data words while the other half fills. Rows 0 of the four codewords are kept in a 640-bit preload register as they are written, so data words 0 to 3 leave right after the marker while the reads of row 1 begin. The preload is copied into a transpose half at the marker, because the next group's rows 0 start to overwrite it one cycle later.
+A set is read in the order codeword 0 to 3 of row ``q``, then row ``q + 1``. Four reads fill one half of the transpose register (960 bits), which then gives four data words while the other half fills. Rows 0 of the four codewords are kept in a 960-bit preload register as they are written, so data words 0 to 3 leave right after the marker while the reads of row 1 begin. The preload is copied into a transpose half at the marker, because the next group's rows 0 start to overwrite it one cycle later.
 
 Latency budget
 --------------
