@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who had only the requirements and the plan. The first review gave R1 to R9, the second S1 to S6. Each row gives the failing case, its severity, the fix in the plan or the specification, and the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument.
+The plan was reviewed twice before design work, each time by reviewers who had only the requirements and the plan. The first review gave R1 to R9, the second S1 to S6. When the first synthesis moved the design to six lanes, the six-lane plan was reviewed again and gave N1 to N5. With six lanes R6 is closed (259.9 Gb/s of capacity against 172.8 Gb/s of input), R8 is replaced by N1, and R1 and R7 keep their fixes with new figures (N2, and 672 SRAM input pins in place of 420). Each row gives the failing case, its severity, the fix in the plan or the specification, and the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,28 @@ The plan was reviewed twice before design work, each time by reviewers who had o
      - medium
      - The observation stages have no reset and no clock gate.
      - ``reset_dclk``
+   * - N1
+     - Eight macro columns, each with its own 14 um channel, make a field 164.9 um wide, which leaves no east region on a core of about 240 um.
+     - medium
+     - Mirror every second macro so that two columns share one channel (122.9 um of field).
+     - floorplan check in CI
+   * - N2
+     - The latency budget and the FIFO text still gave four-lane figures (136 cycles to the first read where six lanes take 92).
+     - medium
+     - Budget recomputed from the six-lane schedule and the model rerun at six lanes.
+     - ``latency``, reference model
+   * - N3
+     - No cycle is spare between the last SRAM read of a row and the transpose half, so a separate read capture register delays every data word from word 4 on.
+     - medium
+     - The read data is registered in a capture register, and the first word of each block takes codeword 3 from that register.
+     - ``workload``, ``kat``
+   * - N4
+     - ``lane_enable`` was given as [15:8] with "all ones" for six lanes, so ``CONTROL`` could read 0xFF01 or 0x3F01.
+     - low
+     - Field [13:8], reset 0x3F, bits 15:14 read 0.
+     - ``registers``
+   * - N5
+     - The SRAM has a single typical timing view, yet SRAM path figures were quoted as slow and fast corner results.
+     - low
+     - SRAM path figures are marked as estimates on a typical-only model, and sign-off derates the macro by 10%.
+     - timing reports (estimates)

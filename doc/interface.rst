@@ -198,7 +198,7 @@ Registers are 32 bits wide at 4-byte aligned addresses. Bits not listed read 0 a
    * - 0x004
      - ``CONTROL``
      - RW, committed
-     - [0] ``link_enable`` (1), [1] ``realign`` (0), [15:8] ``lane_enable``, one bit per lane (all ones)
+     - [0] ``link_enable`` (1), [1] ``realign`` (0), [13:8] ``lane_enable``, one bit per lane (0x3F)
    * - 0x008
      - ``FILL_CODE``
      - RW, committed

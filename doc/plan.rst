@@ -73,7 +73,9 @@ The pipeline, counted from the write-slot start ``Bg`` of group ``g``:
 
 A codeword is treated as a shortened code with 14 leading zero symbols, so its first chunk holds 10 payload symbols behind 14 zeros and the next 21 chunks hold 24 each. Row 20 and row 21 of a codeword both complete with the codeword's last chunk. Row 21 (ten payload symbols and the parity) is therefore written one cycle later, in the cycle of the next codeword's first chunk, which completes no row. The rows of a group then fill 88 consecutive cycles.
 
-A set is read in the order codeword 0 to 3 of row ``q``, then row ``q + 1``. Four reads fill one half of the transpose register (960 bits), which then gives four data words while the other half fills. Rows 0 of the four codewords are kept in a 960-bit preload register as they are written, so data words 0 to 3 leave right after the marker while the reads of row 1 begin. The preload is copied into a transpose half at the marker, because the next group's rows 0 start to overwrite it one cycle later.
+A set is read in the order codeword 0 to 3 of row ``q``, then row ``q + 1``. Four reads fill one half of the transpose register (960 bits), which then gives four data words while the other half fills. Rows 0 of the four codewords are kept in a 960-bit preload register as they are written, so data words 0 to 3 leave right after the marker while the reads of row 1 begin. The preload is copied into a transpose half at the marker, because the next group's rows 0 start to overwrite it one cycle later. SRAM read data goes into a capture register before any logic. No cycle is spare between the read of codeword 3 and the first data word of its block, so that word takes codeword 3 from the capture register while the half is loaded.
+
+The SRAM has a single typical timing view, so every figure on an SRAM path is an estimate, and the constraints derate the macro by 10% either way.
 
 Latency budget
 --------------
@@ -133,12 +135,12 @@ Floorplan
 
 The outline is a rectangle twice as wide as tall at 50% utilization (standard cells and macros over the core). Data flows west to east.
 
-- The macro field holds five columns of two SRAMs. Column ``c`` holds bits ``32c+31:32c`` of set A (north row, flush with the north core edge) and of set B (south row, flush with the south edge). Each macro's pins are on its west edge, facing a channel of at least 14 um that holds tap cells, the SRAM interface registers and the hold buffers.
+- The macro field holds eight columns of two SRAMs. Column ``c`` holds bits ``32c+31:32c`` of set A (north row, flush with the north core edge) and of set B (south row, flush with the south edge). Column 7 holds only bits 239:224. All pins of a macro are on one edge, so every second column is mirrored and two columns face one channel of at least 14 um, which holds tap cells and the hold buffers of both. Eight columns in four pairs take about 123 um, against 165 um with a channel for each column.
 - The west region holds the input registers by the west pins, the sample FIFO, the mapper and the encoder.
 - The corridor between the two SRAM rows carries the write and read buses.
 - The east region holds the read capture, transpose, framer, lane FIFOs and the lane output registers by the east pins.
 - The observation bus runs over the SRAM rows on M6 (the SRAMs block M1 to M4). Stage 0 sits in the west third and stage 1 in the east third. The ``obs_in`` and ``obs_out`` pins of each bit are at the same height.
-- Power uses M1 and M2 rails, M5 and M6 straps (M5 over the SRAMs' M4 rails) and an M8 and M9 mesh whose top straps are the block's supply pins. Signals route on M1 to M7.
+- Power uses M1 and M2 rails, M5 and M6 straps (M5 over the SRAMs' M4 rails), M7 straps that join M6 to the mesh (M6 and M8 both run east to west), and an M8 and M9 mesh whose top straps are the block's supply pins. Signals route on M1 to M7.
 
 Sizing
 ------
