@@ -90,22 +90,24 @@ The requirement is at most 156 ``lclk`` cycles from the input register to the la
    * - input register to sample FIFO readable on ``lclk``
      - 2 to 2.5
    * - wait for the group start, worst case
-     - 3.5
+     - 2.5
    * - mapper, encoder and writing the group, up to the first read of the set
-     - 136
+     - 92
    * - marker, then data word 0 from the preload, in the framer register
      - 2
    * - lane FIFO write, synchronizer and output register, worst ``wclk`` phase
-     - 5
+     - 4
    * - total, worst group
-     - 149
+     - 103
 
-The reference model (``python3 model/jtx_model.py --figures``) gives 140 to 144 cycles from the input register to the framer register over every phase of a nine-in-ten source, and 149 with a lane delay of four cycles at the worst ``wclk`` phase. The 7 cycles left under the requirement cover one extra pipeline stage if timing closure needs it.
+The reference model (``python3 model/jtx_model.py --figures``, six lanes) gives 96 to 99 cycles from the input register to the framer register over every phase of a nine-in-ten source, and 99 to 103 at the pins with a lane delay of three to four cycles. The 53 cycles left under the requirement are not needed by the pipeline. At four lanes the same model gives 140 to 144 and 148.
+
+Throughput is one group of 1285 samples every 89 cycles, so the lanes carry 259.9 Gb/s of payload capacity against 172.8 Gb/s offered at nine beats in ten, and about a third of the payload is fill. The requirement's figure of one group per 133 cycles is the four-lane format's. The lane rate stays 45 Gb/s.
 
 Sample FIFO depth
 -----------------
 
-The mapper takes every available sample at each position, so the FIFO holds only what arrives while the mapper needs little: the two-symbol chunk at the start of each codeword and the idle position at the end of the group. The model's search over every phase of the nine-in-ten pattern and of the slot found at most 3 beats waiting from availability to their last take, or 4 counted from the ``dclk`` edge after capture. Six entries leave two beats of margin, and an overflow drops the beat and sets a sticky status bit.
+The mapper takes every available sample at each position, so the FIFO holds only what arrives while the mapper needs little: the ten-symbol chunk at the start of each codeword and the idle position at the end of the group. The model's search over every phase of the nine-in-ten pattern and of the slot found at most 2 beats waiting from availability to their last take, or 3 counted from the ``dclk`` edge after capture. Six entries leave three beats of margin, and an overflow drops the beat and sets a sticky status bit.
 
 Clocks
 ------

@@ -2,55 +2,66 @@ import copy
 
 import rs_code
 
-LANES = 4
-SYMBOLS_PER_ROW = 4 * LANES
-SLOT = 133                          # lclk cycles per group
+DEFAULT_LANES = 6
 CODEWORDS = 4
-ROWS_PER_CODEWORD = rs_code.CODE_LENGTH // SYMBOLS_PER_ROW
-DATA_WORDS = rs_code.CODE_LENGTH // LANES
 SAMPLE_BITS = 16
 SAMPLES_PER_BEAT = 16
 GROUP_BITS = CODEWORDS * rs_code.PAYLOAD_LENGTH * rs_code.FIELD_BITS
 GROUP_SAMPLES = GROUP_BITS // SAMPLE_BITS
-MARKER_OFFSET = 137                 # marker leaves the framer register in Bg + 137
+WORD_BITS = 40
+WORD_MASK = (1 << WORD_BITS) - 1
 ACCEPT_EDGE = 1                     # acceptance follows the lclk edge that ends cycle Bg
-WORD_MASK = (1 << 40) - 1
-
-RESET_SETTINGS = {
-    "link_enable": 1,
-    "realign": 0,
-    "fill_code": 0x8000,
-    "lane_enable": (1 << LANES) - 1,
-    "marker": 0x1ACFFC1D,
-    "lane_number": sum(lane << (4 * lane) for lane in range(LANES)),
-    "test_select": 0,
-    "test_word": [0] * LANES,
-}
+MARKER_DELAY = 4                    # marker leaves the framer register in Bg + SLOT + 4
 WRITE_FIELDS = ("link_enable", "realign", "fill_code")
 READ_FIELDS = ("lane_enable", "marker", "lane_number", "test_select", "test_word")
 
 
-# MAPPER SCHEDULE
+# LANE LAYOUT
 
-def _chunk_end_bits(position):
-    codeword, step = divmod(position, ROWS_PER_CODEWORD)
-    payload_symbols = 2 + SYMBOLS_PER_ROW * step
-    return rs_code.PAYLOAD_LENGTH * rs_code.FIELD_BITS * codeword + payload_symbols * rs_code.FIELD_BITS
+class Layout:
+    """Every constant that follows from the lane count."""
 
+    def __init__(self, lanes=DEFAULT_LANES):
+        self.lanes = lanes
+        self.symbols_per_row = 4 * lanes
+        if rs_code.CODE_LENGTH % self.symbols_per_row or self.symbols_per_row <= rs_code.PARITY_LENGTH:
+            raise ValueError("%d lanes do not divide a codeword into rows" % lanes)
+        self.rows_per_codeword = rs_code.CODE_LENGTH // self.symbols_per_row
+        self.positions = CODEWORDS * self.rows_per_codeword
+        self.slot = self.positions + 1
+        self.data_words = rs_code.CODE_LENGTH // lanes
+        self.marker_offset = self.slot + MARKER_DELAY
+        self.first_chunk_symbols = self.symbols_per_row - rs_code.PARITY_LENGTH
+        self.bus_bits = WORD_BITS * lanes
+        self.samples_needed = self._samples_needed()
 
-def _samples_needed():
-    needed = []
-    done = 0
-    for position in range(CODEWORDS * ROWS_PER_CODEWORD):
-        end = -(-_chunk_end_bits(position) // SAMPLE_BITS)
-        needed.append(end - done)
-        done = end
-    needed.append(0)
-    assert done == GROUP_SAMPLES
-    return needed
+    def chunk_end_bits(self, position):
+        codeword, step = divmod(position, self.rows_per_codeword)
+        payload_symbols = self.first_chunk_symbols + self.symbols_per_row * step
+        return rs_code.PAYLOAD_LENGTH * rs_code.FIELD_BITS * codeword + payload_symbols * rs_code.FIELD_BITS
 
+    def _samples_needed(self):
+        needed = []
+        done = 0
+        for position in range(self.positions):
+            end = -(-self.chunk_end_bits(position) // SAMPLE_BITS)
+            needed.append(end - done)
+            done = end
+        needed.append(0)
+        assert done == GROUP_SAMPLES
+        return needed
 
-SAMPLES_NEEDED = _samples_needed()
+    def reset_settings(self):
+        return {
+            "link_enable": 1,
+            "realign": 0,
+            "fill_code": 0x8000,
+            "lane_enable": (1 << self.lanes) - 1,
+            "marker": 0x1ACFFC1D,
+            "lane_number": sum(lane << (4 * lane) for lane in range(self.lanes)),
+            "test_select": 0,
+            "test_word": [0] * self.lanes,
+        }
 
 
 def escape(value, fill_code):
@@ -129,10 +140,11 @@ class Epoch:
 
 
 class Group:
-    def __init__(self, epoch, index, start, settings):
+    def __init__(self, epoch, index, start, settings, marker_offset):
         self.epoch = epoch
         self.index = index
         self.start = start          # Bg
+        self.marker_offset = marker_offset
         self.settings = settings
         self.samples = []
         self.real = []
@@ -148,7 +160,7 @@ class Group:
 
     @property
     def marker_cycle(self):
-        return self.start + MARKER_OFFSET
+        return self.start + self.marker_offset
 
     def latency(self, lane_delay=0.0):
         if not self.real or not self.real[0]:
@@ -161,14 +173,16 @@ class Scenario:
 
     stim[m] = (valid, samples) is driven in dclk cycle m and taken at dclk edge m + 1.
     sysref lists the cycles E in which the registered sysref first reads 1.
-    changes lists (epoch, group, fields): the write side applies from Bg, the read side from Bg + 137.
+    changes lists (epoch, group, fields): the write side applies from Bg, the read side from Bg + SLOT + 4.
     """
 
-    def __init__(self, stim, sysref, changes=(), initial=None, horizon=None, prbs_origin=0):
+    def __init__(self, stim, sysref, changes=(), initial=None, horizon=None, prbs_origin=0, layout=None):
+        self.layout = layout or Layout()
         self.stim = stim
         self.sysref = sorted(sysref)
         self.changes = sorted(changes, key=lambda change: (change[0], change[1]))
-        self.initial = copy.deepcopy(initial or RESET_SETTINGS)
+        self.initial = copy.deepcopy(initial or self.layout.reset_settings())
+        _apply(self.initial, {}, self.layout)
         self.horizon = horizon
         self.prbs_origin = prbs_origin
 
@@ -176,15 +190,21 @@ class Scenario:
         settings = copy.deepcopy(self.initial)
         for change_epoch, change_group, fields in self.changes:
             if (change_epoch, change_group) <= (epoch, group):
-                _apply(settings, fields)
+                _apply(settings, fields, self.layout)
         return settings
 
 
-def _apply(settings, fields):
+def _apply(settings, fields, layout):
     for name, value in fields.items():
-        if name not in RESET_SETTINGS:
+        if name not in settings:
             raise ValueError("unknown setting %s" % name)
         settings[name] = copy.deepcopy(value)
+    if len(settings["test_word"]) != layout.lanes:
+        raise ValueError("test_word needs one entry a lane")
+    wide = {"lane_enable": layout.lanes, "lane_number": 4 * layout.lanes, "test_select": 2 * layout.lanes}
+    for name, bits in wide.items():
+        if settings[name] >> bits:
+            raise ValueError("%s has bits beyond lane %d" % (name, layout.lanes - 1))
 
 
 # LINK
@@ -192,6 +212,7 @@ def _apply(settings, fields):
 class LinkModel:
     def __init__(self, scenario, encode=True):
         self.scenario = scenario
+        self.layout = scenario.layout
         self.epochs = []
         self.groups = {}
         self.beats = []
@@ -216,11 +237,11 @@ class LinkModel:
                 continue
             epoch = self.epochs[-1]
             offset = edge_cycle + 1 - epoch.start
-            if offset >= 0 and offset % SLOT == 0:
+            if offset >= 0 and offset % self.layout.slot == 0:
                 self.sysref_log.append((edge_cycle, "on time"))
                 continue
             self.sysref_error = True
-            group = (edge_cycle - epoch.start) // SLOT
+            group = (edge_cycle - epoch.start) // self.layout.slot
             if self.scenario.settings_for(epoch.index, group)["realign"]:
                 epoch.end = edge_cycle
                 self.epochs.append(Epoch(epoch.index + 1, edge_cycle + 1))
@@ -229,7 +250,7 @@ class LinkModel:
                 self.sysref_log.append((edge_cycle, "late, ignored"))
 
     def group_start(self, epoch, group):
-        return epoch.start + SLOT * group
+        return epoch.start + self.layout.slot * group
 
     def _epoch_at_half(self, half_time):
         """Epoch whose accepting span holds a beat taken at this half-period time."""
@@ -253,7 +274,7 @@ class LinkModel:
             if epoch is None:
                 self.drop_count += 1
                 continue
-            group = (half_time - 2 * (epoch.start + ACCEPT_EDGE) - 1) // (2 * SLOT)
+            group = (half_time - 2 * (epoch.start + ACCEPT_EDGE) - 1) // (2 * self.layout.slot)
             if not self.scenario.settings_for(epoch.index, group)["link_enable"]:
                 self.drop_count += 1
                 continue
@@ -267,7 +288,7 @@ class LinkModel:
         if self.scenario.horizon is not None:
             return self.scenario.horizon
         last_line = len(self.scenario.stim)
-        return (3 * last_line) // 2 + 2 * SLOT + MARKER_OFFSET
+        return (3 * last_line) // 2 + 2 * self.layout.slot + self.layout.marker_offset
 
     def _map(self):
         last_cycle = self._last_cycle()
@@ -281,10 +302,11 @@ class LinkModel:
                 start = self.group_start(epoch, group_index)
                 if start > last_cycle or (epoch.end is not None and start >= epoch.end):
                     break
-                group = Group(epoch.index, group_index, start, self.scenario.settings_for(epoch.index, group_index))
+                settings = self.scenario.settings_for(epoch.index, group_index)
+                group = Group(epoch.index, group_index, start, settings, self.layout.marker_offset)
                 self.groups[(epoch.index, group_index)] = group
                 finished = True
-                for position in range(SLOT):
+                for position in range(self.layout.slot):
                     cycle = start + position
                     if epoch.end is not None and cycle >= epoch.end:
                         finished = False
@@ -295,8 +317,9 @@ class LinkModel:
                     if position == 0:
                         group.waiting_at_start = available
                     if group.link_enabled:
-                        take = min(SAMPLES_NEEDED[position], available)
-                        fill = SAMPLES_NEEDED[position] - take
+                        needed = self.layout.samples_needed[position]
+                        take = min(needed, available)
+                        fill = needed - take
                     else:
                         take = available
                         fill = 0
@@ -350,13 +373,13 @@ class LinkModel:
         settings = copy.deepcopy(self.scenario.initial)
         for change_epoch, change_group, fields in self.scenario.changes:
             epoch = self.epochs[change_epoch]
-            cycle = self.group_start(epoch, change_group) + MARKER_OFFSET
+            cycle = self.group_start(epoch, change_group) + self.layout.marker_offset
             read_fields = {name: value for name, value in fields.items() if name in READ_FIELDS}
             if not read_fields:
                 continue
             if epoch.end is not None and cycle > epoch.end:
                 raise ValueError("a read-side change cut by a realignment is not modelled")
-            _apply(settings, read_fields)
+            _apply(settings, read_fields, self.layout)
             timeline.append((cycle, copy.deepcopy(settings)))
         return timeline
 
@@ -381,11 +404,11 @@ class LinkModel:
                 continue
             if epoch.end is not None and cycle > epoch.end:
                 return None
-            relative = cycle - epoch.start - MARKER_OFFSET
+            relative = cycle - epoch.start - self.layout.marker_offset
             if relative < 0:
                 return None
-            group = self.groups.get((epoch.index, relative // SLOT))
-            return (group, relative % SLOT) if group else None
+            group = self.groups.get((epoch.index, relative // self.layout.slot))
+            return (group, relative % self.layout.slot) if group else None
         return None
 
     def framer_word(self, cycle, lane):
@@ -408,14 +431,14 @@ class LinkModel:
         if word == 0:
             number = (settings["lane_number"] >> (4 * lane)) & 0xF
             return ((settings["marker"] & 0xFFFFFFFF) << 8) | (number << 4) | (group.index & 0xF)
-        symbol = LANES * (word - 1) + lane
+        symbol = self.layout.lanes * (word - 1) + lane
         value = 0
         for codeword in group.codewords:
             value = (value << rs_code.FIELD_BITS) | codeword[symbol]
         return value
 
     def framer_row(self, cycle):
-        return [self.framer_word(cycle, lane) for lane in range(LANES)]
+        return [self.framer_word(cycle, lane) for lane in range(self.layout.lanes)]
 
     def wclk_row(self, wclk_cycle, lane_delay):
         """Lane words in a wclk cycle, for a lane FIFO delay of whole lclk cycles."""
@@ -431,7 +454,7 @@ class LinkModel:
             if not (group.complete and group.link_enabled):
                 continue
             epoch = self.epochs[group.epoch]
-            if epoch.end is not None and group.marker_cycle + SLOT - 1 > epoch.end:
+            if epoch.end is not None and group.marker_cycle + self.layout.slot - 1 > epoch.end:
                 continue
             result.append(group)
         return result
