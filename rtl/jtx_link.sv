@@ -1,6 +1,6 @@
 // Four-lane transmit link with RS(528,514) FEC, ping-pong SRAM buffer and observation pass-through.
 module jtx_link #(
-  parameter int LANES = 4
+  parameter int LANES = 6
 ) (
   input  logic                 lclk,
   input  logic                 dclk,
