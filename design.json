@@ -64,14 +64,50 @@
   "bench": {
     "top": "jtx_link_tb",
     "files": [
+      "tb/jtx_tb_rs_pkg.sv",
       "tb/jtx_link_tb.sv"
     ],
-    "inc": [],
-    "data": [],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tb/jtx_tb_settings.svh",
+      "tb/jtx_tb_source.svh",
+      "tb/jtx_tb_axi.svh",
+      "tb/jtx_tb_receiver.svh",
+      "tb/jtx_tb_common.svh",
+      "tb/jtx_tb_tests.svh",
+      "tb/jtx_tb_tests_control.svh",
+      "tb/jtx_tb_tests_reset.svh",
+      "tests/cases/kat_workload.meta",
+      "tests/cases/kat_workload.stim.hex",
+      "tests/cases/kat_workload.lanes.hex",
+      "tests/cases/kat_fill.meta",
+      "tests/cases/kat_fill.stim.hex",
+      "tests/cases/kat_fill.lanes.hex",
+      "tests/cases/kat_control.meta",
+      "tests/cases/kat_control.stim.hex",
+      "tests/cases/kat_control.lanes.hex",
+      "tests/cases/kat_sysref.meta",
+      "tests/cases/kat_sysref.stim.hex",
+      "tests/cases/kat_sysref.lanes.hex",
+      "tests/cases/rs_codeword.hex",
+      "tests/cases/rs_codeword_flipped.hex"
+    ],
     "seconds": 40,
     "timescale": "1ps/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +wphase=300",
+      "+test=latency +wphase=700",
+      "+test=kat +wphase=450",
+      "+test=registers +wphase=100",
+      "+test=sysref +wphase=850",
+      "+test=fill +wphase=200",
+      "+test=patterns +wphase=600",
+      "+test=reset_lclk +wphase=40",
+      "+test=reset_dclk +wphase=520",
+      "+test=reset_aclk +wphase=380",
+      "+test=reset_wclk +wphase=760"
     ]
   },
   "spec": "doc/interface.rst",

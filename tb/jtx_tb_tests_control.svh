@@ -1,0 +1,433 @@
+  // COMMIT TIMING
+  // Sends COMMIT so that the slave takes it at lclk edge t, which must be even (an aclk edge).
+  task automatic commit_taken_at(input longint t, output longint taken);
+    at_lclk(t - 1);
+    axi_commit(taken);
+    if (taken != t) begin
+      fail($sformatf("bench: COMMIT taken at lclk %0d, planned for %0d", taken, t));
+    end
+  endtask
+
+  function automatic longint even_at_or_before(input longint n);
+    return n - (n % 2);
+  endfunction
+
+  function automatic longint even_at_or_after(input longint n);
+    return n + (n % 2);
+  endfunction
+
+  // REGISTERS
+  task automatic test_registers();
+    logic [31:0] value;
+    longint      taken;
+    longint      boundary;
+    longint      stop_ps;
+    longint      overdrive_from;
+    int          epoch;
+    settings_t   change;
+    settings_t   first_change;
+
+    // IDENTITY AND RESET VALUES
+    axi_expect(ADDR_ID, {16'h4A54, 8'h01, 8'(lanes)}, "ID");
+    for (int i = 0; i < 5 + 2 * lanes; i++) begin
+      value = (i < 5) ? 32'(ADDR_CONTROL) + 32'(4 * i) : 32'(ADDR_TEST_WORD) + 32'(4 * (i - 5));
+      axi_expect(value[11:0], register_value(reset_settings(), value[11:0]), "reset value");
+    end
+    axi_expect(ADDR_COMMIT, 32'h0, "COMMIT reads 0");
+    axi_expect(ADDR_STATUS, 32'h0, "STATUS after reset");
+    axi_expect(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT after reset");
+
+    // UNLISTED ADDRESSES AND READ-ONLY REGISTERS
+    axi_write(12'h024, 32'hFFFF_FFFF);
+    axi_expect(12'h024, 32'h0, "unlisted address 0x024");
+    axi_write(12'h130, 32'hFFFF_FFFF);
+    axi_expect(12'h130, 32'h0, "unlisted address 0x130");
+    axi_write(ADDR_MARKER + 12'h1, 32'hFFFF_FFFF);
+    axi_expect(ADDR_MARKER + 12'h1, 32'h0, "address 0x00D, not a multiple of four");
+    axi_expect(ADDR_MARKER, reset_settings().marker, "MARKER after a write to 0x00D");
+    axi_expect(12'h0FC, 32'h0, "unlisted address 0x0FC");
+    axi_expect(12'hFFC, 32'h0, "unlisted address 0xFFC");
+    axi_write(ADDR_ID, 32'h0);
+    axi_expect(ADDR_ID, {16'h4A54, 8'h01, 8'(lanes)}, "ID after a write");
+    axi_write(ADDR_DROP_COUNT, 32'h1234_5678);
+    axi_expect(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT after a write");
+
+    // UNUSED BITS AND BYTE STROBES
+    axi_write(ADDR_CONTROL, 32'hFFFF_FFFF);
+    axi_expect(ADDR_CONTROL, {16'h0, 8'(lane_mask), 8'h03}, "CONTROL unused bits");
+    axi_write(ADDR_FILL_CODE, 32'hFFFF_FFFF);
+    axi_expect(ADDR_FILL_CODE, 32'h0000_FFFF, "FILL_CODE unused bits");
+    axi_write(ADDR_LANE_NUMBER, 32'hFFFF_FFFF);
+    axi_expect(ADDR_LANE_NUMBER, 32'(number_mask), "LANE_NUMBER unused bits");
+    axi_write(ADDR_TEST_SELECT, 32'hFFFF_FFFF);
+    axi_expect(ADDR_TEST_SELECT, 32'(select_mask), "TEST_SELECT unused bits");
+    for (int l = 0; l < lanes; l++) begin
+      axi_write(ADDR_TEST_WORD + 12'(8 * l + 4), 32'hFFFF_FFFF);
+      axi_expect(ADDR_TEST_WORD + 12'(8 * l + 4), 32'h0000_00FF, "TEST_WORD_HIGH unused bits");
+    end
+    axi_write_strobe(ADDR_MARKER, 32'h1122_3344, 4'b0101, taken);
+    axi_expect(ADDR_MARKER, register_value(staged, ADDR_MARKER), "MARKER after a write with strobes 0101");
+    axi_write_strobe(ADDR_MARKER, 32'hAABB_CCDD, 4'b1010, taken);
+    axi_expect(ADDR_MARKER, 32'hAA22_CC44, "MARKER after writes with strobes 0101 and 1010");
+    axi_write_strobe(ADDR_TEST_WORD + 12'h008, 32'h5566_7788, 4'b0011, taken);
+    axi_expect(ADDR_TEST_WORD + 12'h008, 32'h0000_7788, "TEST_WORD_LOW of lane 1 after a write with strobes 0011");
+    axi_stage(reset_settings());
+    for (int i = 0; i < 5 + 2 * lanes; i++) begin
+      value = (i < 5) ? 32'(ADDR_CONTROL) + 32'(4 * i) : 32'(ADDR_TEST_WORD) + 32'(4 * (i - 5));
+      axi_expect(value[11:0], register_value(reset_settings(), value[11:0]), "restored value");
+    end
+
+    // RESPONSE BACKPRESSURE
+    // The protocol monitor checks that bvalid and rvalid wait and that the ready outputs stay low.
+    axi_bready = 1'b0;
+    axi_write(ADDR_MARKER, 32'h600D_F00D);
+    at_aclk(aclk_now() + 3);
+    axi_bready = 1'b1;
+    axi_rready = 1'b0;
+    axi_expect(ADDR_MARKER, 32'h600D_F00D, "MARKER under read backpressure");
+    at_aclk(aclk_now() + 3);
+    axi_rready = 1'b1;
+    at_aclk(aclk_now() + 2);
+
+    // READ AND WRITE OF ONE REGISTER IN ONE CYCLE
+    axi_write_and_read(ADDR_MARKER, 32'h0BAD_CAFE, ADDR_MARKER, value, taken);
+    if (value != 32'h600D_F00D) begin
+      fail($sformatf("a read taken with a write of MARKER returns 0x%08h, not the value before the write", value));
+    end
+    axi_expect(ADDR_MARKER, 32'h0BAD_CAFE, "MARKER after the write taken with a read");
+    axi_write(ADDR_MARKER, reset_settings().marker);
+
+    // ALIGNED COMMITS NEAR A BOUNDARY
+    source_start(7, dclk_now() + 4);
+    rx_watch_unaligned();
+    align(next_common_edge(lclk_now() + 40), epoch);
+
+    // Taken nine or ten cycles before B2: fill code and marker change exactly from group 2.
+    first_change = staged;
+    first_change.fill_code = 16'h7FFF;
+    first_change.marker = 32'hC0DE_0001;
+    first_change.lane_number = lane_numbers(3);
+    axi_stage(first_change);
+    boundary = slot_start(epoch, 2);
+    commit_taken_at(even_at_or_before(boundary - 9), taken);
+    at_lclk(boundary + 20);
+    expect_status(32'h3, "STATUS while the read side waits for the marker of group 2");
+
+    // A second commit while the first is half applied is ignored.
+    change = first_change;
+    change.fill_code = 16'h0000;
+    change.marker = 32'hC0DE_0002;
+    axi_stage(change);
+    at_lclk(boundary + 40);
+    axi_write_and_read(ADDR_COMMIT, 32'h1, ADDR_STATUS, value, taken);
+    if (value != 32'h3) begin
+      fail($sformatf("STATUS read with an ignored commit is 0x%08h, expected 0x3", value));
+    end
+    at_lclk(boundary + marker_offset + 24);
+    expect_status(32'h2, "STATUS after the read side took the change");
+
+    // A write to COMMIT with bit 0 clear commits nothing.
+    boundary = slot_start(epoch, 4);
+    at_lclk(boundary - 30);
+    axi_write_and_read(ADDR_COMMIT, 32'hFFFF_FFFE, ADDR_STATUS, value, taken);
+    lclk_wait(4);
+    expect_status(32'h2, "STATUS after a write to COMMIT with bit 0 clear");
+
+    // Taken one or two cycles after B4: the change waits for group 5. Strobes do not apply to COMMIT.
+    at_lclk(even_at_or_after(boundary + 1) - 1);
+    axi_write_strobe(ADDR_COMMIT, 32'h1, 4'b0000, taken);
+    at_lclk(taken + 2);
+    expect_status(32'h3, "STATUS after a commit");
+
+    // STATUS read in the cycle of a commit returns pending from before it.
+    change.fill_code = 16'h8000;
+    change.marker = 32'hC0DE_0004;
+    change.lane_number = lane_numbers(9);
+    boundary = slot_start(epoch, 7);
+    at_lclk(slot_start(epoch, 5) + marker_offset + 20);
+    axi_stage(change);
+    at_lclk(boundary - 20);
+    axi_write_and_read(ADDR_COMMIT, 32'h1, ADDR_STATUS, value, taken);
+    if (value != 32'h2 || taken > boundary - 9) begin
+      fail($sformatf("STATUS read in the cycle of a commit is 0x%08h, expected 0x2 (pending before the commit)", value));
+    end
+
+    // Taken four cycles before B9: group 9 carries either set, whole.
+    at_lclk(slot_start(epoch, 7) + marker_offset + 20);
+    change.marker = 32'hC0DE_0005;
+    change.fill_code = 16'h0001;
+    axi_stage(change);
+    commit_taken_at(even_at_or_before(slot_start(epoch, 9) - 4), taken);
+
+    // W1C STICKY BITS
+    // Ten beats in ten break the source rule. Where a slot carries fewer samples than arrive,
+    // they must overflow the sample FIFO, and elsewhere every sample must still arrive.
+    at_lclk(slot_start(epoch, 10) + 10);
+    overdrive_from = longint'($time);
+    if (overflow_possible()) begin
+      lose_window(overdrive_from - 20 * LCLK_PS, overdrive_from + (2 * slot + 20) * LCLK_PS);
+    end
+    source_rule_kept = 1'b0;
+    source_start(10, dclk_now() + 1);
+    lclk_wait(2 * slot);
+    source_start(7, dclk_now() + 1);
+    lclk_wait(20);
+    expect_status(overflow_possible() ? 32'hA : 32'h2, "STATUS after ten beats in ten");
+    axi_write(ADDR_STATUS, 32'h0000_0007);
+    lclk_wait(16);
+    expect_status(overflow_possible() ? 32'hA : 32'h2, "STATUS after writing 1 to every bit but overflow");
+    axi_write_strobe(ADDR_STATUS, 32'h0000_0008, 4'b0000, taken);
+    lclk_wait(16);
+    expect_status(32'h2, "STATUS after clearing overflow");
+
+    // END
+    at_lclk(slot_start(epoch, 14));
+    source_stop();
+    stop_ps = longint'($time);
+    lclk_wait(2 * slot + 40);
+    expect_delivered(stop_ps, "registers");
+    expect_drop_count(0, stop_ps, "registers");
+    report_traffic();
+  endtask
+
+  // SYSREF
+  task automatic test_sysref();
+    int        epoch;
+    int        next_epoch;
+    longint    e;
+    longint    late;
+    longint    stop_ps;
+    settings_t change;
+
+    // LATE FIRST EDGE
+    source_start(9, dclk_now() + 2);
+    rx_watch_unaligned();
+    e = next_common_edge(lclk_now() + 420);
+    at_lclk(e - 80);
+    expect_status(32'h0, "STATUS before the first sysref edge");
+    expect_drop_count(0, FOREVER_PS, "before the first sysref edge");
+    align(e, epoch);
+    lclk_wait(12);
+    expect_status(32'h2, "STATUS after the first sysref edge");
+
+    // ON TIME, THEN LATE WITH REALIGN OFF
+    sysref_at(e + 6 * slot);
+    at_lclk(e + 6 * slot + 20);
+    expect_status(32'h2, "STATUS after an on-time sysref edge");
+    late = e + 12 * slot + 400;
+    sysref_at(late);
+    at_lclk(late + 16);
+    expect_status(32'h6, "STATUS after a misaligned edge");
+    axi_write(ADDR_STATUS, 32'h4);
+    lclk_wait(16);
+    expect_status(32'h2, "STATUS after clearing sysref_error");
+
+    // LATE WITH REALIGN ON
+    change = staged;
+    change.realign = 1'b1;
+    at_lclk(slot_start(epoch, group_now(epoch) + 1) + 20);
+    axi_stage(change);
+    axi_commit(stop_ps);
+    // The edge falls 60 cycles into the write slot of group k. Groups k - 1 (cut in its read
+    // slot) and k (never sent) are lost, with every beat taken after B(k-1) + 1 up to E + 1.
+    late = slot_start(epoch, group_now(epoch) + 6) + 60;
+    sysref_at(late);
+    lose_window((late - 59 - slot - 16) * LCLK_PS, (late - 59 - slot) * LCLK_PS);
+    add_lost((late - 59 - slot) * LCLK_PS + 1, (late + 1) * LCLK_PS);
+    at_lclk(late);
+    change = force_at_lclk(late);
+    next_epoch = start_epoch(late, change);
+    rx_cut_epoch = next_epoch;
+    rx_cut_ps = (late + 1) * LCLK_PS + rx_delay_ps;
+    lclk_wait(16);
+    expect_status(32'h6, "STATUS after a realignment");
+    at_lclk(epoch_b0[next_epoch] + marker_offset + 4 * slot + 20);
+    if (rx_epoch != next_epoch || rx_state != RX_LOCKED) begin
+      fail("the receiver did not find group 0 of the realignment");
+    end
+
+    // END
+    source_stop();
+    stop_ps = longint'($time);
+    lclk_wait(2 * slot + 40);
+    expect_delivered(stop_ps, "sysref");
+    expect_drop_count(0, stop_ps, "sysref");
+    report_traffic();
+  endtask
+
+  // FILL
+  // Lower rates, so that every group carries fill, and real samples equal to each fill code.
+  task automatic test_fill();
+    int        epoch;
+    longint    stop_ps;
+    settings_t change;
+    source_special_percent = 12;
+    special_values[0] = 16'h8000;
+    special_values[1] = 16'h7FFF;
+    special_values[2] = 16'h0000;
+    special_values[3] = 16'h0001;
+    source_start(5, dclk_now() + 2);
+    rx_watch_unaligned();
+    align(next_common_edge(lclk_now() + 40), epoch);
+
+    change = staged;
+    change.fill_code = 16'h7FFF;
+    at_lclk(slot_start(epoch, 3) - 60);
+    commit_at(change, slot_start(epoch, 3) - 40, stop_ps);
+    at_lclk(slot_start(epoch, 3));
+    source_start(7, dclk_now() + 1);
+
+    change.fill_code = 16'h0000;
+    at_lclk(slot_start(epoch, 6) - 60);
+    commit_at(change, slot_start(epoch, 6) - 40, stop_ps);
+    at_lclk(slot_start(epoch, 6));
+    source_start(8, dclk_now() + 1);
+
+    change.fill_code = 16'h8000;
+    at_lclk(slot_start(epoch, 9) - 60);
+    commit_at(change, slot_start(epoch, 9) - 40, stop_ps);
+    at_lclk(slot_start(epoch, 9));
+    source_start(6, dclk_now() + 1);
+
+    at_lclk(slot_start(epoch, 12));
+    source_stop();
+    stop_ps = longint'($time);
+    lclk_wait(2 * slot + 40);
+    expect_delivered(stop_ps, "fill");
+    expect_drop_count(0, stop_ps, "fill");
+    expect_status(32'h2, "STATUS after the fill run");
+    report_traffic();
+  endtask
+
+  // TEST PATTERNS, LANE AND LINK ENABLES
+  logic [39:0] prbs_word [64];
+
+  function automatic void prbs_table();
+    logic [0:40*64-1] sequence_bits;
+    for (int n = 0; n < 40 * 64; n++) begin
+      sequence_bits[n] = (n < 31) ? 1'b1 : sequence_bits[n - 31] ^ sequence_bits[n - 28];
+    end
+    for (int w = 0; w < 64; w++) begin
+      prbs_word[w] = sequence_bits[40 * w +: 40];
+    end
+  endfunction
+
+  task automatic test_patterns();
+    int          epoch;
+    longint      stop_ps;
+    longint      taken;
+    longint      restart_ps;
+    int          found;
+    int          prbs_group;
+    logic [39:0] first_word;
+    settings_t   change;
+
+    prbs_table();
+    if (prbs_word[0] != 40'hFF_FFFF_FE00) begin
+      fail($sformatf("bench PRBS31 word 0 is 0x%010h", prbs_word[0]));
+    end
+
+    // PATTERNS WHILE UNALIGNED
+    // Lane 0 PRBS31, lane 1 its test word, lane 2 zeros, lane 3 data.
+    rx_watch_unaligned();
+    change = staged;
+    change.test_select = '0;
+    change.test_select[5:0] = 6'b11_10_01;
+    change.test_word[40*1 +: 40] = 40'h5A_C3A5_0F96;
+    change.test_word[40*2 +: 40] = 40'hFF_FFFF_FFFF;
+    axi_stage(change);
+    axi_commit(taken);
+    rx_quiet_until_ps = (taken + 24) * LCLK_PS;
+    lclk_wait(80);
+    if (prbs_words < 40 || test_words_seen < 40) begin
+      fail("lanes 0 and 1 do not show their patterns while the link is unaligned");
+    end
+
+    // ALIGNED, THREE PATTERN lanes
+    source_start(9, dclk_now() + 2);
+    align(next_common_edge(lclk_now() + 30), epoch);
+
+    // Groups 0 and 1 cannot be decoded, so their samples are not checked.
+    lose_window((epoch_b0[epoch] + 1) * LCLK_PS + 1, (slot_start(epoch, 2) + 1) * LCLK_PS);
+    change.test_select = '0;
+    commit_at(change, slot_start(epoch, 2) - 40, taken);
+
+    // LANE 2 DISABLED IN GROUPS 4 AND 5, ITS TEST WORD SELECTED
+    change.lane_enable = lane_mask & ~MAX_LANES'(4);
+    change.test_select = '0;
+    change.test_select[5:4] = 2'd2;
+    at_lclk(slot_start(epoch, 2) + marker_offset + 20);
+    commit_at(change, slot_start(epoch, 4) - 40, taken);
+    lose_window((slot_start(epoch, 4) - 15) * LCLK_PS, (slot_start(epoch, 6) + 1) * LCLK_PS);
+
+    // LINK DISABLED IN GROUPS 6 AND 7
+    change.lane_enable = lane_mask;
+    change.test_select = '0;
+    change.link_enable = 1'b0;
+    at_lclk(slot_start(epoch, 4) + marker_offset + 20);
+    commit_at(change, slot_start(epoch, 6) - 40, taken);
+    change.link_enable = 1'b1;
+    at_lclk(slot_start(epoch, 6) + marker_offset + 20);
+    commit_at(change, slot_start(epoch, 8) - 40, taken);
+    at_lclk(slot_start(epoch, 11));
+    source_stop();
+    stop_ps = longint'($time);
+    lclk_wait(2 * slot + 40);
+    expect_delivered(stop_ps, "patterns");
+    expect_drop_count(0, stop_ps, "patterns");
+    if (rx_groups_zero != 2) begin
+      fail($sformatf("%0d groups sent as zeros, expected 2", rx_groups_zero));
+    end
+
+    // PRBS ON EVERY LANE
+    // Lanes 1 to 3 were not selected before, so equal words show that every generator kept running.
+    change.test_select = {MAX_LANES{2'b01}} & select_mask;
+    prbs_group = group_now(epoch) + 2;
+    commit_at(change, slot_start(epoch, prbs_group) - 40, taken);
+    at_lclk(slot_start(epoch, prbs_group) + marker_offset + 20);
+    for (int j = 0; j < 40; j++) begin
+      lclk_wait(1);
+      for (int l = 1; l < lanes; l++) begin
+        if (rx_last_words[l] != rx_last_words[0]) begin
+          fail($sformatf("lane %0d PRBS word 0x%010h differs from lane 0 0x%010h", l, rx_last_words[l],
+                         rx_last_words[0]));
+        end
+      end
+    end
+
+    // PRBS RESTART
+    // After an lclk reset the first PRBS word on the lanes is early in the sequence.
+    rx_stop();
+    assert_resets(1'b1, 1'b0, 1'b0, 1'b0);
+    end_epoch(longint'($time));
+    lclk_wait(10);
+    if (lane_data != '0) begin
+      fail("lanes are not zero ten cycles into an lclk reset");
+    end
+    release_resets();
+    restart_ps = longint'($time);
+    found = -1;
+    first_word = '0;
+    for (int j = 0; j < 40 && first_word == '0; j++) begin
+      wait_until(((longint'($time) - wclk_phase_ps) / WCLK_PS + 1) * WCLK_PS + wclk_phase_ps + SETTLE_PS);
+      first_word = lane_data[39:0];
+      if (first_word != '0) begin
+        for (int l = 1; l < lanes; l++) begin
+          if (lane_data[40*l +: 40] != first_word) begin
+            fail("PRBS lanes differ after an lclk reset");
+          end
+        end
+      end
+    end
+    for (int w = 0; w < 64; w++) begin
+      if (first_word == prbs_word[w] && found < 0) begin
+        found = w;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("first PRBS word after an lclk reset is 0x%010h, not among words 0 to 63", first_word));
+    end else begin
+      $display("PRBS word %0d is the first on the lanes after the lclk reset", found);
+    end
+    report_traffic();
+  endtask

@@ -1,0 +1,275 @@
+  // COMMON START
+  // Traffic from before the first sysref edge, aligned at a common edge.
+  task automatic start_link(input int beats, output int epoch);
+    source_start(beats, dclk_now() + 2);
+    rx_watch_unaligned();
+    align(next_common_edge(lclk_now() + 40), epoch);
+  endtask
+
+  task automatic finish_traffic(input longint from_ps, input string what);
+    longint stop_ps;
+    source_stop();
+    stop_ps = longint'($time);
+    lclk_wait(2 * slot + 40);
+    expect_delivered(stop_ps, what);
+    expect_drop_count(from_ps, stop_ps, what);
+    report_traffic();
+  endtask
+
+  // Commits the target 40 cycles before the write slot of the group after next.
+  task automatic commit_soon(input int epoch, input settings_t target, output int group);
+    longint taken;
+    group = group_now(epoch) + 2;
+    commit_at(target, slot_start(epoch, group) - 40, taken);
+  endtask
+
+  // LCLK RESET ALONE
+  // The settings in force after the reset are those of the pending copy.
+  task automatic lclk_reset_round(inout int epoch, input settings_t expected, input logic commit_first, input string what);
+    longint reset_at;
+    longint reset_slot;
+    longint taken;
+    longint release_at;
+    longint misaligned;
+    logic [31:0] value;
+
+    // STICKY ERROR TO BE CLEARED
+    misaligned = slot_start(epoch, group_now(epoch) + 1) + 40;
+    sysref_at(misaligned);
+    at_lclk(misaligned + 16);
+    axi_read(ADDR_STATUS, value);
+    if (value[STATUS_SYSREF_ERROR] !== 1'b1) begin
+      fail({what, ": a misaligned sysref edge did not set sysref_error"});
+    end
+
+    // RESET IN MID-GROUP
+    // With commit_first the staged set is committed 40 cycles before the reset, so it is still pending.
+    reset_slot = slot_start(epoch, group_now(epoch) + 1);
+    if (commit_first) begin
+      at_lclk(reset_slot + 19);
+      axi_commit(taken);
+    end
+    at_lclk(reset_slot + 60);
+    reset_at = lclk_now();
+    rx_stop();
+    lose_window((reset_at - 3 * slot - 20) * LCLK_PS, reset_at * LCLK_PS);
+    lose_window_counted(reset_at * LCLK_PS + 1, (reset_at + 12) * LCLK_PS, 1'b1);
+    assert_resets(1'b1, 1'b0, 1'b0, 1'b0);
+    end_epoch(reset_at * LCLK_PS);
+    lclk_wait(12);
+    if (lane_data != '0) begin
+      fail({what, ": lanes are not zero during an lclk reset"});
+    end
+    axi_expect(ADDR_STATUS, 32'h0, {what, ": STATUS during an lclk reset"});
+    release_resets();
+    release_at = lclk_now();
+    pending = 1'b0;
+    unaligned_force = pending_copy;
+    if (pending_copy != expected) begin
+      $display("BENCH FAIL: bench pending copy differs from the expected settings (%s)", what);
+      error_count++;
+    end
+
+    // SYSREF IN THE FIRST CYCLE AFTER THE RESET
+    rx_watch_unaligned();
+    rx_quiet_until_ps = (release_at + 4) * LCLK_PS;
+    align(release_at + 4, epoch);
+    lclk_wait(12);
+    axi_expect(ADDR_STATUS, 32'h2, {what, ": STATUS after realignment"});
+    at_lclk(slot_start(epoch, 3) + marker_offset + 20);
+    if (rx_state != RX_LOCKED || rx_epoch != epoch) begin
+      fail({what, ": lanes did not return after the lclk reset"});
+    end
+  endtask
+
+  task automatic test_reset_lclk();
+    int        epoch;
+    int        group;
+    settings_t first;
+    settings_t second;
+    settings_t third;
+    start_link(9, epoch);
+
+    first = reset_settings();
+    first.marker = 32'hA0A0_0001;
+    first.fill_code = 16'h7FFF;
+    first.lane_number = lane_numbers(1);
+    second = first;
+    second.marker = 32'hB0B0_0002;
+    second.fill_code = 16'h0000;
+    third = second;
+    third.marker = 32'hC0C0_0003;
+    third.lane_number = lane_numbers(0);
+
+    // ONE COMMIT, SECOND SET STAGED
+    commit_soon(epoch, first, group);
+    at_lclk(slot_start(epoch, group) + marker_offset + 20);
+    axi_stage(second);
+    lclk_reset_round(epoch, first, 1'b0, "lclk reset after one commit");
+    axi_expect(ADDR_MARKER, second.marker, "staged MARKER after an lclk reset");
+
+    // TWO COMMITS, THIRD SET STAGED
+    commit_soon(epoch, second, group);
+    at_lclk(slot_start(epoch, group) + marker_offset + 20);
+    axi_stage(third);
+    lclk_reset_round(epoch, second, 1'b0, "lclk reset after two commits");
+
+    // THREE COMMITS, THE LAST STILL PENDING AT THE RESET
+    lclk_reset_round(epoch, third, 1'b1, "lclk reset with a commit pending");
+    finish_traffic(0, "lclk resets");
+  endtask
+
+  // DCLK RESET ALONE
+  task automatic test_reset_dclk();
+    int     epoch;
+    longint overdrive_from;
+    longint reset_at_ps;
+    longint release_ps;
+    longint next_start;
+    start_link(9, epoch);
+
+    // OVERFLOW, TO BE CLEARED BY THE RESET
+    at_lclk(slot_start(epoch, 2) + 10);
+    overdrive_from = longint'($time);
+    if (overflow_possible()) begin
+      lose_window(overdrive_from - 20 * LCLK_PS, overdrive_from + (2 * slot + 20) * LCLK_PS);
+    end
+    source_rule_kept = 1'b0;
+    source_start(10, dclk_now() + 1);
+    lclk_wait(2 * slot);
+    source_start(9, dclk_now() + 1);
+    lclk_wait(20);
+    expect_status(overflow_possible() ? 32'hA : 32'h2, "STATUS after ten beats in ten");
+
+    // RESET IN MID-GROUP, BEATS ON EVERY CYCLE PATTERN
+    at_lclk(slot_start(epoch, 5) + 50);
+    reset_at_ps = longint'($time);
+    lose_window(reset_at_ps - 24 * LCLK_PS, reset_at_ps + 5 * LCLK_PS);
+    assert_resets(1'b0, 1'b1, 1'b0, 1'b0);
+    at_dclk(dclk_now() + 8);
+    release_resets();
+    release_ps = longint'($time);
+    add_lost(reset_at_ps + 5 * LCLK_PS, release_ps);
+    next_start = slot_start(epoch, group_at_lclk(epoch, lclk_now() + 5) + 1);
+    add_unsure(release_ps, (next_start + 1) * LCLK_PS);
+    lclk_wait(10);
+    expect_status(32'h2, "STATUS after a dclk reset");
+    expect_drop_count(release_ps, FOREVER_PS, "after a dclk reset");
+    at_lclk(slot_start(epoch, 9));
+    finish_traffic(release_ps, "dclk reset");
+  endtask
+
+  // ACLK RESET ALONE
+  // A write and a read wait at the port through the reset and must be taken after it.
+  task automatic aclk_reset_round(input int epoch, input string what);
+    logic [31:0] value;
+    longint      taken;
+    longint      release_lclk;
+    at_lclk(slot_start(epoch, group_now(epoch) + 1) + 50);
+    assert_resets(1'b0, 1'b0, 1'b1, 1'b0);
+    reset_bench_copies();
+    at_aclk(aclk_now() + 5);
+    fork
+      begin
+        axi_write_and_read(ADDR_MARKER, 32'h1357_9BDF, ADDR_STATUS, value, taken);
+      end
+      begin
+        at_aclk(aclk_now() + 6);
+        release_resets();
+        release_lclk = lclk_now();
+      end
+    join
+    if (taken > release_lclk + 10) begin
+      fail($sformatf("%s: write waiting through the reset taken %0d lclk cycles after the release", what,
+                     taken - release_lclk));
+    end
+    if (value != 32'h2) begin
+      fail($sformatf("%s: STATUS read waiting through the reset is 0x%08h, expected 0x2", what, value));
+    end
+    for (int i = 0; i < 5 + 2 * lanes; i++) begin
+      value = (i < 5) ? 32'(ADDR_CONTROL) + 32'(4 * i) : 32'(ADDR_TEST_WORD) + 32'(4 * (i - 5));
+      axi_expect(value[11:0], register_value(staged, value[11:0]), {what, ": staged value"});
+    end
+    expect_status(32'h2, {what, ": STATUS"});
+  endtask
+
+  task automatic test_reset_aclk();
+    int        epoch;
+    int        group;
+    settings_t change;
+    start_link(8, epoch);
+
+    // ONE COMMIT BEFORE THE RESET
+    change = reset_settings();
+    change.marker = 32'hA5A5_0001;
+    change.fill_code = 16'h7FFF;
+    commit_soon(epoch, change, group);
+    at_lclk(slot_start(epoch, group) + marker_offset + 20);
+    aclk_reset_round(epoch, "aclk reset after one commit");
+    at_lclk(slot_start(epoch, group_now(epoch) + 3));
+
+    // TWO COMMITS BEFORE THE RESET
+    change = staged;
+    change.fill_code = 16'h0000;
+    commit_soon(epoch, change, group);
+    at_lclk(slot_start(epoch, group) + marker_offset + 20);
+    aclk_reset_round(epoch, "aclk reset after two commits");
+    at_lclk(slot_start(epoch, group_now(epoch) + 3));
+
+    // THIRD COMMIT AFTER THE RESETS
+    change = staged;
+    change.marker = 32'hA5A5_0003;
+    change.lane_number = lane_numbers(7);
+    commit_soon(epoch, change, group);
+    at_lclk(slot_start(epoch, group + 2));
+    finish_traffic(0, "aclk resets");
+  endtask
+
+  // WCLK RESET ALONE
+  task automatic test_reset_wclk();
+    int     epoch;
+    int     first_lost;
+    int     next_group;
+    longint reset_at;
+    longint release_at;
+    logic [40*MAX_LANES-1:0] previous;
+    start_link(9, epoch);
+
+    at_lclk(slot_start(epoch, 4) + 60);
+    reset_at = lclk_now();
+    rx_stop();
+    assert_resets(1'b0, 1'b0, 1'b0, 1'b1);
+    lclk_wait(4);
+    for (int j = 0; j < 8; j++) begin
+      lclk_wait(1);
+      if (lane_data != '0) begin
+        fail("lanes are not zero during a wclk reset");
+      end
+    end
+    release_resets();
+    release_at = lclk_now();
+
+    // The lanes return at a later marker with the same delay. Until the lane FIFOs restart they
+    // send zeros, and after it the live words, so a data word never repeats on every lane.
+    first_lost = group_at_lclk(epoch, reset_at - marker_offset - 16);
+    next_group = group_at_lclk(epoch, release_at - marker_offset) + 1;
+    lose_window(slot_start(epoch, first_lost) * LCLK_PS - 16 * LCLK_PS, slot_start(epoch, next_group + 2) * LCLK_PS);
+    rx_search(epoch, next_group, next_group + 1, 1'b0, marker_pins_ps(epoch, next_group + 1) + 2 * WCLK_PS);
+    previous = '0;
+    for (int j = 0; j < 2 * slot; j++) begin
+      wait_until(((longint'($time) - wclk_phase_ps) / WCLK_PS + 1) * WCLK_PS + wclk_phase_ps + SETTLE_PS);
+      if (j == 0 && lane_data != '0) begin
+        fail("lanes are not zero in the first wclk cycle after the reset");
+      end
+      if (lane_data != '0 && lane_data == previous) begin
+        fail($sformatf("lanes repeat the word %060h after the wclk reset", lane_data));
+      end
+      previous = lane_data;
+    end
+    at_lclk(slot_start(epoch, next_group + 5));
+    if (rx_state != RX_LOCKED) begin
+      fail("lanes did not return after the wclk reset");
+    end
+    expect_status(32'h2, "STATUS after a wclk reset");
+    finish_traffic(0, "wclk reset");
+  endtask
