@@ -107,7 +107,7 @@ Throughput is one group of 1285 samples every 89 cycles, so the lanes carry 259.
 Sample FIFO depth
 -----------------
 
-The mapper takes every available sample at each position, so the FIFO holds only what arrives while the mapper needs little: the ten-symbol chunk at the start of each codeword and the idle position at the end of the group. The model's search over every phase of the nine-in-ten pattern and of the slot found at most 2 beats waiting from availability to their last take, or 3 counted from the ``dclk`` edge after capture. Six entries leave three beats of margin, and an overflow drops the beat and sets a sticky status bit.
+The mapper takes every available sample at each position, so the FIFO holds only what arrives while the mapper needs little: the ten-symbol chunk at the start of each codeword and the idle position at the end of the group. The model's search over every phase of the nine-in-ten pattern and of the slot found at most 2 beats waiting from availability to their last take, or 3 counted from the ``dclk`` edge after capture. Six entries leave three beats of margin, and an overflow drops the beat and sets a sticky status bit. With six lanes the mapper can take up to 15 samples a cycle while at most 10.7 arrive even at ten beats in ten, so the FIFO cannot fill and the overflow bit stays 0. It is kept as the guard that the four-lane format needs, and no bench run can set it.
 
 Clocks
 ------

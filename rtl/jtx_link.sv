@@ -1,4 +1,4 @@
-// Four-lane transmit link with RS(528,514) FEC, ping-pong SRAM buffer and observation pass-through.
+// Six-lane transmit link with RS(528,514) FEC, ping-pong SRAM buffer and observation pass-through.
 module jtx_link #(
   parameter int LANES = 6
 ) (
