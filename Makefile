@@ -11,9 +11,12 @@ RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_
 
 YOSYS := yosys
 OPENROAD := openroad -no_init -exit
-FLOW_ENV = BUILD_DIR=$(abspath $(BUILD)) LANES=$(LANES) DESIGN_JSON=$(abspath $(DESIGN_JSON)) SDC_FILE=$(abspath $(SDC_FUNC))
+FLOW_ENV = BUILD_DIR=$(abspath $(BUILD)) LANES=$(LANES) DESIGN_JSON=$(abspath $(DESIGN_JSON)) SDC_FILE=$(abspath $(SDC_FUNC)) \
+  SDC_SHIFT_FILE=$(abspath $(SDC_SHIFT))
 
-.PHONY: synth floorplan scan pdn gpl stitch place cells ci-flow check-floorplan check-floorplan-fault FORCE
+.PHONY: synth floorplan scan pdn gpl stitch place cells ci-flow check-floorplan check-floorplan-fault FORCE \
+  cts repair groute route fill eco gds final views check-clocks check-clocks-fault check-layout \
+  check-layout-fault checks checks-fault
 
 # STAGE INPUTS
 # Each stage runs again when the content of its inputs changes, not their dates: the hash of the
@@ -27,6 +30,14 @@ INPUTS_gpl := flow/place.tcl $(COMMON) $(SDC_FUNC) $(BUILD)/4_pdn.odb
 INPUTS_stitch := flow/stitch.tcl $(COMMON) $(SDC_FUNC) $(BUILD)/5_gpl.odb
 INPUTS_dpl := flow/detail_place.tcl $(COMMON) $(SDC_FUNC) $(BUILD)/6_stitch.odb
 INPUTS_report := flow/report.tcl $(COMMON) $(SDC_FUNC) $(BUILD)/7_dpl.odb
+LAYOUT := $(COMMON) flow/layout_config.tcl flow/layout_setup.tcl
+INPUTS_cts := flow/cts.tcl $(LAYOUT) $(SDC_FUNC) $(BUILD)/7_dpl.odb
+INPUTS_repair := flow/repair.tcl $(LAYOUT) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/8_cts.odb
+INPUTS_groute := flow/global_route.tcl $(LAYOUT) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/9_repair.odb
+INPUTS_fill := flow/fill.tcl $(LAYOUT) $(BUILD)/10_groute.odb
+INPUTS_route := flow/detail_route.tcl $(LAYOUT) $(BUILD)/11_fill.odb
+INPUTS_eco := flow/eco.tcl $(LAYOUT) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/12_route.odb
+INPUTS_gds := flow/gds.py $(BUILD)/final.def
 
 $(BUILD)/stamps/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -41,6 +52,13 @@ $(BUILD)/stamps/gpl.hash: $(BUILD)/4_pdn.odb
 $(BUILD)/stamps/stitch.hash: $(BUILD)/5_gpl.odb
 $(BUILD)/stamps/dpl.hash: $(BUILD)/6_stitch.odb
 $(BUILD)/stamps/report.hash: $(BUILD)/7_dpl.odb
+$(BUILD)/stamps/cts.hash: $(BUILD)/7_dpl.odb
+$(BUILD)/stamps/repair.hash: $(BUILD)/8_cts.odb
+$(BUILD)/stamps/groute.hash: $(BUILD)/9_repair.odb
+$(BUILD)/stamps/fill.hash: $(BUILD)/10_groute.odb
+$(BUILD)/stamps/route.hash: $(BUILD)/11_fill.odb
+$(BUILD)/stamps/eco.hash: $(BUILD)/12_route.odb
+$(BUILD)/stamps/gds.hash: $(BUILD)/final.def
 
 # STAGES
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.hash
@@ -70,6 +88,36 @@ $(BUILD)/reports/timing_summary.txt: $(BUILD)/stamps/report.hash
 	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) $(OPENROAD) flow/report.tcl > $(BUILD)/logs/8_report.log 2>&1 || (tail -5 $(BUILD)/logs/8_report.log; false)
 	cat $@
 
+# The stages after placement run alike: one OpenROAD session from the previous checkpoint.
+define layout_stage
+$(BUILD)/$(1): $(BUILD)/stamps/$(2).hash
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	$(FLOW_ENV) $(OPENROAD) flow/$(3) > $(BUILD)/logs/$(basename $(1)).log 2>&1 || (tail -5 $(BUILD)/logs/$(basename $(1)).log; false)
+endef
+$(eval $(call layout_stage,8_cts.odb,cts,cts.tcl))
+$(eval $(call layout_stage,9_repair.odb,repair,repair.tcl))
+$(eval $(call layout_stage,10_groute.odb,groute,global_route.tcl))
+$(eval $(call layout_stage,11_fill.odb,fill,fill.tcl))
+$(eval $(call layout_stage,12_route.odb,route,detail_route.tcl))
+
+# The ECO stage writes the final database and its DEF, from which the GDS is streamed.
+$(BUILD)/final.def: $(BUILD)/stamps/eco.hash
+	$(FLOW_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/13_eco.log 2>&1 || (tail -5 $(BUILD)/logs/13_eco.log; false)
+
+$(BUILD)/final.gds: $(BUILD)/stamps/gds.hash
+	BUILD_DIR=$(abspath $(BUILD)) $(PYTHON_EXE) flow/gds.py > $(BUILD)/logs/14_gds.log 2>&1 || (tail -5 $(BUILD)/logs/14_gds.log; false)
+
+# HAND-OFF VIEWS
+# GDS, LEF, netlist and the functional SDC as resolved on the final tree, with Liberty and SPEF for each corner.
+$(BUILD)/views/jtx_link.lef: $(BUILD)/final.gds flow/views.tcl
+	@mkdir -p $(BUILD)/views
+	for corner in SS TT FF; do \
+	  CORNER=$$corner $(FLOW_ENV) $(OPENROAD) flow/views.tcl > $(BUILD)/logs/15_views_$$corner.log 2>&1 \
+	    || (tail -5 $(BUILD)/logs/15_views_$$corner.log; false) || exit 1; \
+	done
+	cp $(BUILD)/final.gds $(BUILD)/views/jtx_link.gds
+	cp $(SDC_SHIFT) $(BUILD)/views/jtx_link.shift.sdc
+
 # TARGETS
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -78,6 +126,14 @@ pdn: $(BUILD)/4_pdn.odb
 gpl: $(BUILD)/5_gpl.odb
 stitch: $(BUILD)/6_stitch.odb
 place: $(BUILD)/reports/timing_summary.txt
+cts: $(BUILD)/8_cts.odb
+repair: $(BUILD)/9_repair.odb
+groute: $(BUILD)/10_groute.odb
+fill: $(BUILD)/11_fill.odb
+route: $(BUILD)/12_route.odb
+eco final: $(BUILD)/final.def
+gds: $(BUILD)/final.gds
+views: $(BUILD)/views/jtx_link.lef
 
 cells:
 	$(MAKE) synth LANES=4
@@ -96,4 +152,69 @@ check-floorplan-fault: $(BUILD)/6_stitch.odb
 	grep -F 'FAIL obs_in[5] and obs_out[5] are at different heights' $(BUILD)/logs/check_fault.log
 	grep -F 'is turned R180' $(BUILD)/logs/check_fault.log
 
+# Clock insertion and skew of the final database, one session for each corner.
+check-clocks: $(BUILD)/final.def
+	@status=0; for corner in SS TT FF; do \
+	  CORNER=$$corner CHECK_DB=$(BUILD)/final.odb $(FLOW_ENV) $(OPENROAD) scripts/check_clocks.tcl \
+	    > $(BUILD)/logs/check_clocks_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(SS|TT|FF) |^FAIL|^PASS|^Error' $(BUILD)/logs/check_clocks_$$corner.log; \
+	done; exit $$status
+
+# The check must fail on a database with aclk padded past the window and one wclk leaf delayed.
+check-clocks-fault: $(BUILD)/final.def
+	CHECK_DB=$(BUILD)/final.odb FAULT_DB=$(BUILD)/clock_fault.odb $(OPENROAD) tests/cases/clock_fault.tcl > $(BUILD)/logs/clock_fault.log 2>&1
+	! CORNER=SS CHECK_DB=$(BUILD)/clock_fault.odb $(FLOW_ENV) $(OPENROAD) scripts/check_clocks.tcl > $(BUILD)/logs/check_clock_fault.log 2>&1
+	grep -E 'FAIL aclk mean insertion .* is outside 330 to 350 ps' $(BUILD)/logs/check_clock_fault.log
+	grep -E 'FAIL wclk skew .* is above 80 ps' $(BUILD)/logs/check_clock_fault.log
+	grep -E 'FAIL lclk, dclk and aclk mean insertions at SS lie .* apart' $(BUILD)/logs/check_clock_fault.log
+
+# Hold-fix area, SLVT share, outline, utilization and instance count of the final database.
+check-layout: $(BUILD)/final.def
+	CHECK_DB=$(BUILD)/final.odb $(FLOW_ENV) $(OPENROAD) scripts/check_layout.tcl > $(BUILD)/logs/check_layout.log 2>&1 \
+	  || (grep -v '^\[' $(BUILD)/logs/check_layout.log; false)
+	grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $(BUILD)/logs/check_layout.log
+
+# The check must fail on a database stretched to 3:1, with extra hold-fix buffers and low-Vt cells made SLVT.
+check-layout-fault: $(BUILD)/final.def
+	CHECK_DB=$(BUILD)/final.odb FAULT_DB=$(BUILD)/layout_fault.odb $(OPENROAD) tests/cases/layout_fault.tcl > $(BUILD)/logs/layout_fault.log 2>&1
+	! CHECK_DB=$(BUILD)/layout_fault.odb $(FLOW_ENV) $(OPENROAD) scripts/check_layout.tcl > $(BUILD)/logs/check_layout_fault.log 2>&1
+	grep -E 'FAIL hold-fix cells take .* above 8%' $(BUILD)/logs/check_layout_fault.log
+	grep -E 'FAIL SLVT cells are .* above 28%' $(BUILD)/logs/check_layout_fault.log
+	grep -E 'FAIL die is 3.000 times as wide as tall' $(BUILD)/logs/check_layout_fault.log
+	grep -E 'FAIL utilization .* is not within 5 points' $(BUILD)/logs/check_layout_fault.log
+
+checks: check-clocks check-layout
+checks-fault: check-clocks-fault check-layout-fault
+
 ci-flow: $(BUILD)/6_stitch.odb check-floorplan check-floorplan-fault
+
+# PROJECT CHECKS
+CHECK_DIR := build/checks
+SCAN_DB ?= $(BUILD)/7_dpl.odb
+SCAN_REPORT ?= $(BUILD)/reports/scan_chains.txt
+
+.PHONY: check-scan check-scan-fault check-x check-x-fault
+
+check-scan: $(SCAN_DB)
+	scripts/scan_shift.sh $(SCAN_DB) $(SCAN_REPORT) $(CHECK_DIR)/scan
+
+# The check must fail on a netlist with chain 3 cut open and one flop of chain 12 bypassed.
+check-scan-fault: $(SCAN_DB)
+	@mkdir -p $(CHECK_DIR)/scan_fault
+	CHECK_DB=$(SCAN_DB) FAULT_DB=$(CHECK_DIR)/scan_fault/fault.odb $(OPENROAD) tests/cases/scan_chain_cut.tcl > $(CHECK_DIR)/scan_fault/fault.log 2>&1
+	! scripts/scan_shift.sh $(CHECK_DIR)/scan_fault/fault.odb $(SCAN_REPORT) $(CHECK_DIR)/scan_fault > $(CHECK_DIR)/scan_fault/check.log 2>&1
+	grep -F 'FAIL chain 3: scan_out is unknown' $(CHECK_DIR)/scan_fault/check.log
+	grep -F 'FAIL chain 12: scan_out follows scan_in[12] after' $(CHECK_DIR)/scan_fault/check.log
+
+check-x:
+	LANES=$(LANES) scripts/xprop.sh . $(CHECK_DIR)/xprop
+
+# The check must fail on the RTL with the reset of axi_bvalid removed.
+check-x-fault:
+	rm -rf $(CHECK_DIR)/xprop_fault_source
+	mkdir -p $(CHECK_DIR)/xprop_fault_source
+	cp -r rtl $(CHECK_DIR)/xprop_fault_source/
+	cp $(DESIGN_JSON) $(CHECK_DIR)/xprop_fault_source/design.json
+	patch -s -p1 -d $(CHECK_DIR)/xprop_fault_source < tests/cases/xprop_no_reset.patch
+	! LANES=$(LANES) scripts/xprop.sh $(CHECK_DIR)/xprop_fault_source $(CHECK_DIR)/xprop_fault > $(CHECK_DIR)/xprop_fault.log 2>&1
+	grep -F -m 1 'axi_bvalid is unknown' $(CHECK_DIR)/xprop_fault.log

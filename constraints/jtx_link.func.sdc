@@ -79,14 +79,20 @@ set_max_delay 888.889 -ignore_clock_latency -from [get_ports wclk_rst_n]
 set_false_path -hold -from [get_ports wclk_rst_n]
 
 # WORD CLOCK CROSSINGS
-# wclk is asynchronous to lclk. Lane words cross from lclk entry registers that the run flag, carried
-# over by a synchronizer, has held still for several wclk cycles, and the reset and run flags cross through
-# synchronizers. Each path is bounded by one wclk period of data delay and has no hold check.
-set_max_delay 888.889 -ignore_clock_latency -from [get_clocks lclk] -to [get_clocks wclk]
-set_false_path -hold -from [get_clocks lclk] -to [get_clocks wclk]
-# Flags back from wclk to lclk: same scheme and bound
-set_max_delay 888.889 -ignore_clock_latency -from [get_clocks wclk] -to [get_clocks lclk]
-set_false_path -hold -from [get_clocks wclk] -to [get_clocks lclk]
+# wclk is asynchronous to lclk, so each crossing is bounded by one wclk period of data delay and has no
+# hold check. The lane words are read from FIFO entries that the run flag, carried over by a
+# synchronizer, has held still for several wclk cycles.
+set lane_entries [get_cells {g_lane*.fifo.entry*_reg}]
+set_max_delay 888.889 -ignore_clock_latency -from $lane_entries -to [get_clocks wclk]
+set_false_path -hold -from $lane_entries -to [get_clocks wclk]
+# Lane run flag into the first stage of its wclk synchronizer: same bound, no hold check
+set lane_run_sync [get_cells {lane_run_crossing.stage1*}]
+set_max_delay 888.889 -ignore_clock_latency -from [get_clocks lclk] -to $lane_run_sync
+set_false_path -hold -from [get_clocks lclk] -to $lane_run_sync
+# wclk reset into the first stage of its lclk synchronizer: same bound, no hold check
+set wclk_reset_sync [get_cells {wclk_reset_crossing.stage1*}]
+set_max_delay 888.889 -ignore_clock_latency -from [get_clocks wclk] -to $wclk_reset_sync
+set_false_path -hold -from [get_clocks wclk] -to $wclk_reset_sync
 
 # SCAN PORTS
 # The chains carry nothing in this mode. Each scan port is held to its chain's clock (chains 0 to 8 on

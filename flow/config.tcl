@@ -2,7 +2,7 @@
 set design_name jtx_link
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
-set thread_count 4
+set thread_count 8
 
 # The first flavour gives the flops, ties and clock buffers.
 set vt_flavours {L R SL}

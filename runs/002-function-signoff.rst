@@ -1,7 +1,7 @@
 Run 002: functional sign-off on the six-lane RTL
 ================================================
 
-``signoff run signoff/jtx_link.toml --only lock,design,bench,coverage,mutants`` on the RTL and bench of commit 3db2b25 (eleven bench runs, six lanes).
+``signoff run signoff/jtx_link.toml --only lock,design,bench,coverage,mutants`` on the RTL and bench of commit 21d7aad (eleven bench runs, six lanes).
 
 .. code-block:: text
 
