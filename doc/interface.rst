@@ -283,4 +283,4 @@ In functional mode ``obs_out`` equals ``obs_in`` two ``dclk`` cycles earlier, wh
 Scan
 ----
 
-With ``test_mode`` high every register is clocked by ``sclk`` through its own domain's clock mux and tree, and with ``scan_en`` high the sixteen chains shift from ``scan_in`` to ``scan_out``. Chains are built per clock domain: nine on ``lclk``, five on ``dclk``, one on ``aclk`` and one on ``wclk``. The chains are added after synthesis, so the RTL ties ``scan_out`` low.
+With ``test_mode`` high every register is clocked by ``sclk`` through its own domain's clock mux and tree, and with ``scan_en`` high the sixteen chains shift from ``scan_in`` to ``scan_out``. In test mode each reset pin drives its domain's reset directly, without the synchronizer, so a tester controls it in every cycle. Chains are built per clock domain: nine on ``lclk``, five on ``dclk``, one on ``aclk`` and one on ``wclk``. The chains are added after synthesis, so the RTL ties ``scan_out`` low.

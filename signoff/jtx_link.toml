@@ -3,10 +3,13 @@ design = "design.json"
 patience = 4
 related_clocks = [["lclk", "dclk", "aclk"]]
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # MODES
 [[mode]]
@@ -27,3 +30,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
+
+# POWER
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

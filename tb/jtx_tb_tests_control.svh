@@ -218,6 +218,14 @@
     sysref_at(late);
     at_lclk(late + 16);
     expect_status(32'h6, "STATUS after a misaligned edge");
+
+    // Ones written to another address, or to STATUS with bit 2 clear, leave the bit set.
+    axi_write(12'h024, 32'hFFFF_FFFF);
+    lclk_wait(16);
+    expect_status(32'h6, "STATUS after a write of ones to the unlisted address 0x024");
+    axi_write(ADDR_STATUS, 32'hFFFF_FFFB);
+    lclk_wait(16);
+    expect_status(32'h6, "STATUS after a write of every bit but 2 to STATUS");
     axi_write(ADDR_STATUS, 32'h4);
     lclk_wait(16);
     expect_status(32'h2, "STATUS after clearing sysref_error");
@@ -312,6 +320,11 @@
     end
   endfunction
 
+  // Distinct on every lane, with ones and zeros in every byte.
+  function automatic logic [39:0] lane_test_word(input int lane);
+    return 40'hA5_965A_C33C ^ {5{8'(8'h11 * lane)}};
+  endfunction
+
   task automatic test_patterns();
     int          epoch;
     longint      stop_ps;
@@ -319,12 +332,38 @@
     longint      restart_ps;
     int          found;
     int          prbs_group;
+    int          words_before;
+    logic [11:0] address;
     logic [39:0] first_word;
     settings_t   change;
 
     prbs_table();
     if (prbs_word[0] != 40'hFF_FFFF_FE00) begin
       fail($sformatf("bench PRBS31 word 0 is 0x%010h", prbs_word[0]));
+    end
+
+    // TEST WORDS OF EVERY LANE
+    // Each lane sends its own test word, then the complement, then zeros, so that every bit of
+    // every word is written, read back and seen at the lane pins both high and low.
+    rx_watch_unaligned();
+    for (int pass = 0; pass < 3; pass++) begin
+      change = staged;
+      change.test_select = {MAX_LANES{2'b10}} & select_mask;
+      for (int l = 0; l < lanes; l++) begin
+        change.test_word[40*l +: 40] = (pass == 0) ? lane_test_word(l) : (pass == 1) ? ~lane_test_word(l) : 40'h0;
+      end
+      axi_stage(change);
+      for (int i = 0; i < 2 * lanes; i++) begin
+        address = ADDR_TEST_WORD + 12'(4 * i);
+        axi_expect(address, register_value(change, address), "test word read back");
+      end
+      axi_commit(taken);
+      rx_quiet_until_ps = (taken + 24) * LCLK_PS;
+      words_before = test_words_seen;
+      lclk_wait(64);
+      if (test_words_seen - words_before < 30 * lanes) begin
+        fail($sformatf("%0d test words checked on the lanes in pass %0d", test_words_seen - words_before, pass));
+      end
     end
 
     // PATTERNS WHILE UNALIGNED
@@ -338,8 +377,9 @@
     axi_stage(change);
     axi_commit(taken);
     rx_quiet_until_ps = (taken + 24) * LCLK_PS;
+    words_before = test_words_seen;
     lclk_wait(80);
-    if (prbs_words < 40 || test_words_seen < 40) begin
+    if (prbs_words < 40 || test_words_seen - words_before < 40) begin
       fail("lanes 0 and 1 do not show their patterns while the link is unaligned");
     end
 
@@ -430,4 +470,130 @@
       $display("PRBS word %0d is the first on the lanes after the lclk reset", found);
     end
     report_traffic();
+    test_scan_clock();
+  endtask
+
+  // TEST MODE
+  // With test_mode high the functional clocks keep running but must reach no register, and sclk
+  // clocks every domain. Its rising edges fall on dclk edges or half-way between them, away from
+  // the cycles where the bench drives obs_in, and the bench drives and samples at falling edges.
+  localparam longint SCLK_HALF_PS = 4995;
+
+  logic [511:0] obs_at_sclk [$];
+
+  task automatic sclk_cycle();
+    #(SCLK_HALF_PS);
+    obs_at_sclk.push_back(obs_in);
+    sclk = 1'b1;
+    #(SCLK_HALF_PS);
+    sclk = 1'b0;
+  endtask
+
+  function automatic logic axi_ready_all();
+    return axi_awready === 1'b1 && axi_wready === 1'b1 && axi_arready === 1'b1;
+  endfunction
+
+  function automatic logic axi_ready_none();
+    return axi_awready === 1'b0 && axi_wready === 1'b0 && axi_arready === 1'b0;
+  endfunction
+
+  // Entered with PRBS31 selected on every lane and the AXI master idle.
+  task automatic test_scan_clock();
+    logic [40*MAX_LANES-1:0] lanes_before;
+    logic [511:0]            obs_before;
+    int                      cycles;
+
+    rx_stop();
+    source_stop();
+    obs_checking = 1'b0;
+    axi_monitor_on = 1'b0;
+
+    // FUNCTIONAL CLOCKS BLOCKED
+    lclk_wait(1);
+    test_mode = 1'b1;
+    lclk_wait(2);
+    lanes_before = lane_data;
+    obs_before = obs_out;
+    axi_araddr = ADDR_ID;
+    axi_arvalid = 1'b1;
+    for (int n = 0; n < 30; n++) begin
+      lclk_wait(1);
+      if (lane_data != lanes_before) begin
+        fail("lanes change in test mode while sclk is stopped");
+      end
+      if (obs_out != obs_before) begin
+        fail("obs_out changes in test mode while sclk is stopped");
+      end
+      if (axi_rvalid !== 1'b0) begin
+        fail("a read is answered in test mode while sclk is stopped");
+      end
+    end
+
+    // EVERY DOMAIN ON SCLK
+    // The read waiting at the port is taken at the first sclk edge. The lanes go on with PRBS31
+    // one word an sclk cycle, and obs_out follows obs_in through both stages on sclk.
+    wait_until((longint'($time) / DCLK_PS + 2) * DCLK_PS + DCLK_PS / 2 - SCLK_HALF_PS);
+    obs_at_sclk.delete();
+    sclk_cycle();
+    axi_arvalid = 1'b0;
+    if (axi_rvalid !== 1'b1 || axi_rdata !== {16'h4A54, 8'h01, 8'(lanes)}) begin
+      fail($sformatf("read of ID on sclk gives rvalid %b, rdata 0x%08h", axi_rvalid, axi_rdata));
+    end
+    for (int l = 0; l < lanes; l++) begin
+      prbs_bits[l] = 0;
+    end
+    for (int k = 1; k <= 40; k++) begin
+      sclk_cycle();
+      for (int l = 0; l < lanes; l++) begin
+        prbs_check(l, lane_data[40*l +: 40]);
+      end
+      if (obs_out != obs_at_sclk[k - 1]) begin
+        fail($sformatf("obs_out after sclk edge %0d is not obs_in of the edge before", k));
+      end
+    end
+
+    // RESET PINS IN TEST MODE
+    wclk_rst_n = 1'b0;
+    aclk_rst_n = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      sclk_cycle();
+      if (!axi_ready_none()) begin
+        fail("an AXI ready output is high in test mode while aclk_rst_n is low");
+      end
+    end
+    if (lane_data != '0) begin
+      fail("lanes are not zero in test mode while wclk_rst_n is low");
+    end
+    aclk_rst_n = 1'b1;
+    cycles = 0;
+    while (!axi_ready_all() && cycles < 5) begin
+      sclk_cycle();
+      cycles++;
+    end
+    if (!axi_ready_all()) begin
+      fail("AXI ready outputs stay low in test mode five sclk cycles after aclk_rst_n rises");
+    end else begin
+      $display("AXI ready in test mode %0d sclk cycles after aclk_rst_n rises", cycles);
+    end
+
+    // AXI ON SCLK
+    axi_awaddr = ADDR_MARKER;
+    axi_wdata = 32'h5C0A_17E5;
+    axi_wstrb = 4'hF;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    sclk_cycle();
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    if (axi_bvalid !== 1'b1) begin
+      fail("no write response on sclk");
+    end
+    sclk_cycle();
+    axi_araddr = ADDR_MARKER;
+    axi_arvalid = 1'b1;
+    sclk_cycle();
+    axi_arvalid = 1'b0;
+    if (axi_rvalid !== 1'b1 || axi_rdata !== 32'h5C0A_17E5) begin
+      fail($sformatf("MARKER read back on sclk gives rvalid %b, rdata 0x%08h", axi_rvalid, axi_rdata));
+    end
   endtask
