@@ -2,9 +2,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 export TMPDIR := /tmp
 
-LANES ?= 4
+LANES ?= 6
 DESIGN_JSON ?= design.json
-BUILD ?= build/flow$(if $(filter-out 4,$(LANES)),-lanes$(LANES))
+BUILD ?= build/flow$(if $(filter-out 6,$(LANES)),-lanes$(LANES))
 SDC_FUNC := constraints/jtx_link.func.sdc
 SDC_SHIFT := constraints/jtx_link.shift.sdc
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
@@ -95,7 +95,10 @@ $(BUILD)/$(1): $(BUILD)/stamps/$(2).hash
 	$(FLOW_ENV) $(OPENROAD) flow/$(3) > $(BUILD)/logs/$(basename $(1)).log 2>&1 || (tail -5 $(BUILD)/logs/$(basename $(1)).log; false)
 endef
 $(eval $(call layout_stage,8_cts.odb,cts,cts.tcl))
-$(eval $(call layout_stage,9_repair.odb,repair,repair.tcl))
+
+$(BUILD)/9_repair.odb: $(BUILD)/stamps/repair.hash
+	MODE=func $(FLOW_ENV) $(OPENROAD) flow/repair.tcl > $(BUILD)/logs/9_repair_func.log 2>&1 || (tail -5 $(BUILD)/logs/9_repair_func.log; false)
+	MODE=shift $(FLOW_ENV) $(OPENROAD) flow/repair.tcl > $(BUILD)/logs/9_repair_shift.log 2>&1 || (tail -5 $(BUILD)/logs/9_repair_shift.log; false)
 $(eval $(call layout_stage,10_groute.odb,groute,global_route.tcl))
 $(eval $(call layout_stage,11_fill.odb,fill,fill.tcl))
 $(eval $(call layout_stage,12_route.odb,route,detail_route.tcl))
@@ -138,7 +141,7 @@ views: $(BUILD)/views/jtx_link.lef
 cells:
 	$(MAKE) synth LANES=4
 	$(MAKE) synth LANES=6
-	paste build/flow/cell_count.txt build/flow-lanes6/cell_count.txt > build/cell_count.txt
+	paste build/flow-lanes4/cell_count.txt build/flow/cell_count.txt > build/cell_count.txt
 	cat build/cell_count.txt
 
 # CHECKS
@@ -218,3 +221,8 @@ check-x-fault:
 	patch -s -p1 -d $(CHECK_DIR)/xprop_fault_source < tests/cases/xprop_no_reset.patch
 	! LANES=$(LANES) scripts/xprop.sh $(CHECK_DIR)/xprop_fault_source $(CHECK_DIR)/xprop_fault > $(CHECK_DIR)/xprop_fault.log 2>&1
 	grep -F -m 1 'axi_bvalid is unknown' $(CHECK_DIR)/xprop_fault.log
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	scripts/ci.sh

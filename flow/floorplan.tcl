@@ -242,7 +242,11 @@ foreach port [get_ports axi_*] {
   lappend axi_pins [get_full_name $port]
 }
 set axi_pins [lsort -dictionary $axi_pins]
+# The AXI row ends 4 um west of the macro field, at two M5 tracks a pin or more where the west region allows.
 set step [expr {8 * 0.048}]
+while {[llength $axi_pins] * $step > $field_x - 4.0 - $m && $step > 2 * 0.048} {
+  set step [expr {$step - 0.048}]
+}
 pin_row $axi_pins south $pin_layer_vertical [expr {$field_x - 4.0 - [llength $axi_pins] * $step}] $step
 set scan_pins {}
 foreach in [bus scan_in 16] out [bus scan_out 16] {

@@ -46,3 +46,23 @@ Each row is one run that decided something. Figures are from the run's own repor
      -
      -
      - ``002-function-signoff.rst``
+   * - 003
+     - 2786847
+     - RTL sign-off checks after the new tests
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``003-mutant-survivors.rst``
+   * - 004
+     - 1c0e906 and the flow's working edits
+     - timing repair after the clock tree, six lanes
+     - +6.6 (functional, placement parasitics)
+     - 0
+     - +4.5 functional, +4.9 shift
+     - not routed
+     - not routed
+     - 9,505 standard cells, 7.2% hold-fix
+     - ``004-clock-trees.rst``

@@ -48,10 +48,11 @@ step signoff-function signoff run signoff/jtx_link.toml --only lock,design,bench
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make ci-flow
-step signoff-early signoff run signoff/jtx_link.toml --early build/flow/5_gpl.odb --out build/signoff-early
+step signoff-early signoff run signoff/jtx_link.toml --early build/flow/6_stitch.odb --out build/signoff-early
 
 # PROJECT CHECKS
 step xprop make check-x
+step xprop-fault make check-x-fault
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

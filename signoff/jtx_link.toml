@@ -20,6 +20,21 @@ sdc = ["constraints/jtx_link.func.sdc"]
 name = "shift"
 sdc = ["constraints/jtx_link.shift.sdc"]
 
+# PORT BUDGETS OF THE PROJECT'S OWN
+# In functional mode the scan ports carry nothing and are held to their chain's clock with half a period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4444]
+output_ns = [0.0, 0.4444]
+
+# In shift mode every port is timed on sclk.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.06, 2.0]
+output_ns = [-0.06, 2.0]
+
 # MACROS
 [[macro]]
 name = "fakeram7_256x32"

@@ -1,0 +1,40 @@
+# ROUTING
+set clock_layers M5-M6
+set route_layer_adjustment 0.25
+set clock_ndr {-spacing {M5:M6 *2} -width {M5:M6 *2}}
+
+# CLOCK TREE
+# Insertion target at SS, the middle of the 330 to 350 ps window. A pad's delay is measured as it is
+# inserted; the step is a first guess.
+set clock_insertion_target 340.0
+set clock_pad_step 15.0
+set clock_pads_max 30
+set clock_pad_buffer BUFx2_ASAP7_75t_L
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_gate_cell ICGx3_ASAP7_75t_L
+set clock_cluster_size 30
+set clock_cluster_diameter 60
+set macro_clock_pin clk
+
+# TIMING REPAIR
+set setup_margin 10.0
+set hold_margin 5.0
+set hold_buffer_percent 20
+set hold_delay_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
+
+# FILL
+set filler_cells {}
+foreach vt $vt_flavours {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+
+# PROJECT CHECKS
+set hold_fix_share_max 8.0
+set slvt_share_max 28.0
+set clock_insertion_window {330.0 350.0}
+set clock_skew_max 80.0
+set clock_spread_max 30.0

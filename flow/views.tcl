@@ -1,0 +1,38 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/config.tcl
+source $flow_dir/layout_config.tcl
+set build_dir $::env(BUILD_DIR)
+set corner $::env(CORNER)
+set views $build_dir/views
+file mkdir $views
+set_thread_count $thread_count
+
+# One corner a session: with several loaded, every view would take the slow corner's clock-to-output.
+source $platform_dir/liberty_suppressions.tcl
+foreach lib [corner_libs $corner] {
+  read_liberty $lib
+}
+read_liberty $macro_lib
+read_db $build_dir/final.odb
+
+# CONSTRAINTS
+# The model is written without the input drivers: write_timing_model would count the driving cell into
+# every arc, and the top level gives its own drivers.
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+source $::env(SDC_FILE)
+rename set_driving_cell {}
+rename set_driving_cell_kept set_driving_cell
+
+# PARASITICS AND TIMING MODEL
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views/${design_name}_$corner.spef
+write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $views/${design_name}_$corner.lib
+
+# CORNER-FREE VIEWS
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design_name.lef
+  write_verilog $views/$design_name.v
+  write_sdc -no_timestamp $views/$design_name.func.sdc
+}
