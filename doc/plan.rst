@@ -125,7 +125,7 @@ The neighbours' trees are built to 350 ps, and our port budgets count from our o
 Resets
 ------
 
-Each domain has its own reset input. ``jtx_reset_sync`` asserts asynchronously and releases after two ``lclk`` edges, and every flop outside it uses a synchronous reset, because the ASAP7 scan flop has no asynchronous reset. A two-clock FIFO is one reset unit: either side's reset clears both pointers. The commit handshake between ``aclk`` and ``lclk`` is realigned by either reset without creating a request. Every clock-gate enable includes its domain's reset, so a gated bank takes its reset without traffic.
+Each domain has its own reset input. ``jtx_reset_sync`` asserts asynchronously and releases after two edges of its domain's clock, and every flop outside it uses a synchronous reset, because the ASAP7 scan flop has no asynchronous reset. A two-clock FIFO is one reset unit: either side's reset clears both pointers. The commit handshake between ``aclk`` and ``lclk`` is realigned by either reset without creating a request. Every clock-gate enable includes its domain's reset, so a gated bank takes its reset without traffic.
 
 Scan
 ----
@@ -137,7 +137,8 @@ Floorplan
 
 The outline is a rectangle twice as wide as tall at 50% utilization (standard cells and macros over the core). Data flows west to east.
 
-- The macro field holds eight columns of two SRAMs. Column ``c`` holds bits ``32c+31:32c`` of set A (north row, flush with the north core edge) and of set B (south row, flush with the south edge). Column 7 holds only bits 239:224. All pins of a macro are on one edge, so every second column is mirrored and two columns face one channel of at least 14 um, which holds tap cells and the hold buffers of both. Eight columns in four pairs take about 123 um, against 165 um with a channel for each column.
+- The macro field holds eight columns of two SRAMs. Column ``c`` holds bits ``32c+31:32c`` of set A (north row, flush with the north core edge) and of set B (south row, flush with the south edge). Column 7 holds only bits 239:224. Each macro's pins are on its west edge, facing a channel of 14 um that holds tap cells and the hold buffers on the SRAM inputs. The eight columns take 165 um.
+- The field is not placed at a fixed position. The floorplan script splits the core width left over by the field between the west and east regions in the ratio of their units' cell area, so at six lanes the field spans x = 42 to 207 um of a 240 um core, leaving 40 um for the west units (880 um2) and 35 um for the east units (770 um2).
 - The west region holds the input registers by the west pins, the sample FIFO, the mapper and the encoder.
 - The corridor between the two SRAM rows carries the write and read buses.
 - The east region holds the read capture, transpose, framer, lane FIFOs and the lane output registers by the east pins.
@@ -147,4 +148,4 @@ The outline is a rectangle twice as wide as tall at 50% utilization (standard ce
 Sizing
 ------
 
-The RTL elaborates at ``LANES`` = 4 and 6. The lane count must carry the input at nine beats in ten (172.8 Gb/s of payload), so three lanes (130 Gb/s) is not a candidate. ``LANES`` stays 4 unless the cell count at 6 is nearer 50,000 than the count at 4.
+The RTL elaborates at ``LANES`` = 4 and 6. The lane count must carry the input at nine beats in ten (172.8 Gb/s of payload), so three lanes (130 Gb/s) is not a candidate. ``LANES`` stays 4 unless the cell count at 6 is nearer 50,000 than the count at 4. The first synthesis gave 34,538 cells at four lanes and 45,576 at six (run 001), so the design has six lanes. The outline at six lanes is 244.08 x 122.04 um, with a core of 239.76 x 117.72 um, 8,048 um2 of cells after the scan swap and 5,618 um2 of SRAM (run 004).
