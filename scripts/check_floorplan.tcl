@@ -61,8 +61,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {$macros != 10} {
-  fail "$macros macros where the plan has 10"
+# Two sets, each as many 32-bit macros as a 40-bit word a lane needs
+set lanes $::env(LANES)
+set planned_macros [expr {2 * ((40 * $lanes + 31) / 32)}]
+if {$macros != $planned_macros} {
+  fail "$macros macros where the plan has $planned_macros for $lanes lanes"
 }
 set channel_blockages 0
 foreach blockage [$block getBlockages] {
