@@ -50,3 +50,31 @@ reason = "scan flops are swapped in and stitched into chains after synthesis"
 [power]
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every AXI response is OKAY by the specification"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["lclk_rst_n", "dclk_rst_n", "aclk_rst_n", "wclk_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asserted asynchronously and released through its domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["framer.lane_run_reg"]
+reason = "the lane run flag is a level that starts every lane FIFO reader through one wclk synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["wclk_reset_sync.stage2"]
+reason = "the wclk reset reaches the lane FIFOs' lclk side as a level through an lclk synchronizer, so both sides restart as one unit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].fifo.entry[*]_reg"]
+reason = "lane FIFO words are held for several cycles before the wclk reader selects them; the read pointer runs from the synchronized lane run flag"
