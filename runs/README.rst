@@ -66,7 +66,7 @@ Each row is one run that decided something. Figures are from the run's own repor
      - not routed
      - 9,505 standard cells, 7.2% hold-fix
      - ``004-clock-trees.rst``
-   * - 005
+   * - 006
      - 23dfb92
      - detailed placement at six lanes (fresh clone), logic checks on the repaired database
      - -38.7 (``aclk``, before repair)
@@ -75,4 +75,4 @@ Each row is one run that decided something. Figures are from the run's own repor
      - extra iterations needed
      - not routed
      - 8,048 after scan swap
-     - ``005-six-lane-placement.rst``
+     - ``006-six-lane-placement.rst``

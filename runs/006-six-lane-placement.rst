@@ -1,4 +1,4 @@
-Run 005: six-lane placement from a fresh clone, and the logic checks before routing
+Run 006: six-lane placement from a fresh clone, and the logic checks before routing
 ==================================================================================
 
 ``make place`` ran in a fresh clone of commit 23dfb92 (the CI trial's build folder), at six lanes, with 8 threads. The figures are at SS with placement parasitics and ideal clocks, before any timing repair.
