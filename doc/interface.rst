@@ -162,7 +162,7 @@ Multiblock timing and SYSREF
 
 Everything on ``lclk`` runs in slots of 89 cycles. ``sysref`` is registered on ``lclk``. Let ``E`` be the first cycle in which the register reads 1 after reading 0. After reset the link is unaligned, and the first rising edge of ``sysref`` aligns it: write slot 0 starts in cycle ``B0 = E + 1``, and write slot ``g`` starts in cycle ``Bg = B0 + 89 g``. The ``sysref`` period must be a multiple of 534 cycles (six slots, so that every edge meets ``dclk`` and ``aclk`` in the same phase).
 
-While aligned, each later rising edge is checked. An edge is on time when ``E + 1`` is a write-slot start. An edge that is not on time sets the sticky bit ``STATUS.sysref_error``. If ``CONTROL.realign`` is 0, nothing else changes. If it is 1, the link restarts on that edge exactly as after reset: it is unaligned in cycle ``E``, write slot 0 starts in ``E + 1``, and the group count starts again at 0. The sample FIFO is emptied, so beats taken up to cycle ``E`` never reach a group. The framer register holds the old words up to cycle ``E`` and zeros from ``E + 1`` until the marker of the new group 0.
+While aligned, each later rising edge is checked. An edge is on time when ``E + 1`` is a write-slot start. An edge that is not on time sets the sticky bit ``STATUS.sysref_error``. If ``CONTROL.realign`` is 0, nothing else changes. If it is 1, the link restarts on that edge exactly as after reset: it is unaligned in cycle ``E``, write slot 0 starts in ``E + 1``, and the group count starts again at 0. The sample FIFO is emptied, so beats taken up to time ``E + 1`` never reach a group. The framer register holds the old words up to cycle ``E`` and zeros from ``E + 1`` until the marker of the new group 0.
 
 Pipeline timing
 ---------------
