@@ -16,7 +16,7 @@ FLOW_ENV = BUILD_DIR=$(abspath $(BUILD)) LANES=$(LANES) DESIGN_JSON=$(abspath $(
 
 .PHONY: synth floorplan scan pdn gpl stitch place cells ci-flow check-floorplan check-floorplan-fault FORCE \
   cts repair groute route fill eco gds final views check-clocks check-clocks-fault check-layout \
-  check-layout-fault checks checks-fault
+  check-layout-fault checks checks-fault picture
 
 # STAGE INPUTS
 # Each stage runs again when the content of its inputs changes, not their dates: the hash of the
@@ -121,6 +121,12 @@ $(BUILD)/views/jtx_link.lef: $(BUILD)/final.gds flow/views.tcl
 	cp $(BUILD)/final.gds $(BUILD)/views/jtx_link.gds
 	cp $(SDC_SHIFT) $(BUILD)/views/jtx_link.shift.sdc
 
+# LAYOUT PICTURE
+# The routed block as a small PNG for the run records.
+runs/layout.png: $(BUILD)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(abspath $(BUILD)) PICTURE=$(abspath $@) $(OPENROAD) flow/picture.tcl \
+	  > $(BUILD)/logs/picture.log 2>&1 || (tail -5 $(BUILD)/logs/picture.log; false)
+
 # TARGETS
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -137,6 +143,7 @@ route: $(BUILD)/12_route.odb
 eco final: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
 views: $(BUILD)/views/jtx_link.lef
+picture: runs/layout.png
 
 cells:
 	$(MAKE) synth LANES=4
@@ -222,7 +229,11 @@ check-x-fault:
 	! LANES=$(LANES) scripts/xprop.sh $(CHECK_DIR)/xprop_fault_source $(CHECK_DIR)/xprop_fault > $(CHECK_DIR)/xprop_fault.log 2>&1
 	grep -F -m 1 'axi_bvalid is unknown' $(CHECK_DIR)/xprop_fault.log
 
-# CONTINUOUS INTEGRATION
-.PHONY: ci
+# CONTINUOUS INTEGRATION AND SIGN-OFF
+.PHONY: ci signoff
 ci:
 	scripts/ci.sh
+
+# Hours: every stage to GDS and the views, the sign-off command whole, and the project's checks.
+signoff:
+	scripts/signoff.sh

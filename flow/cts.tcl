@@ -104,6 +104,93 @@ foreach entry $srams {
 repair_clock_nets
 detailed_placement
 
+# DELAY BUFFER TRIM
+# The tree builder balances the gated branches and the free registers against its own estimate of the
+# latest branch with chains of delay buffers, and overshoots by 40 ps and more at six lanes. Each round
+# takes out the delay buffer with the most register delay behind it, as long as those registers' earliest
+# arrival less the buffer's delay stays above the clock's earliest register. The spread then shrinks from
+# the top and never widens at the bottom.
+proc register_arrivals {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $cell] || [string match fakeram* $cell]} continue
+    dict set arrivals [get_full_name $pin] [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+  }
+  return $arrivals
+}
+
+proc registers_behind {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+      if {$output ne "NULL"} {
+        lappend pins {*}[registers_behind $output]
+      }
+    } else {
+      lappend pins [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $pins
+}
+
+proc remove_clock_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+proc trim_delay_buffers {clock report} {
+  set block [ord::get_db_block]
+  while {1} {
+    set arrivals [register_arrivals $clock]
+    set floor [tcl::mathfunc::min {*}[dict values $arrivals]]
+    set best ""
+    set best_gain 0.0
+    foreach inst [$block getInsts] {
+      if {![string match delaybuf_*_$clock [$inst getName]]} continue
+      set delay [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_rise] \
+        - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+      set behind [lmap pin [registers_behind [[$inst findITerm Y] getNet]] {
+        if {[dict exists $arrivals $pin]} {dict get $arrivals $pin} else continue
+      }]
+      if {![llength $behind]} continue
+      set gain [expr {$delay * [llength $behind]}]
+      if {[tcl::mathfunc::min {*}$behind] - $delay >= $floor && $gain > $best_gain} {
+        set best $inst
+        set best_gain $gain
+        set best_line [format "%-5s removed %-20s %5.1f ps before %5d registers" $clock [$inst getName] $delay [llength $behind]]
+      }
+    }
+    if {$best eq ""} break
+    remove_clock_buffer $best
+    puts $report $best_line
+    estimate_parasitics -placement
+  }
+}
+
+estimate_parasitics -placement
+set report [open $build_dir/reports/clock_trim.txt w]
+foreach clock {lclk dclk aclk wclk} {
+  trim_delay_buffers $clock $report
+}
+close $report
+
 # INSERTION PADDING
 # Every domain is built to the neighbours' insertion, so a short tree is padded with buffers between its
 # clock mux and the tree's root until its registers' mean arrival at SS is within half a pad of the target.

@@ -23,7 +23,10 @@ puts [format "eco: before, worst setup %.1f ps, worst hold %.1f ps" $setup $hold
 # Only when a scene fails. Fill comes out for the new cells, timing is repaired on the extracted
 # parasitics, the moved nets are rerouted, and fill goes back.
 if {$setup < 0 || $hold < 0} {
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
   remove_fillers
   global_route -start_incremental
   if {$hold < 0} {
@@ -34,8 +37,7 @@ if {$setup < 0 || $hold < 0} {
   }
   detailed_placement
   global_route -end_incremental
-  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer -verbose 1
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
   filler_placement $filler_cells
   global_connect
   check_placement -verbose

@@ -1,7 +1,6 @@
 # ROUTING
-set clock_layers M5-M6
-set route_layer_adjustment 0.25
-set clock_ndr {-spacing {M5:M6 *2} -width {M5:M6 *2}}
+set clock_layers M2-M7
+set route_layer_adjustments {M2 0.20 M3 0.20 M4 0.10 M5 0.10 M6 0.0 M7 0.0}
 
 # CLOCK TREE
 # Insertion target at SS, the middle of the 330 to 350 ps window. A pad's delay is measured as it is
@@ -11,7 +10,8 @@ set clock_pad_step 15.0
 set clock_pads_max 30
 set clock_pad_buffer BUFx2_ASAP7_75t_L
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# BUFx12f throughout: with BUFx8 leaves the register trees were about 10 ps slower.
+set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_gate_cell ICGx3_ASAP7_75t_L
 set clock_cluster_size 30
 set clock_cluster_diameter 60

@@ -54,13 +54,25 @@ Variants
      - 0.05, 0.10, 0, 0, 0, 0
      - 7 after 5
 
-The third row, run to the end without ``-allow_congestion``, converged to no overflow after about 17 extra iterations (5 min 49 s, M6 at 40.5% and M2 at 34.8%). We took it, as the smallest cut in the adjustments that converges. M6 and M7 carry few pins, so their adjustment only has to cover the straps, which the router already counts as blockages.
+The third row, run again with all 50 extra iterations allowed, converged to no overflow after about 17 extra iterations (5 min 49 s, M6 at 40.5% and M2 at 34.8%). We took it. It lowers the adjustments least of the settings that came near zero, and it is the only one run to the end. M6 and M7 carry few pins, so their adjustment only has to cover the straps, which the router already counts as blockages.
 
 Fix
 ---
 
-- Clock nets route on M2 to M7 at the default width (``clock_layers``). The rule on a few root nets is left for a later run, since the router drops it under congestion anyway.
+- Clock nets route at the default width on M4 to M7 (``min_clock_layer`` up to the top signal layer) in the global route, detailed route and ECO stages. A first full run let them down to M2, and on the global routes ``lclk`` then reached 493.5 ps at its latest register and ``dclk`` averaged 389.3 ps, against 379.7 and 337.5 ps on the placement model.
 - The adjustment is set per layer (``route_layer_adjustments``), in the global route and the ECO stage alike.
+- Timing is repaired once more on the global routes, because detours made some of the encoder's nets three times their Steiner length (``_05055_``: 12.1 fF of wire at placement, 36.1 fF routed). The changed nets are then routed again incrementally.
+
+Result in ``build/flow`` (``make route``, global route stage, 11 min 42 s with the repair)::
+
+    Total          4482604       1222217           27.27%             0 /  0 /  0
+    worst slack max -310.30      (before repair, SS, global-route parasitics)
+    worst slack min -81.32
+    worst slack max -49.69       (after repair and the incremental route)
+    worst slack min 0.67
+    tns max -554.87
+
+After the repair, ``scripts/check_layout.tcl`` on ``10_groute.odb`` counts 7,663 hold-fix cells, 782.0 of 9,643.1 um2 (8.11%), above the 8% limit. On the global routes the trees are slower and wider than on the placement model: ``lclk`` 363.1 ps (321.4 to 450.1), ``dclk`` 378.4 ps (307.2 to 432.9), ``aclk`` 347.6 ps (334.4 to 413.7) and ``wclk`` 351.8 ps (346.6 to 360.7) at SS. Much of that delay sits in single leaf nets, for example 135.6 ps through ``clkbuf_leaf_15_dclk_mux`` into 17.9 fF.
 
 Not done
 --------

@@ -40,4 +40,6 @@ The repaired database of run 004 (``9_repair.odb``) and its synthesized netlist 
    PASS  rtl          7 of 7 items passed, 202 s
          note: not a full proof: 280 of 36521 compare points rest on 20000 random cycles (encoder.parity[0] ...)
 
+Gate-level simulation ran every bench run on the six-lane synthesized netlist (``build/flow-lanes6/1_synth.v`` of commit c6c6a92, three random starts and all ones) and passed them all (11 of 12 items). The twelfth item is the final netlist, which does not exist before routing.
+
 The crossings entries (reset pins, the lane run flag, the ``wclk`` reset and the lane FIFO words) and the allowed constant AXI responses were written from the tool's drafts of this run. These results are for the pre-route netlist and will be repeated on the routed one.

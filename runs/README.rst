@@ -76,3 +76,33 @@ Each row is one run that decided something. Figures are from the run's own repor
      - not routed
      - 8,048 after scan swap
      - ``006-six-lane-placement.rst``
+   * - 005
+     - 23dfb92 and the flow's working edits
+     - global route of run 004's database in scratch sessions, settings varied
+     -
+     -
+     -
+     - 10,139 after three passes, 0 with the new settings
+     - not routed
+     -
+     - ``005-global-route.rst``
+   * - 007
+     - 0b02a21 and the flow's working edits
+     - clock tree with delay buffers trimmed, timing repair in both modes
+     - +8.8 (functional, placement parasitics)
+     - 0
+     - +4.0 functional, +5.1 shift
+     - not routed
+     - not routed
+     - 9,532 standard cells, 7.25% hold-fix
+     - ``007-lclk-tree.rst``
+   * - 008
+     - the commit that adds its record
+     - detailed route, stopped in its passes
+     - -49.7 (functional, global-route parasitics)
+     - -554.9
+     - -20.1 (shift, FF, global-route parasitics)
+     - 0
+     - 1,537 after pass 10, still routing
+     - 9,643 standard cells, 8.11% hold-fix
+     - ``008-first-route.rst``
