@@ -123,9 +123,11 @@ $(BUILD)/views/jtx_link.lef: $(BUILD)/final.gds flow/views.tcl
 
 # LAYOUT PICTURE
 # The routed block as a small PNG for the run records.
-runs/layout.png: $(BUILD)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(abspath $(BUILD)) PICTURE=$(abspath $@) $(OPENROAD) flow/picture.tcl \
+PICTURE_DB ?= $(BUILD)/final.odb
+runs/layout.png: $(PICTURE_DB) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(abspath $(PICTURE_DB)) PICTURE=$(abspath $(BUILD))/layout_full.png $(OPENROAD) flow/picture.tcl \
 	  > $(BUILD)/logs/picture.log 2>&1 || (tail -5 $(BUILD)/logs/picture.log; false)
+	convert $(BUILD)/layout_full.png -resize 1000x -colors 64 $@
 
 # TARGETS
 synth: $(BUILD)/1_synth.v

@@ -1,4 +1,4 @@
-read_db $::env(BUILD_DIR)/final.odb
+read_db $::env(PICTURE_DB)
 
-# The tool takes one display option here: the supply wires are hidden.
-save_image -width 1200 -display_option {Nets/Power false} $::env(PICTURE)
+# Cells are drawn only above a few pixels a cell, so the picture is taken large and scaled down after.
+save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
