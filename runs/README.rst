@@ -66,16 +66,6 @@ Each row is one run that decided something. Figures are from the run's own repor
      - not routed
      - 9,505 standard cells, 7.2% hold-fix
      - ``004-clock-trees.rst``
-   * - 006
-     - 23dfb92
-     - detailed placement at six lanes (fresh clone), logic checks on the repaired database
-     - -38.7 (``aclk``, before repair)
-     - -229.2
-     - +27.1 (ideal clocks)
-     - extra iterations needed
-     - not routed
-     - 8,048 after scan swap
-     - ``006-six-lane-placement.rst``
    * - 005
      - 23dfb92 and the flow's working edits
      - global route of run 004's database in scratch sessions, settings varied
@@ -86,6 +76,16 @@ Each row is one run that decided something. Figures are from the run's own repor
      - not routed
      -
      - ``005-global-route.rst``
+   * - 006
+     - 23dfb92
+     - detailed placement at six lanes (fresh clone), logic checks on the repaired database
+     - -38.7 (``aclk``, before repair)
+     - -229.2
+     - +27.1 (ideal clocks)
+     - extra iterations needed
+     - not routed
+     - 8,048 after scan swap
+     - ``006-six-lane-placement.rst``
    * - 007
      - 0b02a21 and the flow's working edits
      - clock tree with delay buffers trimmed, timing repair in both modes
@@ -97,12 +97,12 @@ Each row is one run that decided something. Figures are from the run's own repor
      - 9,532 standard cells, 7.25% hold-fix
      - ``007-lclk-tree.rst``
    * - 008
-     - the commit that adds its record
+     - 266149a
      - detailed route, stopped in its passes
      - -49.7 (functional, global-route parasitics)
      - -554.9
      - -20.1 (shift, FF, global-route parasitics)
      - 0
-     - 1,537 after pass 10, still routing
+     - 1,537 router violations after the eleventh pass (iteration 10), still routing at landing
      - 9,643 standard cells, 8.11% hold-fix
      - ``008-first-route.rst``
