@@ -75,3 +75,8 @@ Status
 ------
 
 The detailed route was still running in its twelfth pass when this was written, 83 minutes after it started, with 1,259 violations halfway through that pass. No routed database exists yet, and the DRC count above is the router's own, not signoff's.
+
+Cause of the crowding, read from the netlist
+--------------------------------------------
+
+Synthesis flattens the design, and 33,775 of the 45,576 cells of ``1_synth.v`` keep only a generated name (``_67440_``), so they carry no unit. The floorplan splits the core between the west and east units by the area of cells whose names start with a unit's instance (``samples``, ``mapper``, ``encoder``, ``framer``, ``g_lane``), which counts little more than the registers: 880 um2 west and 770 um2 east of 8,048 um2. The encoder's XOR matrix is therefore neither counted nor bound to the west region, and placement spreads it into the corridor and the first channels, where the macros leave only M5 to M7. The next run should keep the unit names through synthesis (a kept hierarchy for the encoder and mapper, or names derived from the unit of each cell's registers) so that the field split counts every cell and a region can hold the encoder west of the field.
