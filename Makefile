@@ -99,7 +99,9 @@ $(eval $(call layout_stage,8_cts.odb,cts,cts.tcl))
 $(BUILD)/9_repair.odb: $(BUILD)/stamps/repair.hash
 	MODE=func $(FLOW_ENV) $(OPENROAD) flow/repair.tcl > $(BUILD)/logs/9_repair_func.log 2>&1 || (tail -5 $(BUILD)/logs/9_repair_func.log; false)
 	MODE=shift $(FLOW_ENV) $(OPENROAD) flow/repair.tcl > $(BUILD)/logs/9_repair_shift.log 2>&1 || (tail -5 $(BUILD)/logs/9_repair_shift.log; false)
-$(eval $(call layout_stage,10_groute.odb,groute,global_route.tcl))
+$(BUILD)/10_groute.odb: $(BUILD)/stamps/groute.hash
+	MODE=func $(FLOW_ENV) $(OPENROAD) flow/global_route.tcl > $(BUILD)/logs/10_groute_func.log 2>&1 || (tail -5 $(BUILD)/logs/10_groute_func.log; false)
+	MODE=shift $(FLOW_ENV) $(OPENROAD) flow/global_route.tcl > $(BUILD)/logs/10_groute_shift.log 2>&1 || (tail -5 $(BUILD)/logs/10_groute_shift.log; false)
 $(eval $(call layout_stage,11_fill.odb,fill,fill.tcl))
 $(eval $(call layout_stage,12_route.odb,route,detail_route.tcl))
 
@@ -162,7 +164,7 @@ check-floorplan-fault: $(BUILD)/6_stitch.odb
 	CHECK_DB=$(BUILD)/6_stitch.odb FAULT_DB=$(BUILD)/fault.odb $(OPENROAD) tests/cases/floorplan_fault.tcl > $(BUILD)/logs/fault.log 2>&1
 	! CHECK_DB=$(BUILD)/fault.odb $(FLOW_ENV) $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/check_fault.log 2>&1
 	grep -F 'FAIL obs_in[5] and obs_out[5] are at different heights' $(BUILD)/logs/check_fault.log
-	grep -F 'is turned R180' $(BUILD)/logs/check_fault.log
+	grep -E 'FAIL the pins of macro .* face macro' $(BUILD)/logs/check_fault.log
 
 # Clock insertion and skew of the final database, one session for each corner.
 check-clocks: $(BUILD)/final.def

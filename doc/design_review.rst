@@ -90,8 +90,8 @@ The plan was reviewed twice before design work, each time by reviewers who had o
    * - N1
      - Eight macro columns, each with its own 14 um channel, make a field 164.9 um wide, which leaves no east region on a core of about 240 um.
      - medium
-     - The field is placed by the area of the west and east units rather than at x = 75 um, which leaves 40 um west and 35 um east of it on a 240 um core. Mirrored pairs that share a channel (122.9 um of field) stay in reserve if the channels congest.
-     - floorplan check in CI, run 004
+     - The field is placed by the area of the west and east units rather than at x = 75 um, which leaves 40 um west and 35 um east of it on a 240 um core. Mirrored pairs that share a channel (122.9 um of field) were kept in reserve. The seven channels of run 008 took 8,200 um2 out of global placement and packed the rest of the core to 61%, so the field now uses the pairs.
+     - floorplan check in CI, runs 004 and 010
    * - N2
      - The latency budget and the FIFO text still gave four-lane figures (136 cycles to the first read where six lanes take 92).
      - medium

@@ -25,13 +25,15 @@ Hand-off views
      - final netlist
    * - ``jtx_link.func.sdc``, ``jtx_link.shift.sdc``
      - constraints of the two modes
+   * - ``jtx_link.pins.csv``
+     - pin order: edge, pin, layer and centre of every signal pin, along each edge
 
 The timing models are written from constraints without input drivers, because the model would otherwise count the driving cell into every arc and make hold at the top look better than it is.
 
 Placement of the two copies
 ---------------------------
 
-- The outline is 244.08 x 122.04 um at six lanes, twice as wide as tall, for the slot between the DSP and the serializer. The sample stream and ``obs_in`` enter on the west edge, ``lane_data`` and ``obs_out`` leave on the east edge, and AXI, SYSREF, resets, scan and the clocks other than ``wclk`` are on the south edge. ``wclk`` and ``wclk_rst_n`` are at the centre of the east edge.
+- The outline is 257.04 x 128.52 um at six lanes, twice as wide as tall, for the slot between the DSP and the serializer. The sample stream and ``obs_in`` enter on the west edge, ``lane_data`` and ``obs_out`` leave on the east edge, and AXI, SYSREF, resets, scan and the clocks other than ``wclk`` are on the south edge. ``wclk`` and ``wclk_rst_n`` are at the centre of the east edge.
 - A mirrored copy must land on the same routing tracks as the original. Place it with ``place_macro`` on track, and check that its pins still face their neighbours.
 - Each ``obs_in`` bit and its ``obs_out`` bit are at the same height, so the bus runs straight across the block on M6.
 - Signals use M1 to M7. The supply pins are the M9 straps. The top level joins them from above.

@@ -137,15 +137,15 @@ Floorplan
 
 The outline is a rectangle twice as wide as tall at 50% utilization (standard cells and macros over the core). Data flows west to east.
 
-- The macro field holds eight columns of two SRAMs. Column ``c`` holds bits ``32c+31:32c`` of set A (north row, flush with the north core edge) and of set B (south row, flush with the south edge). Column 7 holds only bits 239:224. Each macro's pins are on its west edge, facing a channel of 14 um that holds tap cells and the hold buffers on the SRAM inputs. The eight columns take 165 um.
-- The field is not placed at a fixed position. The floorplan script splits the core width left over by the field between the west and east regions in the ratio of their units' cell area, so at six lanes the field spans x = 42 to 207 um of a 240 um core, leaving 40 um for the west units (880 um2) and 35 um for the east units (770 um2).
-- The west region holds the input registers by the west pins, the sample FIFO, the mapper and the encoder.
-- The corridor between the two SRAM rows carries the write and read buses.
-- The east region holds the read capture, transpose, framer, lane FIFOs and the lane output registers by the east pins.
+- The macro field holds eight columns of two SRAMs. Column ``c`` holds bits ``32c+31:32c`` of set A (north row, flush with the north core edge) and of set B (south row, flush with the south edge). Column 7 holds only bits 239:224. Each macro's pins are on one long edge. The columns stand in mirrored pairs whose pins face one shared channel of 14 um, and the backs of neighbouring pairs abut. The channels hold tap cells and the hold buffers on the SRAM inputs. The eight columns take 122.9 um.
+- The field is not placed at a fixed position. The floorplan script splits the core width left over by the field between the west and east regions in the ratio of their units' cell area. Synthesis maps each unit on its own before flattening, so every cell carries its unit's instance name and the split counts all of them. At six lanes the west units (sample buffer, mapper, encoder, registers and observation stage 0) have 4,582 um2 and the east units (framer, lane FIFOs and observation stage 1) 1,403 um2, so the field spans x = 101.6 to 224.5 um of a 252.7 um core (run 010).
+- The west region holds the input registers by the west pins, the sample FIFO, the mapper and the encoder, with the register file at the mouth of the corridor.
+- The corridor between the two SRAM rows holds the ping-pong controller and carries the write and read buses.
+- The east region holds the framer, the lane FIFOs and the lane output registers by the east pins.
 - The observation bus runs over the SRAM rows on M6 (the SRAMs block M1 to M4). Stage 0 sits in the west third and stage 1 in the east third. The ``obs_in`` and ``obs_out`` pins of each bit are at the same height.
 - Power uses M1 and M2 rails, M5 and M6 straps (M5 over the SRAMs' M4 rails), M7 straps that join M6 to the mesh (M6 and M8 both run east to west), and an M8 and M9 mesh whose top straps are the block's supply pins. Signals route on M1 to M7.
 
 Sizing
 ------
 
-The RTL elaborates at ``LANES`` = 4 and 6. The lane count must carry the input at nine beats in ten (172.8 Gb/s of payload), so three lanes (130 Gb/s) is not a candidate. ``LANES`` stays 4 unless the cell count at 6 is nearer 50,000 than the count at 4. The first synthesis gave 34,538 cells at four lanes and 45,576 at six (run 001), so the design has six lanes. The outline at six lanes is 244.08 x 122.04 um, with a core of 239.76 x 117.72 um, 8,048 um2 of cells after the scan swap and 5,618 um2 of SRAM (run 004).
+The RTL elaborates at ``LANES`` = 4 and 6. The lane count must carry the input at nine beats in ten (172.8 Gb/s of payload), so three lanes (130 Gb/s) is not a candidate. ``LANES`` stays 4 unless the cell count at 6 is nearer 50,000 than the count at 4. The first synthesis gave 34,538 cells at four lanes and 45,576 at six (run 001), so the design has six lanes. The core is sized for the cells as they will be after the clock trees and timing repair, which added a fifth to the cell area in run 008, so that the routed block ends near 50% utilization. At six lanes the outline is 257.04 x 128.52 um, with a core of 252.72 x 124.20 um, 8,293 um2 of cells after the scan swap (9,951 um2 with the growth) and 5,618 um2 of SRAM (run 010).

@@ -39,12 +39,16 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DLL* DHL*
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set wrapper_modules {jtx_clock_mux jtx_clock_gate jtx_sync jtx_reset_sync jtx_sram}
+# The units are mapped one by one and then flattened, so that every cell keeps its unit's instance name.
+set unit_modules {jtx_sample_buffer jtx_mapper jtx_rs_encoder jtx_pingpong jtx_framer jtx_lane_fifo jtx_obs_stage jtx_regs}
 
 # FLOORPLAN
 set site_name asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
 set target_utilization 0.50
+# Clock trees, hold and repair buffers add about a fifth to the cell area after the scan swap (run 008).
+set cell_growth 1.20
 set aspect_ratio 2.0
 set core_margin 2.16
 set macro_channel_min 14.0
@@ -58,8 +62,8 @@ set macro_column_pattern {g_column\\?\[(\d+)\\?\]}
 set north_set 0
 
 # Units placed west and east of the macro field, by instance prefix.
-set west_units {samples mapper encoder}
-set east_units {framer g_lane}
+set west_units {samples mapper encoder regs obs_west}
+set east_units {framer g_lane obs_east}
 
 # PINS
 set pin_layer_horizontal M4
@@ -79,7 +83,9 @@ set max_routing_layer M7
 set min_clock_layer M4
 
 # PLACEMENT
-set place_density 0.60
+# The cells take about 42% of the free area outside the channels, so a target of one half lets the
+# encoder and the corridor spread into the space that is left.
+set place_density 0.50
 
 # POWER GRID
 set rail_pitch 0.54

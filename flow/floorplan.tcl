@@ -48,13 +48,14 @@ proc north_edge_on_track {rows} {
   expr {$top % $pitch == $pitch / 2}
 }
 
-# The die is exactly twice as wide as tall, and the core inside it holds cells, taps and macros at the
-# target utilization. Taps are estimated from a first sizing and then added.
+# The die is exactly twice as wide as tall. The core holds the cells as they will be after the clock
+# trees and timing repair, taps and macros at the target utilization. Taps are estimated from a first
+# sizing and then added.
 set tap_master [[ord::get_db] findMaster $tap_cell]
 set tap_area [master_area $tap_master]
 set tap_estimate 0.0
 for {set pass 0} {$pass < 2} {incr pass} {
-  set core_area [expr {($cell_area + $macro_area + $tap_estimate) / $target_utilization}]
+  set core_area [expr {($cell_area * $cell_growth + $macro_area + $tap_estimate) / $target_utilization}]
   set m $core_margin
   set a $aspect_ratio
   set die_height [expr {(($a + 1) * 2 * $m + sqrt(((($a + 1) * 2 * $m) ** 2) - 4 * $a * (4 * $m * $m - $core_area))) / (2 * $a)}]
@@ -72,12 +73,13 @@ set core_height [expr {$rows * $row_height}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]] -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
-puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, taps about %.1f um2" \
-  $die_width $die_height $core_width $core_height $cell_area $macro_area $tap_estimate]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2 (%.1f um2 with growth), macros %.1f um2, taps about %.1f um2" \
+  $die_width $die_height $core_width $core_height $cell_area [expr {$cell_area * $cell_growth}] $macro_area $tap_estimate]
 
 # MACRO FIELD
-# Five columns, set A on the north core edge and set B on the south edge. The field splits the rest of the
-# core between the west units and the east units by their cell area.
+# Columns in mirrored pairs, whose pins face one shared channel. Set A lies on the north core edge and
+# set B on the south edge. The field splits the rest of the core between the west units and the east
+# units by their cell area.
 proc unit_area {prefixes} {
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -102,7 +104,11 @@ foreach inst $macros {
   dict lappend columns $column [list $set $inst]
 }
 set column_count [dict size $columns]
-set field_width [expr {$column_count * $macro_width + ($column_count - 1) * $macro_channel_min}]
+if {$column_count % 2} {
+  error "$column_count macro columns do not form pairs"
+}
+set pair_width [expr {2 * $macro_width + $macro_channel_min}]
+set field_width [expr {$column_count / 2 * $pair_width}]
 set west_area [unit_area $west_units]
 set east_area [unit_area $east_units]
 if {$west_area == 0 || $east_area == 0} {
@@ -112,24 +118,28 @@ set field_x [expr {$m + ($core_width - $field_width) * $west_area / ($west_area 
 set field_x [expr {round($field_x / $site_width) * $site_width}]
 set core_top [expr {$m + $core_height}]
 
-# Pins are on the macro's west edge, and the control pins near its top. Set A is mirrored so that the
-# control pins of both rows face the corridor between them.
+# Pins are on the macro's west edge, and the control pins near its top. Set A is mirrored about the x
+# axis so that the control pins of both rows face the corridor between them. The first column of each
+# pair is also mirrored about the y axis, so that its pins face east into the pair's channel.
 set channels {}
 foreach column [lsort -integer [dict keys $columns]] {
-  set x [expr {$field_x + $column * ($macro_width + $macro_channel_min)}]
+  set pair [expr {$column / 2}]
+  set x [expr {$field_x + $pair * $pair_width}]
+  set pins_east [expr {$column % 2 == 0}]
+  if {!$pins_east} {
+    set x [expr {$x + $macro_width + $macro_channel_min}]
+    lappend channels [list [expr {$x - $macro_channel_min}] $x]
+  }
   foreach entry [dict get $columns $column] {
     lassign $entry set inst
     if {$set == $north_set} {
-      $inst setOrient MX
+      $inst setOrient [expr {$pins_east ? "R180" : "MX"}]
       $inst setLocation [expr {round($x * $dbu)}] [expr {round(($core_top - $macro_height) * $dbu)}]
     } else {
-      $inst setOrient R0
+      $inst setOrient [expr {$pins_east ? "MY" : "R0"}]
       $inst setLocation [expr {round($x * $dbu)}] [expr {round($m * $dbu)}]
     }
     $inst setPlacementStatus FIRM
-  }
-  if {$column > 0} {
-    lappend channels [list [expr {$x - $macro_channel_min}] $x]
   }
 }
 set field_end [expr {$field_x + $field_width}]
@@ -137,9 +147,9 @@ puts [format "floorplan: macro field x %.3f to %.3f um, west units %.1f um2, eas
   $field_x $field_end $west_area $east_area]
 
 # CHANNEL BLOCKAGES
-# Global placement keeps out of the channels beside the macros, so they stay free for the escape routes
-# from the SRAMs' M4 pins and for the hold buffers on their inputs, which repair places there later. A
-# partial blockage would be taken as a hard one by the legalizer and strand the channel's end caps.
+# Global placement keeps out of the channels between the macros' pins, so they stay free for the escape
+# routes from the SRAMs' M4 pins and for the hold buffers on their inputs, which repair places there
+# later. A partial blockage would be taken as a hard one by the legalizer and strand the channel's end caps.
 foreach channel $channels {
   lassign $channel x0 x1
   create_blockage -region [list $x0 $m $x1 [expr {$m + $macro_height}]] -soft

@@ -1,9 +1,41 @@
 source [file dirname [info script]]/layout_setup.tcl
 
+# Functional mode routes and repairs, shift mode then repairs hold on the same routes in a session of its own.
+set mode $::env(MODE)
+set reports $build_dir/reports
+if {$mode eq "shift"} {
+  read_db $build_dir/10_groute_func.odb
+  read_scenes shift
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+
+  # SHIFT-MODE HOLD
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  global_route -start_incremental
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  set_dont_use [get_lib_cells $hold_delay_cells]
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_groute_shift.rpt
+  check_placement -verbose
+  global_connect
+  check_supply_pins
+
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  write_db $build_dir/10_groute_func.odb
+  return
+}
+
 read_db $build_dir/9_repair.odb
 read_scenes func
 set_dont_use $dont_use_cells
-set reports $build_dir/reports
 
 # GLOBAL ROUTE
 # Clock nets route on M4 and above at the default width. Over the SRAM rows M6 is the only horizontal
@@ -43,4 +75,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-write_db $build_dir/10_groute.odb
+write_db $build_dir/10_groute_func.odb

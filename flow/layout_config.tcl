@@ -1,6 +1,8 @@
 # ROUTING
+# The detailed route of run 008 failed on M2 to M4, where these adjustments had been lowest, so the
+# global route now keeps more of those layers in reserve.
 set clock_layers M2-M7
-set route_layer_adjustments {M2 0.20 M3 0.20 M4 0.10 M5 0.10 M6 0.0 M7 0.0}
+set route_layer_adjustments {M2 0.35 M3 0.30 M4 0.20 M5 0.10 M6 0.0 M7 0.0}
 
 # CLOCK TREE
 # Insertion target at SS, the middle of the 330 to 350 ps window. A pad's delay is measured as it is

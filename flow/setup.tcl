@@ -93,8 +93,8 @@ proc check_macros {} {
     if {[$box xMin] % $grid || [$box yMin] % $grid} {
       error "macro $name is off the manufacturing grid"
     }
-    if {[$inst getOrient] ni {R0 MX}} {
-      error "macro $name is turned [$inst getOrient], its pins no longer face west"
+    if {[$inst getOrient] ni {R0 MX MY R180}} {
+      error "macro $name is turned [$inst getOrient], its pins no longer face a channel"
     }
     foreach other $boxes {
       lassign $other other_name x0 y0 x1 y1
@@ -106,5 +106,29 @@ proc check_macros {} {
   }
   if {![llength $boxes]} {
     error "no macro found"
+  }
+
+  # The pin edge faces a free channel of at least the planned width.
+  global macro_channel_min
+  set channel [expr {round($macro_channel_min * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {R0 MX}} {
+      set x0 [expr {[$box xMin] - $channel}]
+      set x1 [$box xMin]
+    } else {
+      set x0 [$box xMax]
+      set x1 [expr {[$box xMax] + $channel}]
+    }
+    if {$x0 < [$core xMin] || $x1 > [$core xMax]} {
+      error "the pins of macro [$inst getName] face the core edge"
+    }
+    foreach other $boxes {
+      lassign $other other_name ox0 oy0 ox1 oy1
+      if {$x0 < $ox1 && $ox0 < $x1 && [$box yMin] < $oy1 && $oy0 < [$box yMax]} {
+        error "the pins of macro [$inst getName] face macro $other_name"
+      }
+    }
   }
 }

@@ -45,7 +45,7 @@ hierarchy -check -top $design_name
 
 # Wrappers stay whole through mapping, so that a clock mux or a synchronizer keeps its own cells.
 set modules [split [string trim [tee -q -s result.string select -list-mod =*]] \n]
-foreach module $wrapper_modules {
+foreach module [concat $wrapper_modules $unit_modules] {
   if {[llength [lsearch -all -glob $modules "$module\$*"]]} {
     setattr -mod -set keep_hierarchy 1 =$module\$*
   }
@@ -65,6 +65,15 @@ dfflibmap -liberty $build_dir/lib/asap7sc7p5t_SEQ_[lindex $vt_flavours 0]VT_SS_n
 opt
 setundef -zero
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -D $clock_period_ps {*}$lib_args {*}$dont_use_args
+
+# UNIT NAMES
+# Cells that abc or the generic passes left unnamed get a public name inside their module, so that
+# flattening prefixes them with the unit's instance name.
+foreach module $unit_modules {
+  if {[llength [lsearch -all -glob $modules "$module\$*"]]} {
+    yosys rename -enumerate -pattern u% =$module\$*
+  }
+}
 setattr -mod -unset keep_hierarchy
 flatten
 splitnets

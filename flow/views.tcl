@@ -35,4 +35,41 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$design_name.lef
   write_verilog $views/$design_name.v
   write_sdc -no_timestamp $views/$design_name.func.sdc
+
+  # PIN ORDER
+  # One line a pin, by edge and then along it: west and east from south to north, south from west to east.
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {[$box xMin] == [$die xMin]} {
+      set edge west
+      set position $y
+    } elseif {[$box xMax] == [$die xMax]} {
+      set edge east
+      set position $y
+    } elseif {[$box yMin] == [$die yMin]} {
+      set edge south
+      set position $x
+    } else {
+      set edge north
+      set position $x
+    }
+    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    lappend pins [list $edge $position [$bterm getName] $layer $x $y]
+  }
+  set order [open $views/$design_name.pins.csv w]
+  puts $order "edge,pin,layer,x_um,y_um"
+  foreach edge {west east south north} {
+    foreach pin [lsort -real -index 1 [lsearch -all -inline -index 0 $pins $edge]] {
+      lassign $pin edge position name layer x y
+      puts $order [format "%s,%s,%s,%.3f,%.3f" $edge $name $layer $x $y]
+    }
+  }
+  close $order
 }

@@ -1,4 +1,4 @@
-# Deliberate faults for the floorplan check: one obs pin off its partner's height, one macro turned.
+# Deliberate faults for the floorplan check: one obs pin off its partner's height, one macro turned away from its channel.
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 
@@ -9,10 +9,10 @@ set shifted [list [$box xMin] [expr {[$box yMin] + 640}] [$box xMax] [expr {[$bo
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer {*}$shifted
 
+# The second column of the first pair is turned about its axis, so its pins face the next pair's back.
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-    $inst setOrient R180
+  if {[[$inst getMaster] isBlock] && [string match {*g_column?\[1?\]*} [$inst getName]] && [$inst getOrient] eq "R0"} {
+    $inst setOrient MY
     break
   }
 }
