@@ -12,7 +12,9 @@ odb::dbBox_create $pin $layer {*}$shifted
 # The second column of the first pair is turned about its axis, so its pins face the next pair's back.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [string match {*g_column?\[1?\]*} [$inst getName]] && [$inst getOrient] eq "R0"} {
+    $inst setPlacementStatus PLACED
     $inst setOrient MY
+    $inst setPlacementStatus FIRM
     break
   }
 }
