@@ -29,50 +29,49 @@ if {$mode eq "shift"} {
   estimate_parasitics -global_routing
   report_worst_slack -max
   report_worst_slack -min
+  write_db $build_dir/10_groute.odb
+} else {
+  read_db $build_dir/9_repair.odb
+  read_scenes func
+  set_dont_use $dont_use_cells
+
+  # GLOBAL ROUTE
+  # Clock nets route on M4 and above at the default width. Over the SRAM rows M6 is the only horizontal
+  # layer, and the obs bus fills most of it, so the adjustment there covers the straps alone.
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_report_file $reports/congestion_groute.rpt -verbose
+
+  # REPAIR ON ROUTED ESTIMATES
+  # Detours around the crowded corridor make some encoder nets three times their Steiner length, so
+  # timing is repaired again on the global routes, and the nets that changed are routed again.
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  set_dont_use [get_lib_cells $hold_delay_cells]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_groute_repair.rpt
+  check_placement -verbose
+  global_connect
+  check_supply_pins
+
+  # TIMING ON ROUTED ESTIMATES
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+
   write_db $build_dir/10_groute_func.odb
-  return
 }
-
-read_db $build_dir/9_repair.odb
-read_scenes func
-set_dont_use $dont_use_cells
-
-# GLOBAL ROUTE
-# Clock nets route on M4 and above at the default width. Over the SRAM rows M6 is the only horizontal
-# layer, and the obs bus fills most of it, so the adjustment there covers the straps alone.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $reports/congestion_groute.rpt -verbose
-
-# REPAIR ON ROUTED ESTIMATES
-# Detours around the crowded corridor make some encoder nets three times their Steiner length, so
-# timing is repaired again on the global routes, and the nets that changed are routed again.
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use [get_lib_cells $hold_delay_cells]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_groute_repair.rpt
-check_placement -verbose
-global_connect
-check_supply_pins
-
-# TIMING ON ROUTED ESTIMATES
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-write_db $build_dir/10_groute_func.odb
