@@ -104,18 +104,63 @@ foreach entry $srams {
 repair_clock_nets
 detailed_placement
 
+# WIRE DELAY ON GLOBAL ROUTES
+# The placement model reads long clock nets short: across the macro field they detour on M5 to M7, and
+# on the global routes dclk came out 40 ps later and lclk 100 ps wider than on this model. The tree is
+# therefore routed once as the global-route stage will route it, and every register keeps the difference
+# between the two readings as an offset. Trim, lift and padding below judge the placement
+# reading plus that offset, so they need no further routing.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion
+
+proc clock_pin_arrivals {} {
+  set arrivals {}
+  foreach clock {lclk dclk aclk wclk} {
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+      if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      dict set arrivals [get_full_name $pin] [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    }
+  }
+  return $arrivals
+}
+
+estimate_parasitics -global_routing
+set routed [clock_pin_arrivals]
+estimate_parasitics -placement
+set route_offset {}
+dict for {pin arrival} [clock_pin_arrivals] {
+  dict set route_offset $pin [expr {[dict get $routed $pin] - $arrival}]
+}
+foreach net [$block getNets] {
+  $net clearGuides
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+
+# Arrival of a register or SRAM clock pin at SS on the global-route reading.
+proc routed_arrival {pin} {
+  set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+  set name [get_full_name $pin]
+  if {[dict exists $::route_offset $name]} {
+    set arrival [expr {$arrival + [dict get $::route_offset $name]}]
+  }
+  return $arrival
+}
+
 # DELAY BUFFER TRIM
 # The tree builder balances the gated branches and the free registers against its own estimate of the
 # latest branch with chains of delay buffers, and overshoots by 40 ps and more at six lanes. Each round
 # takes out the delay buffer with the most register delay behind it, as long as those registers' earliest
 # arrival less the buffer's delay stays above the clock's earliest register. The spread then shrinks from
-# the top and never widens at the bottom.
+# the top and never widens at the bottom. SRAM clock pins count as registers here.
 proc register_arrivals {clock} {
   set arrivals {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match ICG* $cell] || [string match fakeram* $cell]} continue
-    dict set arrivals [get_full_name $pin] [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    if {[string match ICG* $cell]} continue
+    dict set arrivals [get_full_name $pin] [routed_arrival $pin]
   }
   return $arrivals
 }
@@ -191,6 +236,88 @@ foreach clock {lclk dclk aclk wclk} {
 }
 close $report
 
+# EARLY BRANCHES
+# The trim only takes delay out, so a branch that is early for its short wiring stays early. While a
+# clock's mean lies below the target, the branch with the most registers that all lie more than the skew
+# goal under the clock's latest register gets one pad buffer ahead of it. The spread then shrinks from the
+# bottom, and the padding at the root that follows is shorter by as much.
+proc clock_cells {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      lappend cells $inst
+      set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+      if {$output ne "NULL"} {
+        lappend cells {*}[clock_cells $output]
+      }
+    }
+  }
+  return $cells
+}
+
+proc mean_insertion {arrivals} {
+  set values [dict values [dict filter $arrivals script {pin arrival} {expr {![string match */$::macro_clock_pin $pin]}}]]
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc lift_early_branches {clock report} {
+  global clock_skew_goal clock_insertion_target clock_pad_buffer clock_pad_step
+  set block [ord::get_db_block]
+  set mux [$block findInst $clock\_select.select_gate]
+  set step $clock_pad_step
+  set count 0
+  while {1} {
+    set arrivals [register_arrivals $clock]
+    set mean [mean_insertion $arrivals]
+    if {$mean + $step / 2 >= $clock_insertion_target} break
+    set goal [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - $clock_skew_goal}]
+    set best ""
+    set best_count 0
+    foreach inst [clock_cells [[$mux findITerm Y] getNet]] {
+      set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+      set net [[$inst findITerm $output] getNet]
+      if {$net eq "NULL"} continue
+      set behind [lmap pin [registers_behind $net] {
+        if {[dict exists $arrivals $pin]} {dict get $arrivals $pin} else continue
+      }]
+      if {![llength $behind] || [tcl::mathfunc::max {*}$behind] + $step > $goal} continue
+      if {[llength $behind] > $best_count} {
+        set best $inst
+        set best_count [llength $behind]
+      }
+    }
+    if {$best eq ""} break
+
+    set input [$best findITerm [expr {[string match ICG* [[$best getMaster] getName]] ? "CLK" : "A"}]]
+    set parent [$input getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_pad_buffer] ${clock}_lift_$count]
+    set net [odb::dbNet_create $block ${clock}_lift_net_$count]
+    $net setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $input connect $net
+    lassign [$best getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set delay [expr {[get_property [get_pins [$buffer getName]/Y] arrival_max_rise] \
+      - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+    set step [expr {max($step, $delay)}]
+    puts $report [format "%-5s lifted %-44s %5.1f ps before %5d registers" $clock [$best getName] $delay $best_count]
+    incr count
+  }
+}
+
+set report [open $build_dir/reports/clock_lift.txt w]
+foreach clock {lclk dclk aclk wclk} {
+  lift_early_branches $clock $report
+}
+close $report
+
 # INSERTION PADDING
 # Every domain is built to the neighbours' insertion, so a short tree is padded with buffers between its
 # clock mux and the tree's root until its registers' mean arrival at SS is within half a pad of the target.
@@ -202,7 +329,7 @@ proc insertion {clock} {
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match ICG* $cell] || [string match fakeram* $cell]} continue
-    set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    set arrival [routed_arrival $pin]
     set sum [expr {$sum + $arrival}]
     set low [expr {min($low, $arrival)}]
     set high [expr {max($high, $arrival)}]
@@ -237,6 +364,182 @@ foreach clock {lclk dclk aclk wclk} {
   puts $report [format "%-5s before %6.1f ps, %2d pads, after %6.1f ps (%6.1f to %6.1f)" $clock $before $pads $mean $low $high]
 }
 close $report
+
+# SCAN CHAIN ORDER
+# The chains were stitched along placement stripes before the tree existed, so most neighbours sat on
+# different leaves, and the unshared part of their clock paths cost a hold buffer on most scan inputs.
+# Each domain's scan flops are now ordered by the tree instead: depth first and the later branch first,
+# and within a leaf to the nearest flop. Consecutive flops then share a leaf or the nearest branch, and a
+# step to another branch mostly goes to an earlier clock. The order is cut into chains as before.
+proc nearest_order {insts x y} {
+  set placed {}
+  foreach inst $insts {
+    lappend placed [list $inst {*}[$inst getLocation]]
+  }
+  set order {}
+  while {[llength $placed]} {
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach entry $placed {
+      set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $placed $best] inst x y
+    lappend order $inst
+    set placed [lreplace $placed $best $best]
+  }
+  return $order
+}
+
+proc tree_order {net arrivals} {
+  set flops {}
+  set latest -Inf
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+      if {$output eq "NULL"} continue
+      set behind [lmap pin [registers_behind $output] {
+        if {[dict exists $arrivals $pin]} {dict get $arrivals $pin} else continue
+      }]
+      if {[llength $behind]} {
+        lappend branches [list [tcl::mathfunc::max {*}$behind] [tree_order $output $arrivals]]
+      }
+    } elseif {[string match SDFH* $master]} {
+      lappend flops $inst
+      set pin [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]
+      if {[dict exists $arrivals $pin]} {
+        set latest [expr {max($latest, [dict get $arrivals $pin])}]
+      }
+    }
+  }
+  if {[llength $flops]} {
+    lappend branches [list $latest [list $flops]]
+  }
+  set order {}
+  foreach branch [lsort -real -decreasing -index 0 $branches] {
+    lappend order {*}[lindex $branch 1]
+  }
+  return $order
+}
+
+proc scan_pin_net {flop pin} {
+  set iterm [$flop findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$flop getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+estimate_parasitics -placement
+set chain 0
+set summary {}
+foreach {clock count} $scan_chains {
+  set domain {}
+  foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict set domain $inst 1
+    }
+  }
+  set mux [$block findInst $clock\_select.select_gate]
+  set flops {}
+  lassign [[$block findBTerm "scan_in\[$chain\]"] getFirstPinLocation] found x y
+  foreach leaf [tree_order [[$mux findITerm Y] getNet] [register_arrivals $clock]] {
+    foreach inst [nearest_order $leaf $x $y] {
+      if {[dict exists $domain $inst]} {
+        lappend flops $inst
+        dict unset domain $inst
+        lassign [$inst getLocation] x y
+      }
+    }
+  }
+  if {[dict size $domain]} {
+    error "[dict size $domain] scan flops of $clock are not reached from its clock mux"
+  }
+
+  set length [expr {int(ceil([llength $flops] / double($count)))}]
+  for {set part 0} {$part < $count} {incr part} {
+    set members [lrange $flops [expr {$part * $length}] [expr {($part + 1) * $length - 1}]]
+    if {![llength $members]} {
+      error "$clock has too few scan flops for $count chains"
+    }
+
+    # A chain never ends on a synchronizer's first stage.
+    set last [expr {[llength $members] - 1}]
+    for {set index $last} {$index >= 0} {incr index -1} {
+      if {![string match $sync_first_stage_pattern [[lindex $members $index] getName]]} break
+    }
+    if {$index < 0} {
+      error "chain $chain holds only synchronizer first stages"
+    }
+    set end [lindex $members $index]
+    set members [lreplace $members $index $index]
+    lappend members $end
+
+    # RESTITCH
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach flop $members {
+      set input [$flop findITerm SI]
+      $input disconnect
+      $input connect $previous
+      set previous [scan_pin_net $flop QN]
+    }
+    set driver [[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "scan_out\[$chain\] has no buffer"
+    }
+    set buffer [$driver getInst]
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $previous
+    lassign [$end getLocation] x y
+    $buffer setLocation $x $y
+    lappend summary [list $chain $clock [llength $members]]
+    incr chain
+  }
+}
+
+# Buffers that placement put on the old scan connections are left without a load and removed.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set found 1
+  }
+}
+
+set report [open $build_dir/reports/scan_chains.txt w]
+foreach entry $summary {
+  puts $report [join $entry " "]
+}
+close $report
+puts "restitch: [llength $summary] chains, [join [lmap entry $summary {lindex $entry 2}] { }] flops, $removed buffers removed"
 
 # LEGALIZATION
 detailed_placement

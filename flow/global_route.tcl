@@ -35,8 +35,14 @@ if {$mode eq "shift"} {
   read_scenes func
   set_dont_use $dont_use_cells
 
+  # CLOCK RULE
+  # Clock wires keep twice their layer's spacing on M4 to M7. Double width is not possible: the kit's
+  # width tables allow nothing between the minimum width and five times it.
+  create_ndr -name clock_spacing -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
+  assign_ndr -ndr clock_spacing -all_clocks
+
   # GLOBAL ROUTE
-  # Clock nets route on M4 and above at the default width. Over the SRAM rows M6 is the only horizontal
+  # Clock nets route on M4 and above. Over the SRAM rows M6 is the only horizontal
   # layer, and the obs bus fills most of it, so the adjustment there covers the straps alone.
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
   foreach {layer adjustment} $route_layer_adjustments {

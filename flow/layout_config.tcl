@@ -1,7 +1,7 @@
 # ROUTING
 # The detailed route of run 008 failed on M2 to M4, where these adjustments had been lowest, so the
 # global route now keeps more of those layers in reserve.
-set clock_layers M2-M7
+set clock_layers M4-M7
 set route_layer_adjustments {M2 0.35 M3 0.30 M4 0.20 M5 0.10 M6 0.0 M7 0.0}
 
 # CLOCK TREE
@@ -11,6 +11,8 @@ set clock_insertion_target 340.0
 set clock_pad_step 15.0
 set clock_pads_max 30
 set clock_pad_buffer BUFx2_ASAP7_75t_L
+# Early branches are lifted to within this of the latest register, 20 ps inside the skew limit.
+set clock_skew_goal 60.0
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 # BUFx12f throughout: with BUFx8 leaves the register trees were about 10 ps slower.
 set clock_buffers {BUFx12f_ASAP7_75t_L}
