@@ -107,7 +107,8 @@ $(eval $(call layout_stage,12_route.odb,route,detail_route.tcl))
 
 # The ECO stage writes the final database and its DEF, from which the GDS is streamed.
 $(BUILD)/final.def: $(BUILD)/stamps/eco.hash
-	$(FLOW_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/13_eco.log 2>&1 || (tail -5 $(BUILD)/logs/13_eco.log; false)
+	MODE=func $(FLOW_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/13_eco_func.log 2>&1 || (tail -5 $(BUILD)/logs/13_eco_func.log; false)
+	MODE=shift $(FLOW_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/13_eco_shift.log 2>&1 || (tail -5 $(BUILD)/logs/13_eco_shift.log; false)
 
 $(BUILD)/final.gds: $(BUILD)/stamps/gds.hash
 	BUILD_DIR=$(abspath $(BUILD)) $(PYTHON_EXE) flow/gds.py > $(BUILD)/logs/14_gds.log 2>&1 || (tail -5 $(BUILD)/logs/14_gds.log; false)

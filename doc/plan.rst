@@ -120,7 +120,7 @@ The FIFO has no overflow or underflow detection, because a mesochronous clock ca
 
 Each functional clock passes a ``jtx_clock_mux`` that selects ``sclk`` when ``test_mode`` is high, so in shift mode every register is clocked by ``sclk`` through its own domain's tree.
 
-The neighbours' trees are built to 350 ps, and our port budgets count from our own mean arrival. A shorter tree would pass our sign-off and fail hold at integration. Every domain, ``wclk`` included, is therefore built to a mean insertion of 330 to 350 ps at SS, padded after the clock mux where the tree is small. Skew is at most 80 ps in every domain. The trees start at the south edge centre (``wclk`` at the east edge centre), and clock nets run on M5 and M6 with double width and spacing. The SRAM clock pins are balanced with the registers. Their 50 ps input hold is met by delay cells on the SRAM input pins in the channels, because an early SRAM clock built from buffers shrinks at FF.
+The neighbours' trees are built to 350 ps, and our port budgets count from our own mean arrival. A shorter tree would pass our sign-off and fail hold at integration. Every domain, ``wclk`` included, is therefore built to a mean insertion of 330 to 350 ps at SS, padded after the clock mux where the tree is small. Skew is at most 80 ps in every domain. The trees start at the south edge centre (``wclk`` at the east edge centre). Clock nets route on M4 to M7 with twice the layer's spacing. Double width is not used, because the kit's width tables allow no width between the minimum and five times it. The SRAM clock pins are balanced with the registers. Their 50 ps input hold is met by delay cells on the SRAM input pins in the channels, because an early SRAM clock built from buffers shrinks at FF.
 
 Resets
 ------
@@ -130,7 +130,7 @@ Each domain has its own reset input. ``jtx_reset_sync`` asserts asynchronously a
 Scan
 ----
 
-Full scan in sixteen chains, built per clock domain so that no chain crosses a tree: nine on ``lclk``, five on ``dclk``, one on ``aclk`` and one on ``wclk``. Flops are swapped for their scan twins and stitched by our own odb scripts, since the flow's scan replacement does not work on ASAP7. No chain ends on a synchronizer's first stage.
+Full scan in sixteen chains, built per clock domain so that no chain crosses a tree: nine on ``lclk``, five on ``dclk``, one on ``aclk`` and one on ``wclk``. Flops are swapped for their scan twins and stitched by our own odb scripts, since the flow's scan replacement does not work on ASAP7. The chains are stitched by location after placement and again in tree order after the clock tree, so that consecutive flops share a leaf and the shift path needs few hold buffers (run 009). No chain ends on a synchronizer's first stage.
 
 Floorplan
 ---------

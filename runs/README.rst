@@ -106,3 +106,23 @@ Each row is one run that decided something. Figures are from the run's own repor
      - 1,537 router violations after the eleventh pass (iteration 10), still routing at landing
      - 9,643 standard cells, 8.11% hold-fix
      - ``008-first-route.rst``
+   * - 009
+     - 6f2b84d and the clock stage's working edits
+     - clock tree, repair and global route of run 008's placement, clock stage judged on global routes, chains in tree order
+     - -56.2 (functional, global-route parasitics)
+     - -467.2
+     - -38.4 (shift, FF, global-route parasitics)
+     - 0
+     - not routed
+     - 9,170 standard cells, 3.35% hold-fix
+     - ``009-clock-trees-on-routes.rst``
+   * - 010
+     - 4e5586b
+     - detailed route complete, ECO trial failed
+     - -88.4 (functional, extracted)
+     - not read
+     - -6.4 (functional, FF, extracted)
+     - 0
+     - 0 router violations after seven passes
+     - 9,494 standard cells, 5.64% hold-fix
+     - ``010-routed-floorplan.rst``
