@@ -120,7 +120,7 @@ The FIFO has no overflow or underflow detection, because a mesochronous clock ca
 
 Each functional clock passes a ``jtx_clock_mux`` that selects ``sclk`` when ``test_mode`` is high, so in shift mode every register is clocked by ``sclk`` through its own domain's tree.
 
-The neighbours' trees are built to 350 ps, and our port budgets count from our own mean arrival. A shorter tree would pass our sign-off and fail hold at integration. Every domain, ``wclk`` included, is therefore built to a mean insertion of 330 to 350 ps at SS, padded after the clock mux where the tree is small. Skew is at most 80 ps in every domain. The trees start at the south edge centre (``wclk`` at the east edge centre). Clock nets route on M4 to M7 with twice the layer's spacing. Double width is not used, because the kit's width tables allow no width between the minimum and five times it. The SRAM clock pins are balanced with the registers. Their 50 ps input hold is met by delay cells on the SRAM input pins in the channels, because an early SRAM clock built from buffers shrinks at FF.
+The neighbours' trees are built to 350 ps, and our port budgets count from our own mean arrival. A shorter tree would pass our sign-off and fail hold at integration. Every domain, ``wclk`` included, is therefore built to a mean insertion of 330 to 350 ps at SS, padded after the clock mux where the tree is small. Skew is at most 80 ps in every domain. The trees start at the south edge centre (``wclk`` at the east edge centre). Clock nets route on M4 to M7, and the trunks, the nets that drive only the tree's buffers, gates and muxes, keep twice the layer's spacing. Double width is not used, because the kit's width tables allow no width between the minimum and five times it. The leaf nets keep the default rule: with the spacing rule on every clock net the first detailed-route pass took 36 minutes and left 21,132 violations, most of them on M2 and M3 (run 011). The SRAM clock pins are balanced with the registers. Their 50 ps input hold is met by delay cells on the SRAM input pins in the channels, because an early SRAM clock built from buffers shrinks at FF.
 
 Resets
 ------

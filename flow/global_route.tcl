@@ -36,10 +36,31 @@ if {$mode eq "shift"} {
   set_dont_use $dont_use_cells
 
   # CLOCK RULE
-  # Clock wires keep twice their layer's spacing on M4 to M7. Double width is not possible: the kit's
-  # width tables allow nothing between the minimum width and five times it.
+  # The clock trunks, the nets that drive only the tree's buffers, gates and muxes, keep twice their
+  # layer's spacing on M4 to M7. Double width is not possible: the kit's width tables allow nothing
+  # between the minimum width and five times it. The leaf nets, which reach the registers and SRAMs,
+  # keep the default rule: with the rule on all 1,037 clock nets the first detailed-route pass took
+  # 36 minutes and left 21,132 violations, most of them on M2 and M3 around the register pins (run 011).
   create_ndr -name clock_spacing -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
-  assign_ndr -ndr clock_spacing -all_clocks
+  set rule [[ord::get_db_block] findNonDefaultRule clock_spacing]
+  set trunks 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [$master isSequential] && ![string match ICG* [$master getName]]} {
+        set leaf 1
+        break
+      }
+    }
+    if {!$leaf} {
+      $net setNonDefaultRule $rule
+      incr trunks
+    }
+  }
+  puts "clock rule: $trunks trunk nets"
 
   # GLOBAL ROUTE
   # Clock nets route on M4 and above. Over the SRAM rows M6 is the only horizontal
