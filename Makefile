@@ -16,7 +16,7 @@ FLOW_ENV = BUILD_DIR=$(abspath $(BUILD)) LANES=$(LANES) DESIGN_JSON=$(abspath $(
 
 .PHONY: synth floorplan scan pdn gpl stitch place cells ci-flow check-floorplan check-floorplan-fault FORCE \
   cts repair groute route fill eco gds final views check-clocks check-clocks-fault check-layout \
-  check-layout-fault checks checks-fault picture
+  check-layout-fault checks checks-fault picture timing-report
 
 # STAGE INPUTS
 # Each stage runs again when the content of its inputs changes, not their dates: the hash of the
@@ -197,6 +197,16 @@ check-layout-fault: $(BUILD)/final.def
 	grep -E 'FAIL SLVT cells are .* above 28%' $(BUILD)/logs/check_layout_fault.log
 	grep -E 'FAIL die is 3.000 times as wide as tall' $(BUILD)/logs/check_layout_fault.log
 	grep -E 'FAIL utilization .* is not within 5 points' $(BUILD)/logs/check_layout_fault.log
+
+# Extracted timing of a routed database (the final one unless REPORT_DB names another), one session a
+# mode, every corner a scene: a summary in reports/final_timing_MODE.txt and the worst paths beside it.
+REPORT_DB ?= $(BUILD)/final.odb
+timing-report: $(REPORT_DB)
+	for mode in func shift; do \
+	  MODE=$$mode REPORT_DB=$(abspath $(REPORT_DB)) $(FLOW_ENV) $(OPENROAD) flow/timing_report.tcl \
+	    > $(BUILD)/logs/timing_report_$$mode.log 2>&1 || (tail -5 $(BUILD)/logs/timing_report_$$mode.log; false) || exit 1; \
+	done
+	cat $(BUILD)/reports/final_timing_func.txt $(BUILD)/reports/final_timing_shift.txt
 
 checks: check-clocks check-layout
 checks-fault: check-clocks-fault check-layout-fault

@@ -11,6 +11,13 @@ synth = "$flow/1_synth.v"
 odb = "$flow/final.odb"
 gds = "$flow/final.gds"
 
+# ECO
+# The ECO stage edits the routed database: hold buffers out, delay cells in, the signal nets routed again.
+# Everything else must stay as the detailed route left it.
+[frozen]
+start = "$flow/12_route.odb"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+
 # MODES
 [[mode]]
 name = "func"
