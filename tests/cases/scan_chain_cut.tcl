@@ -2,7 +2,7 @@
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 
-# Flops of a chain in shift order, through any buffers that the flow put on the links.
+# Flops of a chain in shift order, through any buffers and hold delay cells that the flow put on the links.
 proc next_flop {net} {
   set nets [list $net]
   while {[llength $nets]} {
@@ -15,7 +15,7 @@ proc next_flop {net} {
         if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
           return $inst
         }
-        if {[string match BUF* $master]} {
+        if {[string match BUF* $master] || [string match HB* $master]} {
           lappend buffered [[$inst findITerm Y] getNet]
         }
       }
