@@ -126,3 +126,13 @@ Each row is one run that decided something. Figures are from the run's own repor
      - 0 router violations after seven passes
      - 9,494 standard cells, 5.64% hold-fix
      - ``010-routed-floorplan.rst``
+   * - 011
+     - f745868 to 203d590, ECO stage from the working edits
+     - detailed route complete (clock spacing rule on trunks), whole sign-off run on the routed database, ECO stage running
+     - -60.0 (functional, sign-off, before the ECO)
+     - -168.2 (5 endpoints)
+     - -53.0 (shift, SS, sign-off, before the ECO)
+     - 0
+     - 0 router violations after eight passes, 0 DRC
+     - 9,127 standard cells, 2.00% hold-fix
+     - ``011-clock-spacing-route.rst``
