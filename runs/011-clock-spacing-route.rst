@@ -135,6 +135,6 @@ The ECO stage ran on ``12_route.odb`` in two sessions. The functional session re
 
 The port-buffer rule of the ECO buffers every signal port that does not already meet exactly one buffer, so it buffered 850 ports where sign-off had named 84: the observation bus and the lane outputs drive or are driven by registers, which sign-off does not count as logic.
 
-The shift session, with the scan flops' SE pins held in place of ``scan_en``, read 1,915 hold endpoints under 10 ps and added a delay cell at each; 163 ended between 3.5 and 10 ps with the largest delay cell (HB4), none below zero.
+The shift session, with the scan flops' SE pins held in place of ``scan_en``, read 1,915 hold endpoints under 10 ps and added a delay cell at each; 163 stayed under the target with the largest delay cell (HB4), and the 50 that the log prints lie between 3.5 and 9.9 ps.
 
 A first attempt routed only the 2,374 touched nets (a fresh global route gave guides to exactly those nets, then the detailed router): the first pass grew to 2,205,204 violations at 80% and was stopped. The stage now routes the whole block again once, in the shift session.
