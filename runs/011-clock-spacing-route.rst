@@ -112,6 +112,13 @@ Project checks on the routed database
    SS wclk  registers   274, insertion mean  330.2 ps,  325.7 to  338.4, skew  12.7 ps
    SS lclk, dclk and aclk mean insertions lie within 27.8 ps
 
+At TT and FF, where only skew and spread are judged, the check passed::
+
+   TT lclk  registers  9078, insertion mean  239.0 ps,  217.9 to  282.5, skew  64.7 ps, SRAMs  230.6 to  280.0 ps
+   TT lclk, dclk and aclk mean insertions lie within 18.9 ps
+   FF lclk  registers  9078, insertion mean  195.1 ps,  177.0 to  236.6, skew  59.6 ps, SRAMs  184.1 to  233.7 ps
+   FF lclk, dclk and aclk mean insertions lie within 13.4 ps
+
 The clock stage had read ``lclk`` 358.3, ``dclk`` 340.5, ``aclk`` 337.7 and ``wclk`` 337.9 ps on its global-route estimates, 8 to 49 ps more than extraction. The stage pads to those estimates, so the trees end short. The next clock stage has to judge the trees on extracted routes or correct its estimate by this offset.
 
 The clock check's bad input (``tests/cases/clock_fault.tcl``) had never run on a routed database. It needed the Liberty files loaded for ``insert_buffer``, and a ``wclk`` leaf name that exists (the lane FIFO read clock leaves). On the routed database it now makes the check fail as intended::

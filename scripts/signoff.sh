@@ -28,7 +28,12 @@ if ! make gds views > build/signoff-logs/build.log 2>&1; then
 fi
 
 # SIGN-OFF COMMAND
-step signoff signoff run signoff/jtx_link.toml --out build/signoff/jtx_link
+# SIGNOFF_RECORD=1 also writes the run's figures to runs/signoff.csv, to be committed.
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
+step signoff signoff run signoff/jtx_link.toml --out build/signoff/jtx_link "${record[@]}"
 
 # PROJECT CHECKS
 step clocks make check-clocks
