@@ -26,8 +26,12 @@ rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
 
 # PARASITICS AND TIMING MODEL
+# The timer takes the extracted parasitics only from a SPEF (run 011), so the SPEF is read back before
+# the model is written.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $views/${design_name}_$corner.spef
+read_spef $views/${design_name}_$corner.spef
+report_parasitic_annotation
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $views/${design_name}_$corner.lib
 
 # CORNER-FREE VIEWS
