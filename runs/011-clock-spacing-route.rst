@@ -145,3 +145,74 @@ The port-buffer rule of the ECO buffers every signal port that does not already 
 The shift session, with the scan flops' SE pins held in place of ``scan_en``, read 1,915 hold endpoints under 10 ps and added a delay cell at each; 163 stayed under the target with the largest delay cell (HB4), and the 50 that the log prints lie between 3.5 and 9.9 ps.
 
 A first attempt routed only the 2,374 touched nets (a fresh global route gave guides to exactly those nets, then the detailed router): the first pass grew to 2,205,204 violations at 80% and was stopped. The stage now routes the whole block again once, in the shift session.
+
+The shift session then took out every signal wire and routed the block again (``eco shift: 2835 nets touched, 57255 nets routed again``): 19,758 violations after the first pass, 3,057 after the second, 0 after the eighth, in 1 h 16 min 9 s, with no antenna violation. Its own extraction read no shift-mode endpoint failing (worst hold +1.72 ps).
+
+Final database
+--------------
+
+``make final gds``, then in parallel ``signoff run signoff/jtx_link.toml --record`` (31 minutes) and one ``make -k -j4`` of the views, the project checks and their bad inputs, the timing report and the picture. ``make signoff`` runs the same steps one after another; it was not run as one command in this session.
+
+The sign-off run ended ``SIGNOFF FAIL`` because two pending rows had gone stale (``frozen`` and ``record`` passed); every other failing item was under a pending row::
+
+   OPEN  slack   setup/func/SS: -0.00499 ns, mapper.read_pointer[0]_reg/QN to samples.read_pointer_seen[0]_reg/D; 1 of 24100 endpoints miss
+                 output_hold/shift/FF: -0.008533 ns, regs.axi_rdata[30]_reg/QN to axi_rdata[30]; 31 of 805 endpoints miss
+   OPEN  clocks  slew/func/TT: 65.937 ps (at most 60), pingpong.g_half[0].g_row[2].held[25]_reg/CLK; 7 of 11676 pins over (also shift/TT)
+   OPEN  electrical  slew/func/SS: 81 pins over; worst _796_/A 0.4556 ns (at most 0.32)
+   OPEN  ir      drop/VSS: 3.0463 % (at most 3), 21.3 mV at pingpong.g_set[0].g_column[4].memory.macro
+   SIGNOFF FAIL jtx_link (not signed off): 24 passed; failed: frozen, record; open: ir, slack, clocks, electrical
+
+.. list-table:: Routed database before the ECO stage and final database, sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - Final
+   * - setup, functional, SS
+     - -60.0 ps, 5 endpoints
+     - -5.0 ps, 1 endpoint
+   * - hold, functional, SS / TT / FF
+     - +0.03 / +5.6 / -3.5 ps
+     - +17.7 / +10.1 / +0.9 ps
+   * - hold, shift, SS / TT / FF
+     - -53.0 / -37.7 / -39.1 ps, up to 1,157 endpoints
+     - +4.9 / +7.9 / -8.5 ps, 31 output ports at FF
+   * - slew over 0.32 ns at SS
+     - 57 pins, worst 1.145 ns
+     - 81 pins, worst 0.456 ns
+   * - ports meeting logic with no buffer
+     - 84
+     - 0
+   * - clock slew at TT over 60 ps
+     - none
+     - 7 pins, 65.9 ps
+   * - lclk port-register skew at SS
+     - 47.3 ps, 1 register over 44.4 ps
+     - passes
+   * - VSS drop
+     - 3.045%
+     - 3.046%
+   * - hold-fix share (``scripts/check_layout.tcl``)
+     - 2.00%
+     - 3.84% (4,078 cells)
+   * - standard cells, area
+     - 52,882, 9,127.5 um2
+     - 56,073, 9,395.4 um2
+   * - utilization
+     - 47.5%
+     - 48.3%
+   * - power on the workload
+     - 159.0 mW
+     - 159.9 mW
+
+The flow's own extracted reading of the final database (``make timing-report``) was +15.3 ps setup at SS and +6.4 ps functional hold at FF, and +10.0 ps shift-mode hold at FF with no endpoint failing: up to 20 ps better than sign-off. The ECO stage's targets therefore need about 20 ps more margin, or the stage has to read the paths as sign-off does; that is the next change.
+
+Project checks on the final database: layout PASS (hold-fix 3.84%, SLVT 19.6%, 2.000:1, 48.3%) and its bad input fails all four targets (after the fixes of commit 2875d40); clocks miss the SS window (``lclk`` 322.2, ``dclk`` 294.2, ``aclk`` 316.7, ``wclk`` 330.9 ps; skew 66.7, 34.9, 14.3, 12.3 ps; spread 28.0 ps) and pass at TT and FF, and the bad input fails all three expected lines; the scan shift passes all 16 chains on the final netlist and its bad input fails chains 3 and 12; the four-state check passes and its bad input fails.
+
+Next run
+--------
+
+- Time shift mode in the repair and global-route stages with the scan flops' SE pins held instead of ``scan_en``, buffer the ports and split tie fanout at placement, so that the ECO stage has little left.
+- Correct the clock stage's estimate by the offsets measured here (8 to 49 ps) or judge the trees on extracted routes, and check clock slew at TT.
+- Strengthen the grid over the north SRAM row for the VSS drop.
+- Give the ECO stage the margin that the difference to sign-off calls for, and size drivers for slew on sign-off's reading.

@@ -127,12 +127,12 @@ Each row is one run that decided something. Figures are from the run's own repor
      - 9,494 standard cells, 5.64% hold-fix
      - ``010-routed-floorplan.rst``
    * - 011
-     - f745868 to 203d590, ECO stage from the working edits
-     - detailed route complete (clock spacing rule on trunks), whole sign-off run on the routed database, ECO stage running
-     - -60.0 (functional, sign-off, before the ECO)
-     - -168.2 (5 endpoints)
-     - -53.0 (shift, SS, sign-off, before the ECO)
+     - f745868 to 1ad4aed
+     - detailed route complete (clock spacing rule on trunks), ECO stage, GDS, views, whole sign-off run on the final database
+     - -5.0 (functional, sign-off, final; -60.0 before the ECO)
+     - -5.0 (1 endpoint)
+     - -8.5 (shift, FF, output ports, sign-off, final; -53.0 at SS before the ECO)
      - 0
-     - 0 router violations after eight passes, 0 DRC
-     - 9,127 standard cells, 2.00% hold-fix
+     - 0 router violations, 0 DRC in the windows judged
+     - 9,395 standard cells, 3.84% hold-fix
      - ``011-clock-spacing-route.rst``
