@@ -151,7 +151,7 @@ The shift session then took out every signal wire and routed the block again (``
 Final database
 --------------
 
-``make final gds``, then in parallel ``signoff run signoff/jtx_link.toml --record`` (31 minutes) and one ``make -k -j4`` of the views, the project checks and their bad inputs, the timing report and the picture. ``make signoff`` runs the same steps one after another; it was not run as one command in this session.
+``make final gds``, then in parallel ``signoff run signoff/jtx_link.toml --record`` (31 minutes) and one ``make -k -j4`` of the views, the project checks and their bad inputs, the timing report and the picture. ``make signoff`` runs the same steps one after another; it was not run as one command for run 011.
 
 The sign-off run ended ``SIGNOFF FAIL`` because two pending rows had gone stale (``frozen`` and ``record`` passed); every other failing item was under a pending row::
 
