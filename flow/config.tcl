@@ -24,9 +24,56 @@ proc corner_libs {corner} {
       lappend files $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_211120.lib.gz
     }
     lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
-    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+    lappend files [seq_lib $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib]
   }
   return $files
+}
+
+# CLOCK GATES
+# The kit's clock gates make their output's fall arc conditional on ENA or SE. With either held by case
+# analysis, as SE is through scan_en in shift mode, OpenSTA passes no clock through the gate, so the flow
+# left the registers behind the gates untimed while sign-off, which reads the arc without the condition,
+# timed them (1,157 shift-mode hold misses at FF on run 011's routed database). The flow therefore reads
+# run-time copies of the sequential libraries without the condition, written under the build folder.
+proc seq_lib {file} {
+  set copy [file join $::env(BUILD_DIR) timing_lib [file tail $file]]
+  if {[file exists $copy]} {
+    return $copy
+  }
+  file mkdir [file dirname $copy]
+  set in [open $file]
+  set text [read $in]
+  close $in
+  set count [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+  if {$count == 0} {
+    error "$file: no conditional clock gate arc found"
+  }
+  set temporary $copy.[pid]
+  set out [open $temporary w]
+  puts -nonewline $out $text
+  close $out
+  file rename -force $temporary $copy
+  return $copy
+}
+
+# EXTRACTION
+# The technology LEF gives the cut layers no resistance, and extraction then reads every via as a short.
+# The platform's RC settings give each cut's resistance (in kilohms), and every extraction of a routed
+# database takes them first. Without them run 011's routed database read 20 ps better in setup than with.
+proc set_cut_resistance {} {
+  global platform_dir
+  set in [open $platform_dir/setRC.tcl]
+  set count 0
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kilohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+      incr count
+    }
+  }
+  close $in
+  if {$count == 0} {
+    error "$platform_dir/setRC.tcl: no cut resistance found"
+  }
 }
 
 # PORTS
@@ -92,5 +139,8 @@ set rail_pitch 0.54
 set rail_width 0.018
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-set m7_strap {-width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.7}
+# M7 straps at half the mesh pitch: sign-off read a VSS drop of 3.05% at the north SRAM row on run 011,
+# and the same grid with twice the M7 straps read 22% less drop in the flow's own analysis of that
+# database (a rough power estimate, 9.9% against 7.7%); wider M5 straps over the SRAMs changed nothing.
+set m7_strap {-width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7}
 set mesh_strap {-width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.7}

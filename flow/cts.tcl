@@ -264,7 +264,7 @@ proc mean_insertion {arrivals} {
 }
 
 proc lift_early_branches {clock report} {
-  global clock_skew_goal clock_insertion_target clock_pad_buffer clock_pad_step
+  global clock_skew_goal clock_pad_buffer clock_pad_step
   set block [ord::get_db_block]
   set mux [$block findInst $clock\_select.select_gate]
   set step $clock_pad_step
@@ -272,7 +272,7 @@ proc lift_early_branches {clock report} {
   while {1} {
     set arrivals [register_arrivals $clock]
     set mean [mean_insertion $arrivals]
-    if {$mean + $step / 2 >= $clock_insertion_target} break
+    if {$mean + $step / 2 >= [clock_target $clock]} break
     set goal [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - $clock_skew_goal}]
     set best ""
     set best_count 0
@@ -348,7 +348,7 @@ foreach clock {lclk dclk aclk wclk} {
   set mean $before
   set step $clock_pad_step
   set pads 0
-  while {$mean + $step / 2 < $clock_insertion_target} {
+  while {$mean + $step / 2 < [clock_target $clock]} {
     if {$pads >= $clock_pads_max} {
       error "$clock still at [format %.1f $mean] ps after $pads pads"
     }

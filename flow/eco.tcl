@@ -28,14 +28,15 @@ if {$mode eq "shift"} {
   puts "eco shift: scan_en held at [llength $scan_enables] scan flop pins, clock gates left free"
 }
 
-# The hold target here is above the flow's margin: on run 011's routed database sign-off read the
-# worst functional hold at FF 5.2 ps below this session's extraction (-3.5 against +1.8 ps).
+# The targets here are above zero because the shift session routes the whole block again after the
+# edits, and the new routes move the slack of paths that no edit touched.
 set eco_hold_margin [expr {$hold_margin + 5.0}]
+set eco_setup_margin 5.0
 
 # EXTRACTED TIMING
 proc extract {} {
-  global platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  global build_dir mode
+  extract_routed $build_dir/eco_$mode.spef
 }
 
 # Slacks are in the SDC's unit, ps. An endpoint is a register pin or an output port.
@@ -66,10 +67,10 @@ proc worst {kind pin} {
 }
 
 extract
-set setup_misses [failing max 0]
+set setup_misses [failing max $eco_setup_margin]
 set hold_misses [failing min $eco_hold_margin]
-puts [format "eco %s: before, %d setup endpoints failing, %d hold endpoints under %.1f ps" $mode \
-  [dict size $setup_misses] [dict size $hold_misses] $eco_hold_margin]
+puts [format "eco %s: before, %d setup endpoints under %.1f ps, %d hold endpoints under %.1f ps" $mode \
+  [dict size $setup_misses] $eco_setup_margin [dict size $hold_misses] $eco_hold_margin]
 report_worst_slack -max
 report_worst_slack -min
 
@@ -190,7 +191,7 @@ proc hold_buffers_on {pin} {
 set removed 0
 dict for {pin slack} $setup_misses {
   foreach inst [hold_buffers_on $pin] {
-    if {[worst max $pin] >= 0} break
+    if {[worst max $pin] >= $::eco_setup_margin} break
     set name [$inst getName]
     set master [$inst getMaster]
     lassign [$inst getLocation] x y
@@ -381,6 +382,44 @@ for {set round 0} {$round < 3} {incr round} {
   if {$changed == 0} break
 }
 puts "eco $mode: $resized drivers resized for slew, [llength [slew_violators]] pins still over"
+
+# A long net from one driver to one load that is still over the limit, as the repair buffers' runs
+# across the macro field were on run 011 (0.456 ns against 0.32 ns over 189 um), gets a buffer halfway.
+set slew_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set split 0
+foreach pin [slew_violators] {
+  set sta_pin [get_pins -quiet $pin]
+  if {$sta_pin eq ""} continue
+  set iterm [sta::sta_to_db_pin $sta_pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+  set driver ""
+  set loads {}
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    } elseif {[$other isInputSignal]} {
+      lappend loads $other
+    }
+  }
+  if {$driver eq "" || [llength $loads] != 1} continue
+  set load [lindex $loads 0]
+  lassign [$driver getAvgXY] found x0 y0
+  lassign [$load getAvgXY] found x1 y1
+  set name eco_slew_$split
+  set inst [odb::dbInst_create $block $slew_buffer $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $load disconnect
+  $load connect $output
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+  $inst setPlacementStatus PLACED
+  lappend added $inst
+  lappend touched [$net getName] [$output getName]
+  incr split
+}
+puts "eco $mode: $split long nets split by a buffer halfway"
 
 # TIE CELLS
 # A tie cell that serves several pins over a long net breaks the slew limit at the far pins (1.14 ns

@@ -77,7 +77,10 @@ if {$mode eq "shift"} {
   estimate_parasitics -global_routing
   report_worst_slack -max
   report_worst_slack -min
-  repair_design
+  # Sign-off read 81 pins over the 0.32 ns slew limit on run 011's final database, mostly at the far end
+  # of long nets between repair buffers, which this estimate had read under the limit: the repair keeps
+  # a fifth of the limit in hand.
+  repair_design -slew_margin 20
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental

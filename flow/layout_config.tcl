@@ -8,6 +8,14 @@ set route_layer_adjustments {M2 0.35 M3 0.30 M4 0.20 M5 0.10 M6 0.0 M7 0.0}
 # Insertion target at SS, the middle of the 330 to 350 ps window. A pad's delay is measured as it is
 # inserted; the step is a first guess.
 set clock_insertion_target 340.0
+# The clock stage reads the trees on global-route estimates, and these read longer than the extracted
+# routes of the final database: on run 011, by 36.1 ps for lclk, 46.3 for dclk, 21.0 for aclk and 7.0
+# for wclk (the stage's padding report against scripts/check_clocks.tcl at SS, whose figures equal
+# sign-off's port-skew means). Each domain is built to the target plus its offset.
+set clock_estimate_offset {lclk 36.1 dclk 46.3 aclk 21.0 wclk 7.0}
+proc clock_target {clock} {
+  expr {$::clock_insertion_target + [dict get $::clock_estimate_offset $clock]}
+}
 set clock_pad_step 15.0
 set clock_pads_max 30
 set clock_pad_buffer BUFx2_ASAP7_75t_L
@@ -17,8 +25,10 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 # BUFx12f throughout: with BUFx8 leaves the register trees were about 10 ps slower.
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_gate_cell ICGx3_ASAP7_75t_L
-set clock_cluster_size 30
-set clock_cluster_diameter 60
+# Leaves of 30 sinks over up to 60 um left seven register clock pins of one leaf at 65.9 ps of slew at TT
+# on run 011's final database, against sign-off's 60 ps; smaller and tighter leaves keep a margin.
+set clock_cluster_size 24
+set clock_cluster_diameter 45
 set macro_clock_pin clk
 
 # TIMING REPAIR

@@ -24,3 +24,18 @@ proc read_scenes {mode} {
   set ::clock_tree_built 1
   read_constraints $::env([dict get {func SDC_FILE shift SDC_SHIFT_FILE} $mode])
 }
+
+# EXTRACTED TIMING
+# Extraction of the routed nets with the cuts' resistance, written as SPEF and read back. The timer takes
+# the extracted parasitics only from a SPEF: straight after extract_parasitics it kept the placement
+# estimate that read_scenes had made, and on run 011's routed database the ECO stage and the timing
+# report judged every path on that estimate (functional setup +15.3 ps where sign-off read -5.0 ps on
+# the final database). Read back, the same database gives sign-off's -5.0 ps.
+proc extract_routed {spef} {
+  global platform_dir
+  set_cut_resistance
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  report_parasitic_annotation
+}

@@ -6,7 +6,7 @@ set mode $::env(MODE)
 read_db $::env(REPORT_DB)
 read_scenes $mode
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed $build_dir/timing_report_$mode.spef
 
 set out [open $build_dir/reports/final_timing_$mode.txt w]
 foreach corner {SS TT FF} {

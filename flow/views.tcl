@@ -28,6 +28,7 @@ rename set_driving_cell_kept set_driving_cell
 # PARASITICS AND TIMING MODEL
 # The timer takes the extracted parasitics only from a SPEF (run 011), so the SPEF is read back before
 # the model is written.
+set_cut_resistance
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $views/${design_name}_$corner.spef
 read_spef $views/${design_name}_$corner.spef

@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 source $::env(SDC_FILE)
 # The timer takes the extracted parasitics only from a SPEF: straight after extract_parasitics, with no
 # estimate before it, every driver was left unannotated and the trees read about 100 ps short.
+set_cut_resistance
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef [file rootname $::env(CHECK_DB)]_clocks_$corner.spef
 write_spef $spef
