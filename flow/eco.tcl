@@ -11,8 +11,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # The targets here are above zero because the shift session routes the whole block again after the
-# edits, and the new routes move the slack of paths that no edit touched.
-set eco_hold_margin [expr {$hold_margin + 5.0}]
+# edits, and the new routes move the slack of paths that no edit touched. With a 10 ps hold target on
+# run 011's routed database, the new routes left SRAM inputs and one output port at FF at -1.8 ps.
+set eco_hold_margin [expr {$hold_margin + 10.0}]
 set eco_setup_margin 5.0
 
 # EXTRACTED TIMING

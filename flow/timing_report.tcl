@@ -13,16 +13,18 @@ foreach corner {SS TT FF} {
   set scene ${mode}_$corner
   foreach kind {max min} {
     if {$mode eq "shift" && $kind eq "max"} continue
+    # A later search frees the paths of the one before, so each list is read before the next search.
     set paths [find_timing_paths -path_delay $kind -scenes [sta::find_scene $scene] -group_path_count 100000 \
       -endpoint_path_count 1 -sort_by_slack -slack_max 0]
-    set worst [find_timing_paths -path_delay $kind -scenes [sta::find_scene $scene] -sort_by_slack]
+    set failing [llength $paths]
     set tns 0.0
     foreach path $paths {
       set tns [expr {$tns + [get_property $path slack]}]
     }
+    set worst [find_timing_paths -path_delay $kind -scenes [sta::find_scene $scene] -sort_by_slack]
+    set worst_slack [get_property [lindex $worst 0] slack]
     puts $out [format "%-5s %s %s worst %8.1f ps  failing endpoints %5d  total %10.1f ps" $mode $corner \
-      [dict get {max setup min hold} $kind] [expr {[get_property [lindex $worst 0] slack]}] \
-      [llength $paths] $tns]
+      [dict get {max setup min hold} $kind] $worst_slack $failing $tns]
   }
 }
 close $out
