@@ -120,7 +120,7 @@ The FIFO has no overflow or underflow detection, because a mesochronous clock ca
 
 Each functional clock passes a ``jtx_clock_mux`` that selects ``sclk`` when ``test_mode`` is high, so in shift mode every register is clocked by ``sclk`` through its own domain's tree.
 
-The neighbours' trees are built to 350 ps, and our port budgets count from our own mean arrival. A shorter tree would pass our sign-off and fail hold at integration. Every domain, ``wclk`` included, is therefore built to a mean insertion of 330 to 350 ps at SS, padded after the clock mux where the tree is small. Skew is at most 80 ps in every domain. The trees start at the south edge centre (``wclk`` at the east edge centre). Clock nets route on M4 to M7, and the trunks, the nets that drive only the tree's buffers, gates and muxes, keep twice the layer's spacing. Double width is not used, because the kit's width tables allow no width between the minimum and five times it. The leaf nets keep the default rule: with the spacing rule on every clock net the first detailed-route pass took 36 minutes and left 21,132 violations, most of them on M2 and M3 (run 011). The SRAM clock pins are balanced with the registers. Their 50 ps input hold is met by delay cells on the SRAM input pins in the channels, because an early SRAM clock built from buffers shrinks at FF.
+The neighbours' trees are built to 350 ps, and our port budgets count from our own mean arrival. A shorter tree would pass our sign-off and fail hold at integration. Every domain, ``wclk`` included, is therefore built to a mean insertion of 330 to 350 ps at SS, padded after the clock mux where the tree is small. The clock stage judges the trees on global-route estimates, which read longer than the extracted routes, so each domain is built to 340 ps plus the offset measured on the previous run (run 011: 7 to 46 ps). Leaves have at most 24 sinks within 45 um, for the 60 ps clock slew at TT. Skew is at most 80 ps in every domain. The trees start at the south edge centre (``wclk`` at the east edge centre). Clock nets route on M4 to M7, and the trunks, the nets that drive only the tree's buffers, gates and muxes, keep twice the layer's spacing. Double width is not used, because the kit's width tables allow no width between the minimum and five times it. The leaf nets keep the default rule: with the spacing rule on every clock net the first detailed-route pass took 36 minutes and left 21,132 violations, most of them on M2 and M3 (run 011). The SRAM clock pins are balanced with the registers. Their 50 ps input hold is met by delay cells on the SRAM input pins in the channels, because an early SRAM clock built from buffers shrinks at FF.
 
 Resets
 ------
@@ -143,7 +143,7 @@ The outline is a rectangle twice as wide as tall at 50% utilization (standard ce
 - The corridor between the two SRAM rows holds the ping-pong controller and carries the write and read buses.
 - The east region holds the framer, the lane FIFOs and the lane output registers by the east pins.
 - The observation bus runs over the SRAM rows on M6 (the SRAMs block M1 to M4). Stage 0 sits in the west third and stage 1 in the east third. The ``obs_in`` and ``obs_out`` pins of each bit are at the same height.
-- Power uses M1 and M2 rails, M5 and M6 straps (M5 over the SRAMs' M4 rails), M7 straps that join M6 to the mesh (M6 and M8 both run east to west), and an M8 and M9 mesh whose top straps are the block's supply pins. Signals route on M1 to M7.
+- Power uses M1 and M2 rails, M5 and M6 straps (M5 over the SRAMs' M4 rails), M7 straps every 10.8 um that join M6 to the mesh (M6 and M8 both run east to west; twice the mesh's density, for the drop at the SRAM rows, run 012), and an M8 and M9 mesh whose top straps are the block's supply pins. Signals route on M1 to M7.
 
 Sizing
 ------

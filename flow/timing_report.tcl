@@ -27,6 +27,17 @@ foreach corner {SS TT FF} {
       [dict get {max setup min hold} $kind] $worst_slack $failing $tns]
   }
 }
+# Pins over their slew limit, at every corner of the mode.
+report_check_types -max_slew -violators > $build_dir/reports/final_slew_$mode.txt
+set over 0
+set in [open $build_dir/reports/final_slew_$mode.txt]
+foreach line [split [read $in] "\n"] {
+  if {[string match "*(VIOLATED)*" $line]} {
+    incr over
+  }
+}
+close $in
+puts $out [format "%-5s slew: %d pins over the limit (reports/final_slew_%s.txt)" $mode $over $mode]
 close $out
 
 foreach corner {SS TT FF} {

@@ -1,0 +1,129 @@
+Run 012: extracted timing read back, clock gates timed in shift mode, trees to measured offsets
+================================================================================================
+
+Run 011 left five sign-off misses on its final database: setup (-5.0 ps, one endpoint), shift-mode output hold at FF (-8.5 ps, 31 ports), signal slew (81 pins over 0.32 ns at SS), clock slew at TT (65.9 ps on 7 pins) and the VSS drop (3.046%), with the clock insertion windows missed by ``lclk``, ``dclk`` and ``aclk``. This run changes the flow for each cause found on run 011's databases, and runs the whole flow again from synthesis at commit 5b9f95f, at eight threads. The ECO stage ran at commit e393855 (its script is read by that stage only). This record is written as the run goes, and ends where the run had reached at its last commit.
+
+Causes found on run 011's databases
+-----------------------------------
+
+**The flow's routed timing was the placement estimate.** The ECO stage and the timing report called ``extract_parasitics`` in a session where ``read_scenes`` had already made a placement estimate, and the timer kept that estimate. Three readings of run 011's final database in scratch sessions at four threads, functional mode, against sign-off's own session on its SPEF:
+
+.. code-block:: text
+
+   reading                                              worst setup  worst hold  read_pointer_seen[0] setup  obs_east.q[189] clock arrival
+   sign-off's session (its SS SPEF)                       -5.0 ps        -           -5.0 ps                    305.8 ps
+   extract_parasitics in the session, no cut resistance   +15.28 ps     +6.44 ps    +51.50 ps                    344.55 ps
+   extract_parasitics in the session, cut resistance      +15.28 ps     +6.44 ps    +51.50 ps                    344.55 ps
+   cut resistance, SPEF written and read back             -4.99 ps      -0.26 ps    -4.99 ps                     305.82 ps
+
+The first two in-session readings are the same to the last digit, so neither used the extraction. Written and read back, with the cuts' resistance from the platform's RC settings (the technology LEF gives the cuts none), the flow reads what sign-off reads. Every extraction of a routed database now goes through ``extract_routed`` in ``flow/layout_setup.tcl``; the views and the clock check set the cut resistance too. The flow's "extracted" figures of runs 010 and 011 in the table were therefore placement-estimate figures, while the clock check's figures (read back from SPEF) were extraction all along: they equal sign-off's port-skew means.
+
+**Shift mode left the gated registers untimed before the ECO stage.** The kit's clock gates make the fall arc to GCLK conditional on ENA or SE; with SE held through ``scan_en``, OpenSTA passes no clock through the gate. Sign-off reads the arc without the condition. The flow now reads run-time copies of the sequential libraries without it (``seq_lib`` in ``flow/config.tcl``), in every stage, and the ECO stage no longer holds the scan flops' SE pins instead of the port (whose ``get_pins`` had not found the escaped names).
+
+**The clock stage's estimate reads the trees long.** Run 011's padding report against the clock check at SS: ``lclk`` 358.3 against 322.2 ps, ``dclk`` 340.5 against 294.2, ``aclk`` 337.7 against 316.7, ``wclk`` 337.9 against 330.9. Each domain is now built to 340 ps plus its offset.
+
+**Clock slew at TT.** The seven pins over 60 ps are on one leaf net of 30 registers over 30.6 x 16.7 um (``clknet_leaf_6_pingpong.g_half[0].g_row[2].row_clk``, BUFx12f); 289 of the tree's leaf nets had 30 sinks. Leaves are now at most 24 sinks within 45 um.
+
+**Signal slew.** The worst pins (``_796_/A`` 0.456 ns, ``_801_/A`` 0.448 ns) are the far ends of two-pin nets of 189 um and 187 um between repair buffers. The global-route stage's ``repair_design`` now keeps 20% slew margin, and the ECO stage splits a two-pin net that is still over with a buffer halfway.
+
+**VSS drop.** The drop map of sign-off's run rises from 3 to 4 mV at the west and east edges to 19 to 21 mV at the SRAMs in the middle of both rows. The flow's own power-grid analysis of run 011's final database in a scratch session (TT, a flat input activity of 0.1, so a rougher power than sign-off's) read 9.89% with the grid as built, 7.75% with M7 straps at 10.8 um in place of 21.6 um, 9.84% with 0.216 um M5 straps at 2.7 um over the SRAMs, and 7.74% with both. The M7 straps are now at 10.8 um.
+
+ECO stage on run 011's routed database
+--------------------------------------
+
+The ECO stage with extraction read back, a 10 ps hold target, 5 ps setup target, the SLVT swap and the long-net split (``flow/eco.tcl`` between commits 5b9f95f and 6c61ccb, without the second delay cell) was run on a copy of run 011's routed database while this run was placing and routing, at eight threads beside it:
+
+.. code-block:: text
+
+   eco func: before, 6 setup endpoints under 5.0 ps, 561 hold endpoints under 10.0 ps
+   worst slack max -60.00
+   worst slack min -5.40
+   eco func: 850 port buffers added
+   eco func: 6 hold buffers taken out, 0 cells swapped to SLVT for setup, 0 endpoints still failing setup
+   eco func: 43 drivers resized for slew, 17 pins still over
+   eco func: 8 long nets split by a buffer halfway
+   eco func: 49 tie cells added
+   eco shift: before, 0 setup endpoints under 5.0 ps, 2041 hold endpoints under 10.0 ps
+   eco shift: 0 hold buffers taken out, 2041 delay cells added, 30 endpoints still under 10.0 ps hold or failing setup
+   eco shift: 3094 nets touched, 57567 nets routed again
+   eco shift: after the route, 0 setup and 4 hold endpoints failing in shift mode
+
+The full route finished with no violation and no antenna fault (passes of 25, 30 and 19 minutes, then short ones). The timing report of that database (``make timing-report``'s script, extraction read back):
+
+.. code-block:: text
+
+   func  SS setup worst      7.4 ps  failing endpoints     0  total        0.0 ps
+   func  SS hold worst     23.0 ps  failing endpoints     0  total        0.0 ps
+   func  TT setup worst    106.7 ps  failing endpoints     0  total        0.0 ps
+   func  TT hold worst     14.7 ps  failing endpoints     0  total        0.0 ps
+   func  FF setup worst    162.4 ps  failing endpoints     0  total        0.0 ps
+   func  FF hold worst     -1.8 ps  failing endpoints     3  total       -3.0 ps
+   shift SS hold worst      6.5 ps  failing endpoints     0  total        0.0 ps
+   shift TT hold worst     10.6 ps  failing endpoints     0  total        0.0 ps
+   shift FF hold worst     -1.8 ps  failing endpoints     4  total       -4.8 ps
+
+The setup miss is gone. The new routes moved three SRAM address and data inputs of ``pingpong.g_set[1].g_column[0]`` and ``[1]`` (-1.8, -0.7, -0.5 ps at FF) and the output port ``obs_out[106]`` in shift mode (-1.8 ps) below zero, so the ECO stage's hold target is now 15 ps (commit e393855), and an endpoint that one delay cell leaves under the target gets a second (commit 6c61ccb). On run 011's final database the SLVT swap took the -5.0 ps endpoint to the target with one cell (a scratch session of the same code, with the port buffers and tie cells left out because that database had them already). Sign-off was not run on this database.
+
+Clock trees
+-----------
+
+The clock stage's reading on its global-route offsets (``reports/clock_padding.txt``), with each domain built to 340 ps plus its offset (376.1, 386.3, 361.0 and 347.0 ps)::
+
+   lclk  before  369.9 ps,  0 pads, after  369.9 ps ( 346.5 to  408.4)
+   dclk  before  244.7 ps,  8 pads, after  383.9 ps ( 373.1 to  409.2)
+   aclk  before  248.3 ps,  6 pads, after  353.0 ps ( 346.0 to  370.0)
+   wclk  before  129.8 ps, 12 pads, after  338.8 ps ( 333.3 to  345.0)
+
+``scripts/check_clocks.tcl`` at SS on the routed database before the ECO stage (``12_route.odb``)::
+
+   SS lclk  registers  9078, insertion mean  330.6 ps,  299.7 to  367.8, skew  68.1 ps, SRAMs  347.1 to  364.1 ps
+   SS dclk  registers  1583, insertion mean  342.0 ps,  330.9 to  365.4, skew  34.5 ps
+   SS aclk  registers   741, insertion mean  342.1 ps,  334.9 to  359.5, skew  24.6 ps
+   SS wclk  registers   274, insertion mean  331.9 ps,  326.8 to  337.5, skew  10.7 ps
+   SS lclk, dclk and aclk mean insertions lie within 11.5 ps
+   PASS clock targets at SS
+
+All four domains are inside the window for the first time, ``lclk`` and ``wclk`` by less than 2 ps. The offsets of run 011 held to within 3 ps for ``lclk`` (369.9 - 36.1 = 333.8 against 330.6), 4 ps for ``dclk``, 10 ps for ``aclk`` and 1 ps for ``wclk``.
+
+Repair and global route
+-----------------------
+
+.. code-block:: text
+
+   repair, functional:  worst slack max -5.43 min -74.59   Inserted 2068 hold buffers.   worst slack max 10.74 min 4.92
+   repair, shift:       worst slack min -86.60             Inserted 963 hold buffers.    worst slack min 5.01
+   global route, functional: worst slack max -42.34 min -8.11   Inserted 43 buffers in 34 nets (slew), Removed 23 buffers,
+                             Inserted 22 hold buffers.   worst slack max 10.00 min 5.06
+   global route, shift:      worst slack min -32.62   Inserted 501 hold buffers.   worst slack min 4.40
+
+Shift mode now takes 963 hold buffers at repair where run 011 took 11: the registers behind the clock gates are timed there. The global route had no overflow (M2 38.3%, M3 36.2%, M4 33.1%, M5 14.7%, M6 31.4%, M7 3.1%; 782,198 um).
+
+Detailed route
+--------------
+
+Clean in 1 h 30 min 24 s at eight threads (with the ECO trial above running beside it)::
+
+   [INFO DRT-0199]   Number of violations = 19476.
+   [INFO DRT-0199]   Number of violations = 3245.
+   [INFO DRT-0199]   Number of violations = 2105.
+   [INFO DRT-0199]   Number of violations = 45.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+ECO stage
+---------
+
+.. code-block:: text
+
+   eco func: before, 763 setup endpoints under 5.0 ps, 3187 hold endpoints under 15.0 ps
+   worst slack max -83.68
+   worst slack min -3.07
+   eco func: 854 port buffers added
+   eco func: 129 hold buffers taken out, 3 cells swapped to SLVT for setup, 0 endpoints still failing setup
+   eco func: delay cell pass 0, 3187 endpoints, 1 still under the target with setup to spare
+   eco func: delay cell pass 1, 1 endpoints, 0 still under the target with setup to spare
+   eco func: 31 drivers resized for slew, 5 pins still over
+   eco func: 3 long nets split by a buffer halfway
+   eco func: 49 tie cells added
