@@ -177,7 +177,7 @@ check-clocks: $(BUILD)/final.def
 
 # The check must fail on a database with aclk padded past the window and one wclk leaf delayed.
 check-clocks-fault: $(BUILD)/final.def
-	CHECK_DB=$(BUILD)/final.odb FAULT_DB=$(BUILD)/clock_fault.odb $(OPENROAD) tests/cases/clock_fault.tcl > $(BUILD)/logs/clock_fault.log 2>&1
+	CHECK_DB=$(BUILD)/final.odb FAULT_DB=$(BUILD)/clock_fault.odb $(FLOW_ENV) $(OPENROAD) tests/cases/clock_fault.tcl > $(BUILD)/logs/clock_fault.log 2>&1
 	! CORNER=SS CHECK_DB=$(BUILD)/clock_fault.odb $(FLOW_ENV) $(OPENROAD) scripts/check_clocks.tcl > $(BUILD)/logs/check_clock_fault.log 2>&1
 	grep -E 'FAIL aclk mean insertion .* is outside 330 to 350 ps' $(BUILD)/logs/check_clock_fault.log
 	grep -E 'FAIL wclk skew .* is above 80 ps' $(BUILD)/logs/check_clock_fault.log

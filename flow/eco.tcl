@@ -178,6 +178,7 @@ dict for {pin slack} $setup_misses {
     set name [$inst getName]
     set master [$inst getMaster]
     lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
     set endpoints [get_fanout -from [get_pins $name/Y] -endpoints_only]
     lassign [remove_buffer $inst] input loads
     set hold Inf
@@ -185,7 +186,10 @@ dict for {pin slack} $setup_misses {
       set hold [expr {min($hold, [worst min [get_full_name $endpoint]])}]
     }
     if {$hold < $eco_hold_margin} {
+      # The buffer goes back exactly as it stood, orientation included: run 012 put two back unflipped
+      # in flipped rows, which joined their VDD pins to the VSS rails (sign-off's grid and LVS).
       set inst [restore_buffer $name $master $input $loads]
+      $inst setOrient $orient
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       continue
