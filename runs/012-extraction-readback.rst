@@ -127,3 +127,89 @@ ECO stage
    eco func: 31 drivers resized for slew, 5 pins still over
    eco func: 3 long nets split by a buffer halfway
    eco func: 49 tie cells added
+   eco shift: before, 0 setup endpoints under 5.0 ps, 682 hold endpoints under 15.0 ps
+   eco shift: delay cell pass 0, 682 endpoints, 1 still under the target with setup to spare
+   eco shift: delay cell pass 1, 1 endpoints, 0 still under the target with setup to spare
+   eco shift: 0 hold buffers taken out, 683 delay cells added, 0 endpoints still under 15.0 ps hold or failing setup
+   eco shift: 857 nets touched, 60532 nets routed again
+   eco shift: after the route, 0 setup and 1 hold endpoints failing in shift mode
+
+The full route after the edits had no overflow (807,540 um) and ended with no violation and no antenna fault (passes of 20,078, 3,269, 2,271 violations, then short ones).
+
+Final database
+--------------
+
+The flow's timing report (``make timing-report``, extraction read back):
+
+.. code-block:: text
+
+   func  SS setup worst    -19.1 ps  failing endpoints    20  total     -103.7 ps
+   func  SS hold worst     29.4 ps  failing endpoints     0  total        0.0 ps
+   func  TT setup worst     82.3 ps  failing endpoints     0  total        0.0 ps
+   func  TT hold worst     10.5 ps  failing endpoints     0  total        0.0 ps
+   func  FF setup worst    126.5 ps  failing endpoints     0  total        0.0 ps
+   func  FF hold worst     -0.3 ps  failing endpoints     1  total       -0.3 ps
+   func  slew: 15 pins over the limit (reports/final_slew_func.txt)
+   shift SS hold worst     24.9 ps  failing endpoints     0  total        0.0 ps
+   shift TT hold worst     10.5 ps  failing endpoints     0  total        0.0 ps
+   shift FF hold worst     -0.3 ps  failing endpoints     1  total       -0.3 ps
+
+Sign-off read the same setup figure and endpoints (-19.1 ps, 20 endpoints, -103.7 ps in all), and hold at FF of -0.75 ps on two endpoints where the flow read -0.3 ps on one; the excerpts are in ``012-worst-paths.txt``. The ECO stage had met its targets on the routes before its full route; the new routes, which also take the clock nets out and route them again, moved 20 setup endpoints by more than 5 ps and one hold endpoint by more than 15 ps. Nineteen of the twenty are ``samples.hold_data`` to ``samples.entry`` (``dclk`` to ``lclk``), where the launch clock arrives at 362.7 ps and the capture clock at 284.3 ps.
+
+Project checks on the final database:
+
+.. code-block:: text
+
+   SS lclk  registers  9078, insertion mean  331.6 ps,  301.0 to  371.6, skew  70.6 ps, SRAMs  348.8 to  369.8 ps
+   SS dclk  registers  1583, insertion mean  341.3 ps,  330.8 to  362.2, skew  31.4 ps
+   SS aclk  registers   741, insertion mean  338.1 ps,  330.7 to  355.2, skew  24.5 ps
+   SS wclk  registers   274, insertion mean  331.7 ps,  328.2 to  339.0, skew  10.8 ps
+   SS lclk, dclk and aclk mean insertions lie within 9.6 ps
+   PASS clock targets at SS
+   TT lclk, dclk and aclk mean insertions lie within 5.0 ps     PASS clock targets at TT
+   FF lclk, dclk and aclk mean insertions lie within 6.9 ps     PASS clock targets at FF
+   hold-fix cells 7273, 582.2 of 9642.5 um2, 6.04% of standard-cell area
+   SLVT cells 11003 of 59355, 18.5%
+   die 257.040 x 128.520 um, 2.000 times as wide as tall
+   utilization 49.1% (cells, taps and macros over the core)
+   PASS layout targets
+   1265 shifts at sclk, 16 chains, 0 failed     SCAN PASS
+   XPROP PASS
+
+Each check's bad input failed as it must. The clock check's bad input first stopped in its generator, which reads the libraries through ``corner_libs`` and had no ``BUILD_DIR``; with the flow's environment passed (commit 1e42e3d) it failed on the padded ``aclk`` (518.4 ps), the delayed ``wclk`` leaf (skew 160.8 ps) and the spread (186.7 ps) as it must.
+
+The flow's own rough power-grid analysis (the scratch session above: TT, input activity 0.1) on run 012's final database, with the two misplaced hold buffers left out so that the grid is in one piece, read a VSS drop of 7.81%, against 9.89% on run 011's final database: 21% less. This is not sign-off's figure, which could not be computed (below).
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/jtx_link.toml --record`` on the final database (1,730 s), beside the project's checks and the timing report, which are the other steps of ``make signoff``, run side by side to land in time::
+
+   SIGNOFF FAIL jtx_link (not signed off): 22 passed; failed: grid, routing, lvs, clocks; open: ir, slack, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   fail connected/VDD: 4 pins and shapes are cut off: hold13362/VDD, hold13340/VDD, M1 (22.734um, 65.331um) - (23.112um, 65.349um), ...
+   fail shorts: 1 shorts: VDD to VSS on M1 at 22.923 65.070 um
+   fail shorts: 2 shorts: VDD to VSS, VDD to VSS          (lvs)
+   fail opens: 2 of 60534 nets open: VDD (hold13340/VDD on M1 at 23.517 66.960 um does not reach port VDD), VSS (...)
+   error drop/VDD: VDD is not in one piece; see the check grid
+   fail slew/func/SS: 15 pins over; worst _791_/A 0.4621 ns (at most 0.32), _326_/A 0.4013 ns (at most 0.32)
+   fail setup/func/SS: -0.01914 ns (at least 0), samples.hold_data[162]_reg/QN to samples.entry[418]_reg/D; 20 of 24100 endpoints miss, by 0.1037 ns in all
+   fail hold/func/FF: -0.00075 ns (at least 0), encoder.tail[9]_reg/QN to encoder.row_data[149]_reg/D; 2 of 24094 endpoints miss
+   fail hold/shift/FF: -0.00075 ns (at least 0), encoder.tail[9]_reg/QN to encoder.row_data[149]_reg/D; 2 of 24096 endpoints miss
+   fail pending/*: nothing fails under the pending row jtx_link:clocks: remove the row
+   pass slew/func/TT: 51.42 ps (at most 60), encoder.tail[35]_reg/CLK; 0 of 11676 pins over      (clocks)
+   pass output_hold/shift/FF: 0.007904 ns, obs_east.q[140]_reg/QN to obs_out[140]
+
+The grid, routing and LVS faults have one cause: ``hold13362`` and ``hold13340`` stand R0 in MX rows. The functional ECO session took 129 hold buffers out for setup and put back those whose removal broke hold, with their location but not their orientation; these two landed in flipped rows, and the stage holds every cell it did not add while legalizing. The stage now restores the orientation (commit 1e42e3d). Against run 011: setup went from -5.0 ps on 1 endpoint to -19.1 ps on 20, shift-mode output hold from -8.5 ps to +7.9 ps, signal slew from 81 pins to 15, clock slew at TT from 65.9 ps to 51.4 ps, and the trees into the window at every corner.
+
+After commit 1e42e3d, ``make views`` started the ECO stage again on this run's routed database, since the stage's script had changed; that second ECO run was still routing at landing, and its result is not part of this record. The hand-off views were therefore not written from this run's final database.
+
+Next run
+--------
+
+- Run the ECO stage with the orientation fix (commit 1e42e3d) and judge the grid, LVS and the IR drop.
+- Keep the clock nets' routes through the ECO stage's full route, or judge the timing after it and fix the last misses without new routes: an SLVT swap on the failing setup paths (the flavours share footprint and pins, so only the masks change) and a slower flavour on the two hold paths.
+- The 19 setup misses from ``samples.hold_data`` to ``samples.entry`` are a 2:3 crossing whose capture registers sit early on the ``lclk`` tree (284.3 ps against the domain's mean of 331.6 ps) and whose launch registers sit late on ``dclk`` (362.7 ps), with a hold buffer of 165 ps between them.
+- Signal slew: the remaining pins are on nets with more than one load, which the ECO stage only upsizes.

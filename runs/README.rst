@@ -136,3 +136,13 @@ Each row is one run that decided something. Figures are from the run's own repor
      - 0 router violations, 0 DRC in the windows judged
      - 9,395 standard cells, 3.84% hold-fix
      - ``011-clock-spacing-route.rst``
+   * - 012
+     - 5b9f95f (ECO stage at e393855)
+     - whole flow again: extraction read back, clock gates timed in shift mode, trees to measured offsets, M7 straps doubled; detailed route, ECO stage, GDS, whole sign-off run on the final database
+     - -19.1 (functional, sign-off, final; 20 endpoints; -83.7 before the ECO, extracted)
+     - -103.7
+     - -0.75 (FF, both modes, sign-off, final)
+     - 0
+     - 0 router violations, 0 DRC; one VDD-to-VSS short from two hold buffers put back unflipped
+     - 9,642 standard cells, 6.04% hold-fix
+     - ``012-extraction-readback.rst``

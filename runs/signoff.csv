@@ -3,16 +3,16 @@ jtx_link,bench_latency_lclk,102
 jtx_link,bench_lclk_per_group,89
 jtx_link,bench_power_from_ns,230
 jtx_link,bench_power_to_ns,1657
-jtx_link,cell_area_um2,9395.44
+jtx_link,cell_area_um2,9642.5
 jtx_link,core_area_um2,31387.8
 jtx_link,die_area_um2,33034.8
 jtx_link,excepted_endpoints,508
 jtx_link,exceptions,18
-jtx_link,hold_slack_ns,-0.008533
+jtx_link,hold_slack_ns,-0.00075
 jtx_link,max_delays_ns,4
 jtx_link,period_ns,0.888889
-jtx_link,power_mw,159.922
-jtx_link,setup_slack_ns,-0.00499
+jtx_link,power_mw,160.269
+jtx_link,setup_slack_ns,-0.01914
 jtx_link,synth_cells,47141
 jtx_link,timed_endpoints,49822
-jtx_link,wire_length_um,683815
+jtx_link,wire_length_um,695744
