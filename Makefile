@@ -37,6 +37,7 @@ INPUTS_groute := flow/global_route.tcl $(LAYOUT) $(SDC_FUNC) $(SDC_SHIFT) $(BUIL
 INPUTS_fill := flow/fill.tcl $(LAYOUT) $(BUILD)/10_groute.odb
 INPUTS_route := flow/detail_route.tcl $(LAYOUT) $(BUILD)/11_fill.odb
 INPUTS_eco := flow/eco.tcl $(LAYOUT) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/12_route.odb
+INPUTS_touchup := flow/touchup.tcl $(LAYOUT) $(SDC_FUNC) $(BUILD)/13_eco.odb
 INPUTS_gds := flow/gds.py $(BUILD)/final.def
 
 $(BUILD)/stamps/%.hash: FORCE
@@ -58,6 +59,7 @@ $(BUILD)/stamps/groute.hash: $(BUILD)/9_repair.odb
 $(BUILD)/stamps/fill.hash: $(BUILD)/10_groute.odb
 $(BUILD)/stamps/route.hash: $(BUILD)/11_fill.odb
 $(BUILD)/stamps/eco.hash: $(BUILD)/12_route.odb
+$(BUILD)/stamps/touchup.hash: $(BUILD)/13_eco.odb
 $(BUILD)/stamps/gds.hash: $(BUILD)/final.def
 
 # STAGES
@@ -105,10 +107,14 @@ $(BUILD)/10_groute.odb: $(BUILD)/stamps/groute.hash
 $(eval $(call layout_stage,11_fill.odb,fill,fill.tcl))
 $(eval $(call layout_stage,12_route.odb,route,detail_route.tcl))
 
-# The ECO stage writes the final database and its DEF, from which the GDS is streamed.
-$(BUILD)/final.def: $(BUILD)/stamps/eco.hash
+# The ECO stage edits and routes the block again; the touch-up stage swaps flavours on the routed result
+# and writes the final database and its DEF, from which the GDS is streamed.
+$(BUILD)/13_eco.odb: $(BUILD)/stamps/eco.hash
 	MODE=func $(FLOW_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/13_eco_func.log 2>&1 || (tail -5 $(BUILD)/logs/13_eco_func.log; false)
 	MODE=shift $(FLOW_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/13_eco_shift.log 2>&1 || (tail -5 $(BUILD)/logs/13_eco_shift.log; false)
+
+$(BUILD)/final.def: $(BUILD)/stamps/touchup.hash
+	$(FLOW_ENV) $(OPENROAD) flow/touchup.tcl > $(BUILD)/logs/13_touchup.log 2>&1 || (tail -5 $(BUILD)/logs/13_touchup.log; false)
 
 $(BUILD)/final.gds: $(BUILD)/stamps/gds.hash
 	BUILD_DIR=$(abspath $(BUILD)) $(PYTHON_EXE) flow/gds.py > $(BUILD)/logs/14_gds.log 2>&1 || (tail -5 $(BUILD)/logs/14_gds.log; false)
@@ -145,7 +151,8 @@ repair: $(BUILD)/9_repair.odb
 groute: $(BUILD)/10_groute.odb
 fill: $(BUILD)/11_fill.odb
 route: $(BUILD)/12_route.odb
-eco final: $(BUILD)/final.def
+eco: $(BUILD)/13_eco.odb
+final: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
 views: $(BUILD)/views/jtx_link.lef
 picture: runs/layout.png

@@ -563,9 +563,7 @@ if {$mode eq "func"} {
   check_antennas -report_file $reports/antenna_eco.rpt
 
   # Extraction drops the router's patches, so the database is written first.
-  write_db $build_dir/final.odb
-  write_def $build_dir/final.def
-  write_verilog $build_dir/final.v
+  write_db $build_dir/13_eco.odb
   extract
   puts [format "eco shift: after the route, %d setup and %d hold endpoints failing in shift mode" \
     [dict size [failing max 0]] [dict size [failing min 0]]]

@@ -36,6 +36,7 @@ Known weaknesses, each listed in `signoff/pending` or in the run records:
 
 - The clock stage judges the trees on global-route estimates and builds each domain to 340 ps plus the offset to the extracted routes measured on the run before (run 011: 7 to 46 ps). The offsets held to within 10 ps in run 012, but a change to the tree moves them, and `lclk` and `wclk` ended less than 2 ps inside the window on run 012's routed database.
 - Up to run 011 the flow's "extracted" timing was the placement estimate: the timer kept the estimate when `extract_parasitics` ran in the same session. Since run 012 the flow reads the extraction back from SPEF, with the cuts' resistance, and matched sign-off to 0.01 ps on run 011's final database.
+- The flavour touch-up after the ECO stage (commit after run 012) took functional setup from -19.1 ps to +3.0 ps on a copy of run 012's final database, with 18 cells swapped to SLVT, but has not run in the flow or under sign-off; one hold path at FF (-0.3 ps in the flow's reading) has no cell left to slow down.
 - The ECO stage routes the whole block again (about 80 minutes), because two ways of routing only the touched nets failed (run 011). The new routes move the slack that the stage judged on the old ones (an SRAM input that it had left at 10 ps or more ended at -1.8 ps on run 011's database), so the stage keeps a 15 ps hold target and pays for it in delay cells.
 - The flow buffers the ports and splits tie fanout only in the ECO stage.
 - `STATUS.overflow` cannot be reached at six lanes; it is tested at four lanes only (run 003).
@@ -51,7 +52,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | --- | --- |
 | `bash .ci/run` | the test command, which runs `make ci` (about 10 minutes) |
 | `make ci` | model self-test and its bad input, `signoff run --only lock,design,bench,coverage,mutants` (coverage and mutants in every CI run), the flow through scan stitching with the floorplan check and its bad input, `signoff run --early` on the stitched database, the four-state check and its bad input |
-| `make place`, `make route`, `make final`, `make gds`, `make views` | the flow to each stage in `build/flow`; `final` is the ECO stage |
+| `make place`, `make route`, `make eco`, `make final`, `make gds`, `make views` | the flow to each stage in `build/flow`; `eco` is the ECO stage and `final` the flavour touch-up after it |
 | `make timing-report` | extracted timing of the final database, one session a mode, each corner a scene |
 | `make signoff` | every stage, the views, `signoff run` whole and the project's own checks with their bad inputs (hours) |
 | `python3 model/jtx_model.py --figures` | the model's latency, FIFO depth and throughput figures |
