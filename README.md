@@ -6,7 +6,7 @@
 
 The picture is the final database of run 012, after the ECO stage (supply wires hidden): the eight SRAM columns of each set on the north and south edges, the west datapath and the encoder to the west, the east datapath to the east.
 
-**The design is not signed off.** The last whole `signoff run` (run 012) judged the final database, after the ECO stage, built from commit 5b9f95f with the ECO stage of commit e393855 (later commits changed the ECO stage, the timing report and the clock check's bad input; the ECO change has not run whole yet). Closed on that run: lock, specification and design, reference model and bench, RTL (frozen, see below), coverage and mutants, gate-level simulation, equivalence, structure, crossings, the ECO's frozen comparison, constraints, SDC and exceptions, placement, size, macros, parasitics, corners, power, DRC, the goals, and the clocks (clock slew at TT 51.4 ps against 60; the check failed only on the stale pending row of run 011, now removed). The project's own checks all pass, the clock insertion windows at every corner among them. Open: functional setup at SS (-19.1 ps on 20 endpoints) and hold at FF (-0.75 ps on 2 endpoints, both modes), signal slew on 15 pins, and the grid, LVS and routing faults of two hold buffers that the ECO stage put back unflipped (fixed in the stage at commit 1e42e3d, not yet run), which also kept sign-off from computing the IR drop. Every miss is listed in `signoff/pending` with its figure and cause. The hand-off views were not written from run 012's final database.
+**The design is not signed off.** The last whole `signoff run` (run 012) judged the final database, after the ECO stage, built from commit 5b9f95f with the ECO stage of commit e393855 (later commits changed the ECO stage, the timing report and the clock check's bad input, and added a flavour touch-up stage after the ECO stage; neither stage change has run whole yet). Closed on that run: lock, specification and design, reference model and bench, RTL (frozen, see below), coverage and mutants, gate-level simulation, equivalence, structure, crossings, the ECO's frozen comparison, constraints, SDC and exceptions, placement, size, macros, parasitics, corners, power, DRC, the goals, and the clocks (clock slew at TT 51.4 ps against 60; the check failed only on the stale pending row of run 011, now removed). The project's own checks all pass, the clock insertion windows at every corner among them. Open: functional setup at SS (-19.1 ps on 20 endpoints) and hold at FF (-0.75 ps on 2 endpoints, both modes), signal slew on 15 pins, and the grid, LVS and routing faults of two hold buffers that the ECO stage put back unflipped (fixed in the stage at commit 1e42e3d, not yet run), which also kept sign-off from computing the IR drop. Every miss is listed in `signoff/pending` with its figure and cause. The hand-off views were not written from run 012's final database.
 
 **RTL freeze.** The RTL is frozen at commit c6c6a92, the last commit that changed `rtl/` or `design.json`. Run 011's and run 012's reports, the review table and the tests called for no RTL change. A later RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
 
@@ -36,7 +36,7 @@ Known weaknesses, each listed in `signoff/pending` or in the run records:
 
 - The clock stage judges the trees on global-route estimates and builds each domain to 340 ps plus the offset to the extracted routes measured on the run before (run 011: 7 to 46 ps). The offsets held to within 10 ps in run 012, but a change to the tree moves them, and `lclk` and `wclk` ended less than 2 ps inside the window on run 012's routed database.
 - Up to run 011 the flow's "extracted" timing was the placement estimate: the timer kept the estimate when `extract_parasitics` ran in the same session. Since run 012 the flow reads the extraction back from SPEF, with the cuts' resistance, and matched sign-off to 0.01 ps on run 011's final database.
-- The flavour touch-up after the ECO stage (commit after run 012) took functional setup from -19.1 ps to +3.0 ps on a copy of run 012's final database, with 18 cells swapped to SLVT, but has not run in the flow or under sign-off; one hold path at FF (-0.3 ps in the flow's reading) has no cell left to slow down.
+- The flavour touch-up after the ECO stage (commit 627293b, after run 012) took functional setup from -19.1 ps to +3.0 ps on a copy of run 012's final database, with 18 cells swapped to SLVT, but has not run in the flow or under sign-off; one hold path at FF (-0.3 ps in the flow's reading) has no cell left to slow down.
 - The ECO stage routes the whole block again (about 80 minutes), because two ways of routing only the touched nets failed (run 011). The new routes move the slack that the stage judged on the old ones (an SRAM input that it had left at 10 ps or more ended at -1.8 ps on run 011's database), so the stage keeps a 15 ps hold target and pays for it in delay cells.
 - The flow buffers the ports and splits tie fanout only in the ECO stage.
 - `STATUS.overflow` cannot be reached at six lanes; it is tested at four lanes only (run 003).
