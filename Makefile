@@ -114,7 +114,8 @@ $(BUILD)/13_eco.odb: $(BUILD)/stamps/eco.hash
 	MODE=shift $(FLOW_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/13_eco_shift.log 2>&1 || (tail -5 $(BUILD)/logs/13_eco_shift.log; false)
 
 $(BUILD)/final.def: $(BUILD)/stamps/touchup.hash
-	$(FLOW_ENV) $(OPENROAD) flow/touchup.tcl > $(BUILD)/logs/13_touchup.log 2>&1 || (tail -5 $(BUILD)/logs/13_touchup.log; false)
+	PHASE=judge $(FLOW_ENV) $(OPENROAD) flow/touchup.tcl > $(BUILD)/logs/13_touchup.log 2>&1 || (tail -5 $(BUILD)/logs/13_touchup.log; false)
+	PHASE=apply $(FLOW_ENV) $(OPENROAD) flow/touchup.tcl > $(BUILD)/logs/13_touchup_apply.log 2>&1 || (tail -5 $(BUILD)/logs/13_touchup_apply.log; false)
 
 $(BUILD)/final.gds: $(BUILD)/stamps/gds.hash
 	BUILD_DIR=$(abspath $(BUILD)) $(PYTHON_EXE) flow/gds.py > $(BUILD)/logs/14_gds.log 2>&1 || (tail -5 $(BUILD)/logs/14_gds.log; false)

@@ -9,8 +9,35 @@ source [file dirname [info script]]/layout_setup.tcl
 # hold path's logic cells take R, the slowest. Registers and clock cells keep theirs: with registers
 # swapped as well, a trial on run 012's final database stopped with a corrupted Tcl variable name. A swap
 # stays only where the other side of the check keeps its target at every endpoint behind the cell.
+#
+# Extraction drops the router's patches from the database in memory (run 012b: 22,155 M2 minimum-area
+# faults in the database written after it), so the judging session writes only the list of swaps, and
+# a second session applies the list to the routed database as the ECO stage wrote it.
 set mode func
 read_db $build_dir/13_eco.odb
+set swap_file $build_dir/touchup_swaps.txt
+if {$::env(PHASE) eq "apply"} {
+  set in [open $swap_file]
+  set count 0
+  foreach line [split [read $in] "\n"] {
+    if {$line eq ""} continue
+    lassign $line name master
+    set inst [[ord::get_db_block] findInst $name]
+    set new [[ord::get_db] findMaster $master]
+    if {$inst eq "NULL" || $new eq "NULL"} {
+      error "touch-up: cannot swap $name to $master"
+    }
+    $inst swapMaster $new
+    incr count
+  }
+  close $in
+  puts "touch-up: $count swaps applied"
+  write_db $build_dir/final.odb
+  write_def $build_dir/final.def
+  write_verilog $build_dir/final.v
+  exit
+}
+set swaps {}
 read_scenes $mode
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
@@ -86,6 +113,7 @@ proc touch_up {kind target flavour other other_target} {
           $inst swapMaster $old
           continue
         }
+        dict set ::swaps [$inst getName] $name
         incr swapped
         incr changed
       }
@@ -114,7 +142,10 @@ dict for {pin slack} $hold_left {
 report_worst_slack -max
 report_worst_slack -min
 
-# Only masters changed, so the routes stand and the database is written as it is.
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+# Only masters change, so the routes stand.
+set out [open $swap_file w]
+dict for {name master} $swaps {
+  puts $out [list $name $master]
+}
+close $out
+puts "touch-up: [dict size $swaps] swaps written to $swap_file"

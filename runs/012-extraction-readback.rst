@@ -232,3 +232,30 @@ Next run
 - Run the flavour touch-up in the flow after the ECO stage, and keep the clock nets' routes through the ECO stage's full route so that the new routes move less. The last hold path needs a delay cell, which needs new routes.
 - The 19 setup misses from ``samples.hold_data`` to ``samples.entry`` are a 2:3 crossing whose capture registers sit early on the ``lclk`` tree (284.3 ps against the domain's mean of 331.6 ps) and whose launch registers sit late on ``dclk`` (362.7 ps), with a hold buffer of 165 ps between them.
 - Signal slew: the ECO stage judged its slew fixes on the routes before its full route, where it left 5 pins over; the 15 pins over on the final database have not been traced further.
+
+Run 012b: the ECO stage again with the orientation fix, then the touch-up
+-------------------------------------------------------------------------
+
+Once the ECO stage's script had changed (commit 1e42e3d), ``make views`` ran the ECO stage again on run 012's routed database; it wrote ``final.odb``, which the ECO stage of commit 627293b names ``13_eco.odb``. That database then went through ``flow/touchup.tcl`` of commit 627293b and ``flow/gds.py``, each started by hand in that order, because ``make`` would have run the ECO stage a third time for the renamed output. The two hold buffers stand as their rows now (``hold13362`` and ``hold13340``: orient MX, row MX), the new routes ended with no violation, and the touch-up read as on the copy::
+
+   eco shift: after the route, 0 setup and 1 hold endpoints failing in shift mode
+   touch-up: before, 20 setup endpoints under 2.0 ps, 2 hold endpoints under 2.0 ps
+   touch-up: 18 cells to SL for setup, 1 cells to R for hold; 0 setup and 1 hold endpoints still failing
+   touch-up: hold still failing at encoder.row_data[149]_reg/D: -0.3 ps
+
+``signoff run`` whole on the result (1,120 s, with ``--record``, so ``runs/signoff.csv`` holds run 012b's figures)::
+
+   SIGNOFF FAIL jtx_link (not signed off): 22 passed; failed: grid, ir, drc; open: routing, lvs, slack, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   grid: the two hold buffers are joined; fails only on the pending row jtx_link:grid, now removed
+   ir:   VDD 2.23% (15.6 mV), VSS 2.21% (15.4 mV) against 3%; fails only on the pending row jtx_link:ir, now removed
+   slack setup/func/SS: +0.003045 ns, samples.hold_data[171]_reg/QN to samples.entry[171]_reg/D
+   slack hold/func/FF and hold/shift/FF: -0.00075 ns, encoder.tail[9]_reg/QN to encoder.row_data[149]_reg/D; 1 endpoint
+   electrical: 15 pins over the slew limit at SS, as in run 012
+   routing: Min_Area 22,155 on M2, 1,623 on M3, 1,496 on M4, 999 on M5, 52 on M6; Corner_Spacing 587 on M2, 4,465 on M3, 1,563 on M4, 171 on M5, 4 on M6; a few end-of-line and spacing faults on M3 and M4
+   drc:  8 wires, vias or pins of the database missing from the GDS (M2); M2.S.6 201, M3.S.6 1,453, V1.M2.EN.2 16,546, V1.S.3 11
+   lvs:  the same 8 wires missing from the GDS; no short and no open
+
+The VSS drop fell from 3.046% (run 011) to 2.21% with twice the M7 straps, and both rails pass. Setup passes after the touch-up. The routing, DRC and LVS faults are new in run 012b and are what the router's patches fix: the touch-up wrote the final database after extraction, and extraction drops the patches from the database in memory, which the ECO stage avoids by writing its database first. The touch-up now writes only its list of swaps, and a second session applies the list to the routed database as the ECO stage wrote it (the commit after run 012b; on a copy of run 012's final database the first session wrote 19 swaps and the second applied them, and neither the result nor the stage in the flow has been judged by sign-off). The project's checks on run 012b's database: hold-fix 6.04%, SLVT 18.6%, utilization 49.1%, PASS layout targets; clock insertion as in run 012, PASS at SS.

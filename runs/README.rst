@@ -146,3 +146,13 @@ Each row is one run that decided something. Figures are from the run's own repor
      - 0 router violations, 0 DRC; one VDD-to-VSS short from two hold buffers put back unflipped
      - 9,642 standard cells, 6.04% hold-fix
      - ``012-extraction-readback.rst``
+   * - 012b
+     - 1e42e3d (ECO stage) and 627293b (touch-up), on run 012's routed database, started by hand
+     - ECO stage again with the orientation fix, flavour touch-up, GDS, whole sign-off run
+     - +3.0 (functional, sign-off, final)
+     - 0
+     - -0.75 (FF, both modes, 1 endpoint)
+     - 0
+     - router's patches lost by the touch-up: 22,155 M2 minimum-area faults, DRC faults, 8 wires missing from the GDS; IR drop 2.23% and 2.21%
+     - 9,642 standard cells, 6.04% hold-fix
+     - ``012-extraction-readback.rst``

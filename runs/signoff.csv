@@ -11,8 +11,8 @@ jtx_link,exceptions,18
 jtx_link,hold_slack_ns,-0.00075
 jtx_link,max_delays_ns,4
 jtx_link,period_ns,0.888889
-jtx_link,power_mw,160.269
-jtx_link,setup_slack_ns,-0.01914
+jtx_link,power_mw,160.271
+jtx_link,setup_slack_ns,0.003045
 jtx_link,synth_cells,47141
 jtx_link,timed_endpoints,49822
 jtx_link,wire_length_um,695744

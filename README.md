@@ -6,13 +6,13 @@
 
 The picture is the final database of run 012, after the ECO stage (supply wires hidden): the eight SRAM columns of each set on the north and south edges, the west datapath and the encoder to the west, the east datapath to the east.
 
-**The design is not signed off.** The last whole `signoff run` (run 012) judged the final database, after the ECO stage, built from commit 5b9f95f with the ECO stage of commit e393855 (later commits changed the ECO stage, the timing report and the clock check's bad input, and added a flavour touch-up stage after the ECO stage; neither stage change has run whole yet). Closed on that run: lock, specification and design, reference model and bench, RTL (frozen, see below), coverage and mutants, gate-level simulation, equivalence, structure, crossings, the ECO's frozen comparison, constraints, SDC and exceptions, placement, size, macros, parasitics, corners, power, DRC, the goals, and the clocks (clock slew at TT 51.4 ps against 60; the check failed only on the stale pending row of run 011, now removed). The project's own checks all pass, the clock insertion windows at every corner among them. Open: functional setup at SS (-19.1 ps on 20 endpoints) and hold at FF (-0.75 ps on 2 endpoints, both modes), signal slew on 15 pins, and the grid, LVS and routing faults of two hold buffers that the ECO stage put back unflipped (fixed in the stage at commit 1e42e3d, not yet run), which also kept sign-off from computing the IR drop. Every miss is listed in `signoff/pending` with its figure and cause. The hand-off views were not written from run 012's final database.
+**The design is not signed off.** Run 012 (flow at commit 5b9f95f, ECO stage at e393855) ran whole to a final database and a whole `signoff run`; run 012b took run 012's routed database through the ECO stage again with a fix (commit 1e42e3d) and the new flavour touch-up (commit 627293b), started by hand, and `signoff run` judged it whole too. Closed on run 012b: lock, specification and design, bench, RTL (frozen, see below), coverage and mutants, gate-level simulation, equivalence, structure, crossings, the ECO's frozen comparison, constraints, SDC and exceptions, placement, size, macros, grid, parasitics, corners, power, IR drop (VDD 2.23%, VSS 2.21%), clocks (clock slew 51.4 ps at TT in run 012), setup (+3.0 ps at SS) and the goals; the project's own checks all pass, the clock insertion windows at every corner among them. Open: hold at FF (-0.75 ps on 1 endpoint, both modes), signal slew on 15 pins, and routing, DRC and LVS faults that the touch-up caused by writing its database after extraction, which drops the router's patches (fixed in the commit after run 012b, not yet run). Every miss is listed in `signoff/pending` with its figure and cause. The hand-off views were not written from either final database.
 
 **RTL freeze.** The RTL is frozen at commit c6c6a92, the last commit that changed `rtl/` or `design.json`. Run 011's and run 012's reports, the review table and the tests called for no RTL change. A later RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
 
 ## Targets
 
-Run 012's figures come from the whole `signoff run` on its final database (after the ECO stage; flow at commit 5b9f95f, ECO stage at e393855) and from `scripts/check_layout.tcl` and `scripts/check_clocks.tcl` on it; `runs/signoff.csv` holds the run's recorded figures.
+Run 012's figures come from the whole `signoff run` on its final database (after the ECO stage; flow at commit 5b9f95f, ECO stage at e393855) and from `scripts/check_layout.tcl` and `scripts/check_clocks.tcl` on it; run 012b's from the whole `signoff run` on its own final database. `runs/signoff.csv` holds run 012b's recorded figures.
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
@@ -20,23 +20,23 @@ Run 012's figures come from the whole `signoff run` on its final database (after
 | Instances | about 50,000 | 47,141 synthesized; 59,355 standard cells in the final database, without fill, decap and taps | 012 |
 | Throughput | 45 Gb/s a lane | 45 Gb/s a lane, one group per 89 `lclk` (bench `lclk_per_group` 89) | 002, 012 |
 | Latency, input register to lane pins | at most 156 `lclk`, the same after every reset | 102 in the workload, 103 worst over all runs | 002, 012 |
-| Setup at SS | slack not negative | -19.1 ps on 20 endpoints (19 `samples.hold_data` to `samples.entry`, `dclk` to `lclk`; -103.7 ps in all); +72.6 ps at TT, +105.0 ps at FF | 012 |
-| Hold at SS, TT, FF, functional mode | slack not negative | +28.3, +10.7, -0.75 ps (2 endpoints at FF, `encoder.tail[9]` to `encoder.row_data[149]`) | 012 |
+| Setup at SS | slack not negative | +3.0 ps after the flavour touch-up (run 012b); -19.1 ps on 20 endpoints before it (run 012); +72.6 ps at TT, +105.0 ps at FF | 012, 012b |
+| Hold at SS, TT, FF, functional mode | slack not negative | +28.3, +10.7, -0.75 ps (1 endpoint at FF after the touch-up, `encoder.tail[9]` to `encoder.row_data[149]`; 2 before it) | 012, 012b |
 | Hold at SS, TT, FF, shift mode | slack not negative | +30.4, +10.7, -0.75 ps (the same 2 endpoints at FF); output ports +7.9 ps at FF | 012 |
 | Clock insertion at SS | 330 to 350 ps mean, every domain | `lclk` 331.6, `dclk` 341.3, `aclk` 338.1, `wclk` 331.7 ps | 012 |
 | Clock skew, spread | 80 ps a domain; `lclk`, `dclk`, `aclk` within 30 ps | skew 70.6, 31.4, 24.5, 10.8 ps; spread 9.6 ps at SS, 5.0 at TT, 6.9 at FF; clock slew 51.4 ps at TT (limit 60) | 012 |
 | Hold-fix cells | at most 8% of cell area | 6.04% (7,273 cells, 582.2 of 9,642.5 um2) | 012 |
 | SLVT share | at most 28% of instances | 18.5% | 012 |
 | Outline and utilization | 2:1, 50% | 257.04 x 128.52 um, 2.000:1, 49.1% | 012 |
-| Static IR drop | 3% per rail, SRAM at 4 mW | not computed on run 012 (two cells cut off from the grid); run 011: VDD passes, VSS 3.046% (21.3 mV) at an SRAM in the middle of the north row | 011, 012 |
-| Routing | signals on M1 to M7, no violation | M2 to M7, 695,744 um, 0 router violations; DRC clean in the 68 of 338 windows that the deck ran on; one VDD-to-VSS short and two in LVS, at two hold buffers put back unflipped | 012 |
+| Static IR drop | 3% per rail, SRAM at 4 mW | VDD 2.23% (15.6 mV), VSS 2.21% (15.4 mV) with twice the M7 straps (run 012b); run 011: VSS 3.046% | 012b |
+| Routing | signals on M1 to M7, no violation | M2 to M7, 695,744 um, 0 router violations; run 012: DRC clean in the 68 of 338 windows that the deck ran on, one VDD-to-VSS short at two hold buffers put back unflipped; run 012b: no short, but the router's patches lost by the touch-up (22,155 M2 minimum-area faults, 8 wires missing from the GDS) | 012, 012b |
 | Power | reported | 160.3 mW on the workload (typical-only SRAM model) | 012 |
 
 Known weaknesses, each listed in `signoff/pending` or in the run records:
 
 - The clock stage judges the trees on global-route estimates and builds each domain to 340 ps plus the offset to the extracted routes measured on the run before (run 011: 7 to 46 ps). The offsets held to within 10 ps in run 012, but a change to the tree moves them, and `lclk` and `wclk` ended less than 2 ps inside the window on run 012's routed database.
 - Up to run 011 the flow's "extracted" timing was the placement estimate: the timer kept the estimate when `extract_parasitics` ran in the same session. Since run 012 the flow reads the extraction back from SPEF, with the cuts' resistance, and matched sign-off to 0.01 ps on run 011's final database.
-- The flavour touch-up after the ECO stage (commit 627293b, after run 012) took functional setup from -19.1 ps to +3.0 ps on a copy of run 012's final database, with 18 cells swapped to SLVT, but has not run in the flow or under sign-off; one hold path at FF (-0.3 ps in the flow's reading) has no cell left to slow down.
+- The flavour touch-up after the ECO stage (commit 627293b) took functional setup from -19.1 ps to +3.0 ps with 18 cells swapped to SLVT (run 012b), but wrote its database after extraction and lost the router's patches; its two-session form (the commit after run 012b) has not run in the flow. One hold path at FF (-0.75 ps) has no logic cell left to slow down and needs a delay cell, that is new routes.
 - The ECO stage routes the whole block again (about 80 minutes), because two ways of routing only the touched nets failed (run 011). The new routes move the slack that the stage judged on the old ones (an SRAM input that it had left at 10 ps or more ended at -1.8 ps on run 011's database), so the stage keeps a 15 ps hold target and pays for it in delay cells.
 - The flow buffers the ports and splits tie fanout only in the ECO stage.
 - `STATUS.overflow` cannot be reached at six lanes; it is tested at four lanes only (run 003).
