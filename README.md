@@ -6,7 +6,7 @@
 
 The picture is the final database of run 012, after the ECO stage (supply wires hidden): the eight SRAM columns of each set on the north and south edges, the west datapath and the encoder to the west, the east datapath to the east.
 
-**The design is not signed off.** Run 012 (flow at commit 5b9f95f, ECO stage at e393855) ran whole to a final database and a whole `signoff run`; run 012b took run 012's routed database through the ECO stage again with a fix (commit 1e42e3d) and the new flavour touch-up (commit 627293b), started by hand, and `signoff run` judged it whole too. Closed on run 012b: lock, specification and design, bench, RTL (frozen, see below), coverage and mutants, gate-level simulation, equivalence, structure, crossings, the ECO's frozen comparison, constraints, SDC and exceptions, placement, size, macros, grid, parasitics, corners, power, IR drop (VDD 2.23%, VSS 2.21%), clocks (clock slew 51.4 ps at TT in run 012), setup (+3.0 ps at SS) and the goals; the project's own checks all pass, the clock insertion windows at every corner among them. Open: hold at FF (-0.75 ps on 1 endpoint, both modes), signal slew on 15 pins, and routing, DRC and LVS faults that the touch-up caused by writing its database after extraction, which drops the router's patches (fixed in the commit after run 012b, not yet run). Every miss is listed in `signoff/pending` with its figure and cause. The hand-off views were not written from either final database.
+**The design is not signed off.** Run 012 (flow at commit 5b9f95f, ECO stage at e393855) ran whole to a final database and a whole `signoff run`; run 012b took run 012's routed database through the ECO stage again with a fix (commit 1e42e3d) and the new flavour touch-up (commit 627293b), started by hand, and `signoff run` judged it whole too. Closed on run 012b: lock, specification and design, bench, RTL (frozen, see below), coverage and mutants, gate-level simulation, equivalence, structure, crossings, the ECO's frozen comparison, constraints, SDC and exceptions, placement, size, macros, grid, parasitics, corners, power, IR drop (VDD 2.23%, VSS 2.21%), clocks (clock slew 51.4 ps at TT in run 012), setup (+3.0 ps at SS) and the goals; the project's own checks all pass on run 012, the clock insertion windows at every corner among them, and the layout and clock checks pass on run 012b. Open: hold at FF (-0.75 ps on 1 endpoint, both modes), signal slew on 15 pins, and routing, DRC and LVS faults that the touch-up caused by writing its database after extraction, which drops the router's patches (fixed in the commit after run 012b, not yet run). Every miss is listed in `signoff/pending` with its figure and cause. The hand-off views were not written from either final database.
 
 **RTL freeze.** The RTL is frozen at commit c6c6a92, the last commit that changed `rtl/` or `design.json`. Run 011's and run 012's reports, the review table and the tests called for no RTL change. A later RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
 
