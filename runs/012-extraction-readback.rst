@@ -259,3 +259,15 @@ Once the ECO stage's script had changed (commit 1e42e3d), ``make views`` ran the
    lvs:  the same 8 wires missing from the GDS; no short and no open
 
 The VSS drop fell from 3.046% (run 011) to 2.21% with twice the M7 straps, and both rails pass. Setup passes after the touch-up. The routing, DRC and LVS faults are new in run 012b and are what the router's patches fix: the touch-up wrote the final database after extraction, and extraction drops the patches from the database in memory, which the ECO stage avoids by writing its database first. The touch-up now writes only its list of swaps, and a second session applies the list to the routed database as the ECO stage wrote it (the commit after run 012b; on a copy of run 012's final database the first session wrote 19 swaps and the second applied them, and neither the result nor the stage in the flow has been judged by sign-off). The project's checks on run 012b's database: hold-fix 6.04%, SLVT 18.6%, utilization 49.1%, PASS layout targets; clock insertion as in run 012, PASS at SS.
+
+Run 012c: the touch-up in two sessions
+--------------------------------------
+
+The touch-up of the commit after run 012b (judging session, then a session that applies the list of swaps) was started by hand on run 012b's ``13_eco.odb``, followed by ``flow/gds.py``; it wrote and applied the same 19 swaps. ``signoff run --only routing,drc,lvs,slack`` on the result (its own output folder)::
+
+   FAIL  lvs          7 of 8 items passed, 289 s       fail pending/*: nothing fails under the pending row jtx_link:lvs: remove the row
+   OPEN  slack        43 of 45 items passed, 419 s     fail hold/func/FF and hold/shift/FF: -0.00075 ns, encoder.tail[9]_reg/QN to encoder.row_data[149]_reg/D; 1 endpoint
+   FAIL  drc          3 of 4 items passed, 667 s       fail pending/*: nothing fails under the pending row jtx_link:drc: remove the row
+   FAIL  routing      5 of 6 items passed, 690 s       fail pending/*: nothing fails under the pending row jtx_link:routing: remove the row
+
+Routing, DRC and LVS pass again, so the lvs, routing and drc pending rows are removed, and setup passes. The other checks were not run on this database; they judged run 012b's, which has the same cells, routes and flavours and lacked only the router's patches. Open: hold -0.75 ps at FF on one endpoint, signal slew on 15 pins, and a whole ``signoff run`` from ``make`` with the touch-up in the flow.

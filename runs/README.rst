@@ -156,3 +156,13 @@ Each row is one run that decided something. Figures are from the run's own repor
      - router's patches lost by the touch-up: 22,155 M2 minimum-area faults, DRC faults, 8 wires missing from the GDS; IR drop 2.23% and 2.21%
      - 9,642 standard cells, 6.04% hold-fix
      - ``012-extraction-readback.rst``
+   * - 012c
+     - db3417f (touch-up in two sessions), on run 012b's ECO database, started by hand
+     - touch-up, GDS, sign-off of routing, DRC, LVS and slack only
+     - +3.0 (functional, sign-off)
+     - 0
+     - -0.75 (FF, both modes, 1 endpoint)
+     - 0
+     - routing, DRC and LVS pass
+     - 9,642 standard cells, 6.04% hold-fix
+     - ``012-extraction-readback.rst``

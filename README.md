@@ -6,7 +6,7 @@
 
 The picture is the final database of run 012, after the ECO stage (supply wires hidden): the eight SRAM columns of each set on the north and south edges, the west datapath and the encoder to the west, the east datapath to the east.
 
-**The design is not signed off.** Run 012 (flow at commit 5b9f95f, ECO stage at e393855) ran whole to a final database and a whole `signoff run`; run 012b took run 012's routed database through the ECO stage again with a fix (commit 1e42e3d) and the new flavour touch-up (commit 627293b), started by hand, and `signoff run` judged it whole too. Closed on run 012b: lock, specification and design, bench, RTL (frozen, see below), coverage and mutants, gate-level simulation, equivalence, structure, crossings, the ECO's frozen comparison, constraints, SDC and exceptions, placement, size, macros, grid, parasitics, corners, power, IR drop (VDD 2.23%, VSS 2.21%), clocks (clock slew 51.4 ps at TT in run 012), setup (+3.0 ps at SS) and the goals; the project's own checks all pass on run 012, the clock insertion windows at every corner among them, and the layout and clock checks pass on run 012b. Open: hold at FF (-0.75 ps on 1 endpoint, both modes), signal slew on 15 pins, and routing, DRC and LVS faults that the touch-up caused by writing its database after extraction, which drops the router's patches (fixed in the commit after run 012b, not yet run). Every miss is listed in `signoff/pending` with its figure and cause. The hand-off views were not written from either final database.
+**The design is not signed off.** Run 012 (flow at commit 5b9f95f, ECO stage at e393855) ran whole to a final database and a whole `signoff run`; run 012b took run 012's routed database through the ECO stage again with a fix (commit 1e42e3d) and the new flavour touch-up (commit 627293b), started by hand, and `signoff run` judged it whole too. Closed on run 012b: lock, specification and design, bench, RTL (frozen, see below), coverage and mutants, gate-level simulation, equivalence, structure, crossings, the ECO's frozen comparison, constraints, SDC and exceptions, placement, size, macros, grid, parasitics, corners, power, IR drop (VDD 2.23%, VSS 2.21%), clocks (clock slew 51.4 ps at TT in run 012), setup (+3.0 ps at SS) and the goals; the project's own checks all pass on run 012, the clock insertion windows at every corner among them, and the layout and clock checks pass on run 012b. Open: hold at FF (-0.75 ps on 1 endpoint, both modes) and signal slew on 15 pins. Run 012b's routing, DRC and LVS faults came from the touch-up writing its database after extraction, which drops the router's patches; with the touch-up in two sessions (run 012c, started by hand on run 012b's ECO database) `signoff run --only routing,drc,lvs,slack` passed routing, DRC and LVS, and the other checks were not run on that database. A whole `signoff run` from `make` with the touch-up in the flow has not been made. Every miss is listed in `signoff/pending` with its figure and cause. The hand-off views were not written from either final database.
 
 **RTL freeze.** The RTL is frozen at commit c6c6a92, the last commit that changed `rtl/` or `design.json`. Run 011's and run 012's reports, the review table and the tests called for no RTL change. A later RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
 
@@ -36,7 +36,7 @@ Known weaknesses, each listed in `signoff/pending` or in the run records:
 
 - The clock stage judges the trees on global-route estimates and builds each domain to 340 ps plus the offset to the extracted routes measured on the run before (run 011: 7 to 46 ps). The offsets held to within 10 ps in run 012, but a change to the tree moves them, and `lclk` and `wclk` ended less than 2 ps inside the window on run 012's routed database.
 - Up to run 011 the flow's "extracted" timing was the placement estimate: the timer kept the estimate when `extract_parasitics` ran in the same session. Since run 012 the flow reads the extraction back from SPEF, with the cuts' resistance, and matched sign-off to 0.01 ps on run 011's final database.
-- The flavour touch-up after the ECO stage (commit 627293b) took functional setup from -19.1 ps to +3.0 ps with 18 cells swapped to SLVT (run 012b), but wrote its database after extraction and lost the router's patches; its two-session form (the commit after run 012b) has not run in the flow. One hold path at FF (-0.75 ps) has no logic cell left to slow down and needs a delay cell, that is new routes.
+- The flavour touch-up after the ECO stage (commit 627293b) took functional setup from -19.1 ps to +3.0 ps with 18 cells swapped to SLVT (run 012b), but wrote its database after extraction and lost the router's patches; its two-session form (the commit after run 012b) kept them (run 012c, routing, DRC and LVS pass) but has not run from `make`. One hold path at FF (-0.75 ps) has no logic cell left to slow down and needs a delay cell, that is new routes.
 - The ECO stage routes the whole block again (about 80 minutes), because two ways of routing only the touched nets failed (run 011). The new routes move the slack that the stage judged on the old ones (an SRAM input that it had left at 10 ps or more ended at -1.8 ps on run 011's database), so the stage keeps a 15 ps hold target and pays for it in delay cells.
 - The flow buffers the ports and splits tie fanout only in the ECO stage.
 - `STATUS.overflow` cannot be reached at six lanes; it is tested at four lanes only (run 003).
