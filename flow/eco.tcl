@@ -536,13 +536,11 @@ check_supply_pins
 
 # ROUTE
 # The functional session's edits are routed with the shift session's, once. The block is then routed
-# again: every signal wire is taken out and routed from fresh global routes. Two ways of routing only
-# the touched nets failed on run 011's routed database: an incremental global and detailed route on the
-# old guides broke the connectivity of thousands of untouched nets, and a fresh global route of the
-# 2,374 touched nets followed by the detailed router grew to 2.2 million violations in the first pass.
-# The clock nets keep their wires: no edit here touches them, and on run 012 routing them again moved
-# the trees' arrivals, and with them 20 setup endpoints by more than 5 ps and one hold endpoint by more
-# than 15 ps, after the edits had met their targets.
+# again whole: every signal wire is taken out and routed from fresh global routes. Two ways of routing
+# only the touched nets failed on run 011's routed database: an incremental global and detailed route
+# on the old guides broke the connectivity of thousands of untouched nets, and a fresh global route of
+# the 2,374 touched nets followed by the detailed router grew to 2.2 million violations in the first
+# pass, so only a full route is trusted here.
 if {$mode eq "func"} {
   puts "eco func: [llength [lsort -unique $touched]] nets touched, routed in the shift session"
   write_db $build_dir/13_eco_func.odb
@@ -551,20 +549,15 @@ if {$mode eq "func"} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   set rerouted 0
-  set kept 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
-      incr kept
-      continue
-    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
     incr rerouted
   }
-  puts "eco shift: [llength [lsort -unique $touched]] nets touched, $rerouted nets routed again, $kept clock nets kept"
+  puts "eco shift: [llength [lsort -unique $touched]] nets touched, $rerouted nets routed again"
   global_route -congestion_report_file $reports/congestion_eco.rpt -verbose
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
   check_antennas -report_file $reports/antenna_eco.rpt
