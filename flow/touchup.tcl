@@ -3,8 +3,8 @@ source [file dirname [info script]]/layout_setup.tcl
 # FLAVOUR TOUCH-UP OF THE FINAL DATABASE
 # The ECO stage judges its edits on the routes before its full route, and the new routes move slack: on
 # run 012 they left 20 functional setup endpoints at SS (-19.1 ps) and 2 hold endpoints at FF (-0.75 ps)
-# on a database that the ECO stage had left at +5 ps and +15 ps. This session fixes such misses on the
-# routed database without new routes: the kit's L, R and SL flavours of a cell share one footprint and
+# on a database that the ECO stage had left at +5 ps and +15 ps. The patch stage mends hold and slew
+# with new cells; this session fixes what is left on the routed database without new routes: the kit's L, R and SL flavours of a cell share one footprint and
 # one set of pin shapes, so a swap changes only the implant masks. A setup path's logic cells take SL; a
 # hold path's logic cells take R, the slowest. Registers and clock cells keep theirs: with registers
 # swapped as well, a trial on run 012's final database stopped with a corrupted Tcl variable name. A swap
@@ -14,7 +14,7 @@ source [file dirname [info script]]/layout_setup.tcl
 # faults in the database written after it), so the judging session writes only the list of swaps, and
 # a second session applies the list to the routed database as the ECO stage wrote it.
 set mode func
-read_db $build_dir/13_eco.odb
+read_db $build_dir/13_patch.odb
 set swap_file $build_dir/touchup_swaps.txt
 if {$::env(PHASE) eq "apply"} {
   set in [open $swap_file]

@@ -12,8 +12,9 @@ odb = "$flow/final.odb"
 gds = "$flow/final.gds"
 
 # ECO
-# The ECO stage edits the routed database: hold buffers out, delay cells in, the signal nets routed again.
-# Everything else must stay as the detailed route left it.
+# The ECO stage edits the routed database: hold buffers out, delay cells in, the signal nets routed again;
+# the patch stage adds delay cells and buffers and routes their nets. Everything else must stay as the
+# detailed route left it.
 [frozen]
 start = "$flow/12_route.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
