@@ -166,3 +166,33 @@ Each row is one run that decided something. Figures are from the run's own repor
      - routing, DRC and LVS pass
      - 9,642 standard cells, 6.04% hold-fix
      - ``012-extraction-readback.rst``
+   * - 013a
+     - 7445c11 (clock nets' wires kept through the ECO stage's full route)
+     - ECO stage, stopped in the detailed route
+     - 
+     - 
+     - 
+     - 0
+     - 171,261 after the first pass, then DRT-0206 on 104 clock nets
+     - 
+     - ``013-patch-stage.rst``
+   * - 012d
+     - 81fd0a4 (patch stage), on run 012b's ECO database, started by hand at seven threads
+     - patch stage
+     - -18.5 (functional, before the touch-up)
+     - -91.3
+     - +3.2 (FF, both modes)
+     - 0
+     - 28 router violations (22 cut spacing, 6 shorts); slew 0 pins over
+     - 
+     - ``013-patch-stage.rst``
+   * - 013
+     - 81fd0a4, from ``make`` (ECO stage, patch stage, touch-up, GDS, views)
+     - whole sign-off run
+     - +4.0 (functional, sign-off)
+     - 0
+     - +2.5 (sign-off, worst corner and mode)
+     - 0
+     - routing and DRC pass (deck on 68 of 338 windows); 28 router violations left by the patch stage's route; netlist with two drivers on 11 scan-out ports (structure, equivalence, frozen, RTL comparison fail)
+     - 9,647 standard cells, 6.04% hold-fix
+     - ``013-patch-stage.rst``
