@@ -110,12 +110,18 @@ proc apply_edit {edit} {
     split {
       lassign $edit kind pin master x y name
       set inst [odb::dbInst_create $block [find_master $master] $name]
-      set output [odb::dbNet_create $block ${name}_net]
       set bterm [$block findBTerm $pin]
       if {$bterm ne "NULL"} {
-        set net [$bterm getNet]
-        $bterm connect $output
+        # An output port keeps its net, whose name is the port's: the driver moves to a new net. Run
+        # 013 moved the port instead, and the netlist then had a wire of the port's name on the driver.
+        set output [$bterm getNet]
+        set net [odb::dbNet_create $block ${name}_net]
+        foreach other [$output getITerms] {
+          $other disconnect
+          $other connect $net
+        }
       } else {
+        set output [odb::dbNet_create $block ${name}_net]
         set iterm [db_iterm $pin]
         set net [$iterm getNet]
         $iterm disconnect
@@ -234,6 +240,32 @@ if {$phase eq "apply"} {
       }
     }
   }
+  # The first route of the patch can leave violations that its passes do not clear (run 012d: 28,
+  # most of them V5 cut spacing on the split nets). The signal nets named in the router's report
+  # lose their wires, keep their guides and are routed again, up to twice; on run 012d's patched
+  # database one such route reached none.
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set names {}
+    set in [open $reports/patch_drc.rpt]
+    foreach line [split [read $in] "\n"] {
+      if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+          lappend names $name
+        }
+      }
+    }
+    close $in
+    set cleared 0
+    foreach name [lsort -unique $names] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    if {$cleared == 0} break
+    puts "patch: violations left, $cleared nets routed again (pass $pass)"
+    detailed_route -output_drc $reports/patch_drc.rpt -verbose 1
+  }
   check_antennas -report_file $reports/antenna_patch.rpt
   write_db $build_dir/13_patch.odb
   exit
@@ -289,13 +321,15 @@ foreach pattern $hold_delay_cells {
 set hold_misses [failing min $hold_target]
 puts [format "patch %s: %d hold endpoints under %.1f ps" $mode [dict size $hold_misses] $hold_target]
 report_worst_slack -min
+# Delay cells for hold are named patch_MODE_hold_N, which the layout check counts as hold-fix cells;
+# buffers for slew are patch_MODE_slew_N.
 set serial 0
-proc new_name {} {
-  return patch_${::mode}_[incr ::serial]
+proc new_name {kind} {
+  return patch_${::mode}_${kind}_[incr ::serial]
 }
 dict for {pin slack} $hold_misses {
   set setup_before [worst max $pin]
-  set name [new_name]
+  set name [new_name hold]
   set inst [apply_edit [list delay $pin [lindex $delay_masters 0] $name]]
   set chosen ""
   foreach master $delay_masters {
@@ -400,7 +434,7 @@ proc split_chain {driver load_name x1 y1} {
     set share [expr {double($k) / ($count + 1)}]
     set x [expr {($x0 + $share * ($x1 - $x0)) / double($dbu)}]
     set y [expr {($y0 + $share * ($y1 - $y0)) / double($dbu)}]
-    set name [new_name]
+    set name [new_name slew]
     set edit [list split $pin $slew_buffer [format %.3f $x] [format %.3f $y] $name]
     apply_edit $edit
     lappend edits $edit

@@ -18,7 +18,8 @@ proc master_area {master} {
 
 # CELL CLASSES
 # Hold-fix cells are the buffers that repair_timing -hold inserts, which it names hold<N>, and the delay
-# cells of the ECO stage, which it names eco_func_hold_<N> and eco_shift_hold_<N>. Fill, decap
+# cells of the ECO and patch stages, which they name eco_func_hold_<N>, eco_shift_hold_<N>,
+# patch_func_hold_<N> and patch_shift_hold_<N>. Fill, decap
 # and tap cells are physical only and count in no share.
 set physical {FILLER* DECAP* TAPCELL*}
 proc physical_only {master} {
@@ -58,7 +59,7 @@ foreach inst [$block getInsts] {
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt
   }
-  if {[regexp {^hold\d+$|^eco_(func|shift)_hold_\d+$} [$inst getName]]} {
+  if {[regexp {^hold\d+$|^(eco|patch)_(func|shift)_hold_\d+$} [$inst getName]]} {
     incr hold_cells
     set hold_area [expr {$hold_area + $area}]
   }
