@@ -137,7 +137,7 @@ The flow's timing report on the final database (``reports/final_timing_*.txt``; 
    shift FF hold worst      3.2 ps  failing endpoints     0  total        0.0 ps
    shift slew: 0 pins over the limit
 
-The project's scan shift check fails on it: ``scan_out`` is unknown after the chain has filled on 11 of 16 chains (2, 3 and 6 to 14), the ports with two drivers in the netlist; the other five shift. Its bad-input test then failed as well, because chain 12, whose bypassed flop it should find, is already unknown at ``scan_out``. The other project checks: layout targets pass (59,404 standard cells, hold-fix 6.04%, SLVT 18.6%, 2.000:1, utilization 49.1%), clock targets pass at SS, TT and FF (``lclk`` 331.9, ``dclk`` 341.1, ``aclk`` 338.0, ``wclk`` 331.6 ps at SS), and the layout, clock and four-state checks fail on their bad inputs as they should. The layout check counts hold-fix cells by name and did not count the patch stage's 11 delay cells (0.64 um2, which leave the share at 6.04%); the stage names them ``patch_MODE_hold_N`` since the commit after this run, and the check counts that name.
+The project's scan shift check fails on it: ``scan_out`` is unknown after the chain has filled on 11 of 16 chains (2, 3 and 6 to 14), the ports with two drivers in the netlist; the other five shift. Its bad-input test then failed as well, because chain 12, whose bypassed flop it should find, is already unknown at ``scan_out``. The other project checks: layout targets pass (59,404 standard cells, hold-fix 6.04%, SLVT 18.6%, 2.000:1, utilization 49.1%), clock targets pass at SS, TT and FF (``lclk`` 331.9, ``dclk`` 341.1, ``aclk`` 338.0, ``wclk`` 331.6 ps at SS), and the layout, clock and four-state checks fail on their bad inputs as they should. The layout check counts hold-fix cells by name and did not count the patch stage's 11 delay cells (0.64 um2, which leave the share at 6.04%); the stage names them ``patch_MODE_hold_N`` since commit eafac65, and the check counts that name.
 
 Run 012e: touch-up, GDS and a whole sign-off run on the cleaned database
 ------------------------------------------------------------------------
@@ -147,5 +147,5 @@ Started by hand on the database of the cleaning route above, at seven threads be
 Next run
 --------
 
-- The patch stage as committed after run 013: the port keeps its net (structure, equivalence, frozen and RTL comparison), the cleaning route, hold cells named for the layout check. None of it has run from ``make``.
+- The patch stage at commit eafac65: the port keeps its net (structure, equivalence, frozen and RTL comparison), the cleaning route, hold cells named for the layout check. None of it has run from ``make``.
 - Split the long two-pin and output-port nets in the ECO stage before its full route, so that the patch stage makes only local edits and its route has less to do.

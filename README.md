@@ -6,7 +6,7 @@
 
 The picture is the final database of run 013, after the ECO, patch and touch-up stages (supply wires hidden): the eight SRAM columns of each set on the north and south edges, the west datapath and the encoder to the west, the east datapath to the east.
 
-**The design is not signed off.** Run 013 (flow at commit 81fd0a4, from `make`: ECO stage, the new patch stage, flavour touch-up, GDS, views) ran whole to a final database and a whole `signoff run`. Its patch stage mended what the ECO stage's full route had left: sign-off passed slack (setup and hold at SS, TT and FF in both modes) and electrical (signal slew) for the first time, with nothing left under those two pending rows, which are now removed. The same stage put a buffer in front of 11 scan-out ports by moving the port to a new net, so the written netlist has a wire named after the port on the old driver as well: structure, equivalence, the frozen comparison and the RTL comparison fail on two drivers and loops at those ports, while LVS passes. The fix (the port keeps its net and the driver moves, as in the ECO stage) is in the patch stage since the commit after run 013, with a cleaning route for the router violations that the stage's first route leaves (28 in run 013, which sign-off's routing and DRC checks passed); neither has run from `make`. The cleaning route reached no violation on the same database by hand (run 012d). Passed on run 013: lock, specification and design, bench, coverage and mutants, gate-level simulation, crossings, exceptions, constraints and SDC, clocks, placement, size, macros, grid, parasitics, corners, power, IR drop, LVS, routing, DRC (on the 68 of 338 windows that the deck ran on), slack, electrical and the goals; the project's layout, clock and four-state checks pass and fail on their bad inputs, while its scan shift check fails on 11 of 16 chains from the same netlist fault. The hand-off views were written from run 013's final database (one session a corner); their netlist carries the same scan-out fault. See `runs/013-patch-stage.rst` for every group. Every miss is listed in `signoff/pending` with its figure and cause.
+**The design is not signed off.** Run 013 (flow at commit 81fd0a4, from `make`: ECO stage, the new patch stage, flavour touch-up, GDS, views) ran whole to a final database and a whole `signoff run`. Its patch stage mended what the ECO stage's full route had left: sign-off passed slack (setup and hold at SS, TT and FF in both modes) and electrical (signal slew) for the first time, with nothing left under those two pending rows, which are now removed. The same stage put a buffer in front of 11 scan-out ports by moving the port to a new net, so the written netlist has a wire named after the port on the old driver as well: structure, equivalence, the frozen comparison and the RTL comparison fail on two drivers and loops at those ports, while LVS passes. The fix (the port keeps its net and the driver moves, as in the ECO stage) is in the patch stage since commit eafac65, with a cleaning route for the router violations that the stage's first route leaves (28 in run 013, which sign-off's routing and DRC checks passed); neither has run from `make`. The cleaning route reached no violation on the same database by hand (run 012d). Passed on run 013: lock, specification and design, bench, coverage and mutants, gate-level simulation, crossings, exceptions, constraints and SDC, clocks, placement, size, macros, grid, parasitics, corners, power, IR drop, LVS, routing, DRC (on the 68 of 338 windows that the deck ran on), slack, electrical and the goals; the project's layout, clock and four-state checks pass and fail on their bad inputs, while its scan shift check fails on 11 of 16 chains from the same netlist fault, and that check's bad-input test fails too, because the chain it cuts is already unknown at `scan_out`. The hand-off views were written from run 013's final database (one session a corner); their netlist carries the same scan-out fault. See `runs/013-patch-stage.rst` for every group. Every miss is listed in `signoff/pending` with its figure and cause.
 
 **RTL freeze.** The RTL is frozen at commit c6c6a92, the last commit that changed `rtl/` or `design.json`. Run 011's and run 012's reports, the review table and the tests called for no RTL change. A later RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
 
