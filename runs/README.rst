@@ -196,3 +196,23 @@ Each row is one run that decided something. Figures are from the run's own repor
      - routing and DRC pass (deck on 68 of 338 windows); 28 router violations left by the patch stage's route; netlist with two drivers on 11 scan-out ports (structure, equivalence, frozen, RTL comparison fail)
      - 9,647 standard cells, 6.04% hold-fix
      - ``013-patch-stage.rst``
+   * - 014
+     - eafac65, from ``make`` (patch stage, touch-up, GDS, views); sign-off again at e78773d
+     - whole sign-off run, SIGNOFF PASS
+     - +4.0 (functional, sign-off)
+     - 0
+     - +2.5 (sign-off, worst corner and mode)
+     - 0
+     - routing, DRC (deck on 68 of 338 windows) and LVS pass; 26 router violations left by the patch stage's route, of which its two cleaning passes in the same session cleared none
+     - 9,647 standard cells, 6.05% hold-fix
+     - ``014-patch-from-make.rst``
+   * - 014s
+     - scratch session on run 014's patched database
+     - cleaning route in a fresh session
+     - 
+     - 
+     - 
+     - 0
+     - 0 router violations after six iterations (56 minutes)
+     - 
+     - ``014-patch-from-make.rst``
