@@ -6,7 +6,7 @@ Run 014 is the flow from ``make`` at commit eafac65, in which the patch stage ke
 Patch stage
 -----------
 
-The judging sessions found what they found on run 013, and the apply session made 56 edits::
+The judging sessions wrote 56 edits, four more than in run 013 (15 delay cells against 11), and the apply session made them::
 
    patch func: 3 hold endpoints under 3.0 ps
    patch func: 38 nets split and 3 drivers resized for slew
