@@ -15,7 +15,7 @@ FLOW_ENV = BUILD_DIR=$(abspath $(BUILD)) LANES=$(LANES) DESIGN_JSON=$(abspath $(
   SDC_SHIFT_FILE=$(abspath $(SDC_SHIFT))
 
 .PHONY: synth floorplan scan pdn gpl stitch place cells ci-flow check-floorplan check-floorplan-fault FORCE \
-  cts repair groute route fill eco patch gds final views check-clocks check-clocks-fault check-layout \
+  cts repair groute route fill eco patch clean-route gds final views check-clocks check-clocks-fault check-layout \
   check-layout-fault checks checks-fault picture timing-report
 
 # STAGE INPUTS
@@ -37,8 +37,9 @@ INPUTS_groute := flow/global_route.tcl $(LAYOUT) $(SDC_FUNC) $(SDC_SHIFT) $(BUIL
 INPUTS_fill := flow/fill.tcl $(LAYOUT) $(BUILD)/10_groute.odb
 INPUTS_route := flow/detail_route.tcl $(LAYOUT) $(BUILD)/11_fill.odb
 INPUTS_eco := flow/eco.tcl $(LAYOUT) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/12_route.odb
-INPUTS_patch := flow/patch.tcl $(LAYOUT) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/13_eco.odb
-INPUTS_touchup := flow/touchup.tcl $(LAYOUT) $(SDC_FUNC) $(BUILD)/13_patch.odb
+INPUTS_patch := flow/patch.tcl flow/route_retry.tcl $(LAYOUT) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/13_eco.odb
+INPUTS_clean := flow/clean.tcl flow/route_retry.tcl $(LAYOUT) $(BUILD)/13_patch.odb
+INPUTS_touchup := flow/touchup.tcl $(LAYOUT) $(SDC_FUNC) $(BUILD)/13_clean.odb
 INPUTS_gds := flow/gds.py $(BUILD)/final.def
 
 $(BUILD)/stamps/%.hash: FORCE
@@ -61,7 +62,8 @@ $(BUILD)/stamps/fill.hash: $(BUILD)/10_groute.odb
 $(BUILD)/stamps/route.hash: $(BUILD)/11_fill.odb
 $(BUILD)/stamps/eco.hash: $(BUILD)/12_route.odb
 $(BUILD)/stamps/patch.hash: $(BUILD)/13_eco.odb
-$(BUILD)/stamps/touchup.hash: $(BUILD)/13_patch.odb
+$(BUILD)/stamps/clean.hash: $(BUILD)/13_patch.odb
+$(BUILD)/stamps/touchup.hash: $(BUILD)/13_clean.odb
 $(BUILD)/stamps/gds.hash: $(BUILD)/final.def
 
 # STAGES
@@ -110,7 +112,8 @@ $(eval $(call layout_stage,11_fill.odb,fill,fill.tcl))
 $(eval $(call layout_stage,12_route.odb,route,detail_route.tcl))
 
 # The ECO stage edits and routes the block again; the patch stage mends what its route left with a few
-# cells and routes only their nets; the touch-up stage swaps flavours on the routed result and writes
+# cells and routes only their nets; the cleaning stage routes again, in a session of its own, the nets
+# that the patch route's report names; the touch-up stage swaps flavours on the routed result and writes
 # the final database and its DEF, from which the GDS is streamed.
 $(BUILD)/13_eco.odb: $(BUILD)/stamps/eco.hash
 	MODE=func $(FLOW_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/13_eco_func.log 2>&1 || (tail -5 $(BUILD)/logs/13_eco_func.log; false)
@@ -120,6 +123,8 @@ $(BUILD)/13_patch.odb: $(BUILD)/stamps/patch.hash
 	PHASE=judge MODE=func $(FLOW_ENV) $(OPENROAD) flow/patch.tcl > $(BUILD)/logs/13_patch_func.log 2>&1 || (tail -5 $(BUILD)/logs/13_patch_func.log; false)
 	PHASE=judge MODE=shift $(FLOW_ENV) $(OPENROAD) flow/patch.tcl > $(BUILD)/logs/13_patch_shift.log 2>&1 || (tail -5 $(BUILD)/logs/13_patch_shift.log; false)
 	PHASE=apply $(FLOW_ENV) $(OPENROAD) flow/patch.tcl > $(BUILD)/logs/13_patch_apply.log 2>&1 || (tail -5 $(BUILD)/logs/13_patch_apply.log; false)
+
+$(eval $(call layout_stage,13_clean.odb,clean,clean.tcl))
 
 $(BUILD)/final.def: $(BUILD)/stamps/touchup.hash
 	PHASE=judge $(FLOW_ENV) $(OPENROAD) flow/touchup.tcl > $(BUILD)/logs/13_touchup.log 2>&1 || (tail -5 $(BUILD)/logs/13_touchup.log; false)
@@ -162,6 +167,7 @@ fill: $(BUILD)/11_fill.odb
 route: $(BUILD)/12_route.odb
 eco: $(BUILD)/13_eco.odb
 patch: $(BUILD)/13_patch.odb
+clean-route: $(BUILD)/13_clean.odb
 final: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
 views: $(BUILD)/views/jtx_link.lef

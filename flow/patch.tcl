@@ -1,4 +1,5 @@
 source [file dirname [info script]]/layout_setup.tcl
+source [file dirname [info script]]/route_retry.tcl
 
 # PATCH OF THE ROUTED DATABASE
 # The ECO stage judges its edits on the routes that it then takes out, and its full route moves slack
@@ -43,26 +44,6 @@ proc place_new {inst x y} {
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
   lappend ::added $inst
-}
-
-# A pin by its full name, either as the database writes it or as the timer does (which differ in the
-# escaping of bus brackets).
-proc db_iterm {pin} {
-  set cut [string last / $pin]
-  if {$cut > 0} {
-    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$cut - 1}]]]
-    if {$inst ne "NULL"} {
-      set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
-      if {$iterm ne "NULL"} {
-        return $iterm
-      }
-    }
-  }
-  set sta_pin [get_pins -quiet $pin]
-  if {[llength $sta_pin] != 1} {
-    error "patch: no single pin $pin"
-  }
-  return [sta::sta_to_db_pin $sta_pin]
 }
 
 proc find_master {name} {
@@ -220,52 +201,11 @@ if {$phase eq "apply"} {
   check_placement -verbose
   check_supply_pins
   puts "patch: [llength $edits] edits, [llength $added] cells placed, [llength $touched] nets routed again"
-  # The detailed router can stop on a pin of a net that no edit touched, which it finds without an
-  # access point once cells beside it have changed (DRT-1231, seen on run 012b's ECO database). Such a
-  # net loses its wire too, keeps its guides, and the route starts again, up to three times.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/patch_drc.rpt -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt >= 3} {
-      error "patch: detailed route failed on attempt $attempt: $message"
-    }
-    foreach {match pin} $pins {
-      set net [[db_iterm $pin] getNet]
-      puts "patch: attempt $attempt stopped at $pin; net [$net getName] is routed again"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  # The first route of the patch can leave violations that its passes do not clear (run 012d: 28,
-  # most of them V5 cut spacing on the split nets). The signal nets named in the router's report
-  # lose their wires, keep their guides and are routed again, up to twice; on run 012d's patched
-  # database one such route reached none.
-  for {set pass 1} {$pass <= 2} {incr pass} {
-    set names {}
-    set in [open $reports/patch_drc.rpt]
-    foreach line [split [read $in] "\n"] {
-      if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-        foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-          lappend names $name
-        }
-      }
-    }
-    close $in
-    set cleared 0
-    foreach name [lsort -unique $names] {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-    if {$cleared == 0} break
-    puts "patch: violations left, $cleared nets routed again (pass $pass)"
-    detailed_route -output_drc $reports/patch_drc.rpt -verbose 1
-  }
+  # The route's leftovers go to the cleaning stage, which routes their nets again in a session of its
+  # own: on run 014 two more routes of those nets in this session each ended at the 26 violations that
+  # the first had left, where one route in a new session on the database written after them (run 014s)
+  # reached none.
+  route_with_retry $reports/patch_drc.rpt patch
   check_antennas -report_file $reports/antenna_patch.rpt
   write_db $build_dir/13_patch.odb
   exit

@@ -12,9 +12,9 @@ source [file dirname [info script]]/layout_setup.tcl
 #
 # Extraction drops the router's patches from the database in memory (run 012b: 22,155 M2 minimum-area
 # faults in the database written after it), so the judging session writes only the list of swaps, and
-# a second session applies the list to the routed database as the ECO stage wrote it.
+# a second session applies the list to the routed database as the cleaning stage wrote it.
 set mode func
-read_db $build_dir/13_patch.odb
+read_db $build_dir/13_clean.odb
 set swap_file $build_dir/touchup_swaps.txt
 if {$::env(PHASE) eq "apply"} {
   set in [open $swap_file]
