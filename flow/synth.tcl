@@ -52,8 +52,14 @@ foreach module [concat $wrapper_modules $unit_modules] {
 }
 
 # GENERIC SYNTHESIS
+# The design is sorted after the generic passes and again before mapping. Without the sorts, four runs
+# on the same inputs wrote four netlists of 47,141 cells whose net names differ: the designs were equal
+# as sorted RTLIL after the generic passes but kept their objects in another order, which splitnets and
+# ABC follow. A build from the committed files did not repeat the netlist of the runs before it. With
+# both sorts, three runs wrote the same netlist byte for byte (45,801 cells, run 016).
 synth -top $design_name -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
+sort
 
 # REGISTER NAMES
 splitnets
@@ -64,6 +70,7 @@ opt_clean -purge
 dfflibmap -liberty $build_dir/lib/asap7sc7p5t_SEQ_[lindex $vt_flavours 0]VT_SS_nldm_220123.lib {*}$dont_use_args
 opt
 setundef -zero
+sort
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -D $clock_period_ps {*}$lib_args {*}$dont_use_args
 
 # UNIT NAMES
