@@ -216,3 +216,43 @@ Each row is one run that decided something. Figures are from the run's own repor
      - 0 router violations after six iterations (56 minutes)
      - 
      - ``014-patch-from-make.rst``
+   * - 015
+     - 8cc4ec2 (cleaning stage), ``make signoff`` on run 013's databases up to the ECO stage
+     - whole sign-off run and project checks, SIGNOFF PASS
+     - +4.0 (functional, sign-off)
+     - 0
+     - +2.5 (sign-off, worst corner and mode)
+     - 0
+     - 0 router violations after the cleaning stage (26 after the patch route); routing, DRC (deck on 68 of 338 windows) and LVS pass
+     - 9,647 standard cells, 6.05% hold-fix
+     - ``015-cleaning-stage.rst``
+   * - 015c
+     - 1fdcb38, fresh clone, ``make eco`` from an empty build folder
+     - functional global route, then stopped
+     - +9.84 (functional global route)
+     - 
+     - +5.01 (functional global route)
+     - 0
+     - not routed; netlist with other net names than run 013's
+     - 
+     - ``016-synthesis-order.rst``
+   * - 016
+     - f60a1a1 (sorted synthesis), worktree, ``make gds`` from an empty build folder
+     - ECO stage (shift session running when recorded)
+     - -9.02 (functional, routed, before the ECO edits)
+     - 
+     - -3.77 (functional, routed, before the ECO edits)
+     - 0
+     - 0 after the detailed route
+     - 45,801 synthesized cells
+     - ``016-synthesis-order.rst``
+   * - 016r
+     - f60a1a1, second fresh clone from an empty build folder
+     - repair stage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every stage's output the same file as run 016's
+     - ``016-synthesis-order.rst``
