@@ -78,4 +78,16 @@ The functional ECO session added 853 port buffers, 3,536 delay cells and 49 tie 
 
 Stage times of run 016, at eight threads and beside run 015: synthesis to fill 45 minutes, detailed route 1 h 44 min, the ECO stage's functional session 4 minutes.
 
-When this record was written, the shift session's full route was running; the stages after it (patch, cleaning, touch-up, GDS, sign-off) have not run on the sorted netlist.
+The shift session's full route ended at no violation (18,661, 2,988, 2,256, 21, 4, 4, 0 by iteration), and its own reading of shift mode after the route had no failing endpoint (worst hold +1.08 ps). The ECO stage took 1 h 45 min. The flow's timing report (``flow/timing_report.tcl``, functional mode, run by hand on a scratch folder) on the ECO database::
+
+   func  SS setup worst    -18.8 ps  failing endpoints    10  total      -77.9 ps
+   func  SS hold worst     27.1 ps  failing endpoints     0  total        0.0 ps
+   func  TT setup worst     91.0 ps  failing endpoints     0  total        0.0 ps
+   func  TT hold worst     10.1 ps  failing endpoints     0  total        0.0 ps
+   func  FF setup worst    138.2 ps  failing endpoints     0  total        0.0 ps
+   func  FF hold worst      1.1 ps  failing endpoints     0  total        0.0 ps
+   func  slew: 9 pins over the limit (reports/final_slew_func.txt)
+
+Run 013's ECO database (the same file as run 012b's) stood at -19.1 ps of setup at SS before its touch-up, and 15 pins over the slew limit before its patch stage. The patch stage's judging sessions on run 016's ECO database wrote 46 edits (39 nets split and 6 drivers resized for slew, one hold endpoint under 3 ps), and the stage's route was running when this record was written. The cleaning, touch-up, GDS, views and sign-off have not run on the sorted netlist, so the block's final figures are still run 015's.
+
+CI (``bash .ci/run`` on a fresh clone of commit e1bfc95, in an empty environment) passed, ``7 passed, 0 failed``; its flow part builds the sorted synthesis through scan stitching and runs ``signoff run --early`` on it.

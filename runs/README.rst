@@ -238,12 +238,12 @@ Each row is one run that decided something. Figures are from the run's own repor
      - ``016-synthesis-order.rst``
    * - 016
      - f60a1a1 (sorted synthesis), worktree, ``make gds`` from an empty build folder
-     - ECO stage (shift session running when recorded)
-     - -9.02 (functional, routed, before the ECO edits)
-     - 
-     - -3.77 (functional, routed, before the ECO edits)
+     - ECO stage (patch stage running when recorded)
+     - -18.8 (functional, ECO database, before patch and touch-up)
+     - -77.9
+     - +1.1 (FF, functional, ECO database)
      - 0
-     - 0 after the detailed route
+     - 0 after the detailed route and after the ECO stage's route
      - 45,801 synthesized cells
      - ``016-synthesis-order.rst``
    * - 016r
