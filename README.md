@@ -8,7 +8,7 @@ The picture is the final database of run 015, after the ECO, patch, cleaning and
 
 **Sign-off.** Run 015 gave `SIGNOFF PASS jtx_link: 29 passed` from `make signoff` at commit 8cc4ec2, and the project's checks in it passed, `9 passed, 0 failed`. In that commit a cleaning stage routes again, in a session of its own, the nets that the patch stage's route left with violations; it cleared all 26 of them, so the final database has no router violation. The stages before the patch stage were not run again in run 015: `make` kept run 013's databases, whose inputs had not changed. Those databases cannot be rebuilt from the committed files, because the synthesis did not repeat itself (see *Synthesis order* below). A whole `make signoff` from an empty build folder has not run in one go: at eight threads its stages take about 8 hours on this machine, by the stage times of runs 015 and 016. One item stays open in `signoff/pending`: the latency can step by one cycle after a reset at a marginal `wclk` phase (review case S1), for which no phase detector is built. The hand-off views were written from run 015's final database (one session a corner). See `runs/015-cleaning-stage.rst`.
 
-**Synthesis order.** A fresh clone of commit 1fdcb38 built from an empty build folder (run 015c) wrote a netlist with the same 47,141 cells as run 013's but other net names, and its placement and repair came out differently (1,554 functional hold buffers against 2,068). Two more synthesis runs wrote two more netlists. The synthesis script now sorts the design after the generic passes and before ABC (commit f60a1a1, merged in e5a7fdc), and two fresh clones of that commit wrote the same netlist and the same databases byte for byte from synthesis through the repair stage. The sorted netlist is a new one (45,801 cells), and the final database, views and figures in this README are still those of run 015, made from run 013's unsorted synthesis; the current flow has not yet been taken to GDS. Run 016, the current flow from an empty build folder, reached the ECO stage in this session with no router violation, -18.8 ps of functional setup at SS (10 endpoints) and +1.1 ps of hold at FF before its patch stage and touch-up; run 015's database stood at -19.1 ps at the same point. See `runs/016-synthesis-order.rst`.
+**Synthesis order.** A fresh clone of commit 1fdcb38 built from an empty build folder (run 015c) wrote a netlist with the same 47,141 cells as run 013's but other net names, and its placement and repair came out differently (1,554 functional hold buffers against 2,068). Two more synthesis runs wrote two more netlists. The synthesis script now sorts the design after the generic passes and before ABC (commit f60a1a1, merged in e5a7fdc), and two fresh clones of that commit wrote the same netlist and the same databases byte for byte from synthesis through the repair stage. The sorted netlist is a new one (45,801 cells), and the final database, views and figures in this README are still those of run 015, made from run 013's unsorted synthesis; the current flow has not yet been taken to GDS. Run 016, the current flow from an empty build folder, reached the end of the ECO stage with no router violation, -18.8 ps of functional setup at SS (10 endpoints) and +1.1 ps of hold at FF before its patch stage and touch-up; run 015's database stood at -19.1 ps at the same point. See `runs/016-synthesis-order.rst`.
 
 **RTL freeze.** The RTL is frozen at commit c6c6a92, the last commit that changed `rtl/` or `design.json`. Run 011's and run 012's reports, the review table and the tests called for no RTL change. A later RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
 
