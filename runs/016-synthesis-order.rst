@@ -6,7 +6,7 @@ Run 015c: a fresh clone from an empty build folder
 
 Run 015c was a fresh clone of commit 1fdcb38, built with ``make eco`` from an empty build folder in an empty environment (``env -i`` with a new ``HOME``), at eight threads, beside run 015. It was to show whether the committed files rebuild run 013's databases, which runs 014 and 015 took up at the patch stage.
 
-They did not. The netlist that its synthesis wrote differed from run 013's in 25,772 lines, with the same statistics (47,141 cells, 1,925 buffers, the same area) but other net names::
+They did not. The netlist that its synthesis wrote differed from run 013's (the diff of the two files ran to 25,772 lines), with the same statistics (47,141 cells, 1,925 buffers, the same area) but other net names::
 
    <   wire \encoder.u12706 ;
    ...
