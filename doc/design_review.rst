@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who had only the requirements and the plan. The first review gave R1 to R9, the second S1 to S6. When the first synthesis moved the design to six lanes, the six-lane plan was reviewed again and gave N1 to N5. With six lanes R6 is closed (259.9 Gb/s of capacity against 172.8 Gb/s of input), R8 is replaced by N1, and R1 and R7 keep their fixes with new figures (N2, and 672 SRAM input pins in place of 420). Each row gives the failing case, its severity, the fix in the plan or the specification, and the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument.
+Findings R1 to R9 come from the first review of the plan, and S1 to S6 from a second one, both before design work and both reading only the requirements and the plan. When the first synthesis moved the design to six lanes, a review of the six-lane plan gave N1 to N5. With six lanes R6 is closed (259.9 Gb/s of capacity against 172.8 Gb/s of input), R8 is replaced by N1, and R1 and R7 keep their fixes with new figures (N2, and 672 SRAM input pins in place of 420). Each row gives the failing case, its severity, the fix in the plan or the specification, and the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
