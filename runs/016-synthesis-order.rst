@@ -88,6 +88,14 @@ The shift session's full route ended at no violation (18,661, 2,988, 2,256, 21, 
    func  FF hold worst      1.1 ps  failing endpoints     0  total        0.0 ps
    func  slew: 9 pins over the limit (reports/final_slew_func.txt)
 
-Run 013's ECO database (the same file as run 012b's) stood at -19.1 ps of setup at SS before its touch-up, and 15 pins over the slew limit before its patch stage. The patch stage's judging sessions on run 016's ECO database wrote 46 edits (39 nets split and 6 drivers resized for slew, one hold endpoint under 3 ps), and the stage's route was running when this record was written. The cleaning, touch-up, GDS, views and sign-off have not run on the sorted netlist, so the block's final figures are still run 015's.
+Run 013's ECO database (the same file as run 012b's) stood at -19.1 ps of setup at SS before its touch-up, and 15 pins over the slew limit before its patch stage. The patch stage's judging sessions on run 016's ECO database wrote 46 edits (39 nets split and 6 drivers resized for slew, one hold endpoint under 3 ps).
+
+Run 016 was then continued on ``main`` at commit a35b985, whose flow files equal those of commit f60a1a1, with ``SIGNOFF_RECORD=1 make signoff``; ``make`` kept the stages up to the ECO stage, whose inputs had not changed.
+
+- Patch stage: the judging sessions took 7 minutes and the route 47 minutes, with no DRT-1231 stop (runs 012d to 015 each had one). Violations by iteration: 1,367, 35, 10, 0. Run 015's patch route had left 26.
+- Cleaning stage: the patch route's report was empty, so no net was routed again; the stage took about a minute.
+- Touch-up, GDS and netlist: written 5 minutes after the cleaning stage; the views took about 16 minutes more.
+
+The machine was shut down while ``signoff run`` was running on run 016's database, and the build folder was lost with it. No sign-off figure, timing report or picture of run 016's final database was read. Run 017 builds the same flow again from an empty build folder (``017-clean-checkout.rst``).
 
 CI (``bash .ci/run`` on a fresh clone of commit e1bfc95, in an empty environment) passed, ``7 passed, 0 failed``; its flow part builds the sorted synthesis through scan stitching and runs ``signoff run --early`` on it.

@@ -238,12 +238,12 @@ Each row is one run that decided something. Figures are from the run's own repor
      - ``016-synthesis-order.rst``
    * - 016
      - f60a1a1 (sorted synthesis), worktree, ``make gds`` from an empty build folder
-     - ECO stage (patch stage running when recorded)
+     - GDS and views, continued on ``main`` at a35b985; ``signoff run`` cut off when the machine was shut down
      - -18.8 (functional, ECO database, before patch and touch-up)
      - -77.9
      - +1.1 (FF, functional, ECO database)
      - 0
-     - 0 after the detailed route and after the ECO stage's route
+     - 0 after the detailed route, the ECO stage's route and the patch route (no DRT-1231 stop)
      - 45,801 synthesized cells
      - ``016-synthesis-order.rst``
    * - 016r
@@ -256,3 +256,13 @@ Each row is one run that decided something. Figures are from the run's own repor
      - 
      - every stage's output the same file as run 016's
      - ``016-synthesis-order.rst``
+   * - 017
+     - a35b985, ``make signoff`` from an empty build folder
+     - running
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``017-clean-checkout.rst``
