@@ -258,11 +258,11 @@ Each row is one run that decided something. Figures are from the run's own repor
      - ``016-synthesis-order.rst``
    * - 017
      - a35b985, ``make signoff`` from an empty build folder
-     - running
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - whole sign-off run and project checks, SIGNOFF PASS
+     - +3.1 (functional, sign-off)
+     - 0
+     - +3.7 (sign-off, worst corner and mode)
+     - 0
+     - 0 router violations after the patch route; routing, DRC (deck on 68 of 338 windows) and LVS pass
+     - 9,424 standard cells, 4.92% hold-fix
      - ``017-clean-checkout.rst``
