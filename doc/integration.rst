@@ -43,7 +43,7 @@ Clocks
 
 Every domain is built to a mean insertion of 330 to 350 ps at SS, to match the neighbours' trees of 350 ps, and the port budgets count from that mean arrival. The top level must deliver ``lclk``, ``dclk`` and ``aclk`` edge-aligned at the pins. A top-level tree that is balanced against a shorter block tree breaks hold at the ports.
 
-The block's worst hold slack is +2.5 ps under sign-off (run 015), timed alone with its own clock arrivals and parasitics. The top must confirm hold inside both copies in flat timing, because the top's tree and wires move the arrivals at the block's pins.
+The block's worst hold slack is +3.7 ps under sign-off (run 017), timed alone with its own clock arrivals and parasitics. The top must confirm hold inside both copies in flat timing, because the top's tree and wires move the arrivals at the block's pins.
 
 The ``sysref`` period must be a multiple of 534 ``lclk`` cycles (six slots of 89 cycles). A period chosen for the four-lane format, such as 798 cycles, is not: every edge then sets ``STATUS.sysref_error``, and with ``CONTROL.realign`` set the link restarts at every edge.
 

@@ -148,4 +148,4 @@ The outline is a rectangle twice as wide as tall at 50% utilization (standard ce
 Sizing
 ------
 
-The RTL elaborates at ``LANES`` = 4 and 6. The lane count must carry the input at nine beats in ten (172.8 Gb/s of payload), so three lanes (130 Gb/s) is not a candidate. ``LANES`` stays 4 unless the cell count at 6 is nearer 50,000 than the count at 4. The first synthesis gave 34,538 cells at four lanes and 45,576 at six (run 001), so the design has six lanes. The core is sized for the cells as they will be after the clock trees and timing repair, which added a fifth to the cell area in run 008, so that the routed block ends near 50% utilization. At six lanes the outline is 257.04 x 128.52 um, with a core of 252.72 x 124.20 um, 8,293 um2 of cells after the scan swap (9,951 um2 with the growth) and 5,618 um2 of SRAM (run 010). The routed block of run 011 keeps that outline: die 257.04 x 128.52 um (33,034.8 um2), core 252.72 x 124.20 um (31,387.8 um2), 9,127.5 um2 of standard cells and 5,617.9 um2 of SRAM, 47.5% utilization, before the ECO stage adds its delay cells and port buffers. Run 012's final database keeps the same die and core, with 9,642.5 um2 of standard cells (59,355 cells without fill, decap and taps) and 49.1% utilization by the project's layout check.
+The RTL elaborates at ``LANES`` = 4 and 6. The lane count must carry the input at nine beats in ten (172.8 Gb/s of payload), so three lanes (130 Gb/s) is not a candidate. ``LANES`` stays 4 unless the cell count at 6 is nearer 50,000 than the count at 4. The first synthesis gave 34,538 cells at four lanes and 45,576 at six (run 001), so the design has six lanes. The core is sized for the cells as they will be after the clock trees and timing repair, which added a fifth to the cell area in run 008, so that the routed block ends near 50% utilization. At six lanes the outline is 257.04 x 128.52 um, with a core of 252.72 x 124.20 um, 8,293 um2 of cells after the scan swap (9,951 um2 with the growth) and 5,618 um2 of SRAM (run 010). The routed block of run 011 keeps that outline: die 257.04 x 128.52 um (33,034.8 um2), core 252.72 x 124.20 um (31,387.8 um2), 9,127.5 um2 of standard cells and 5,617.9 um2 of SRAM, 47.5% utilization, before the ECO stage adds its delay cells and port buffers. Run 012's final database keeps the same die and core, with 9,642.5 um2 of standard cells (59,355 cells without fill, decap and taps) and 49.1% utilization by the project's layout check. Run 017's final database, from the sorted synthesis, keeps the same die and core, with 9,423.6 um2 of standard cells (57,015 cells without fill, decap and taps) and 48.4% utilization by the project's layout check.
