@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 100000                 # ceiling: twice the planned 50,000 instances
 
 [limits]
-ir_drop_pct = 3.0              # per rail, with each SRAM at 4 mW
+ir_drop_pct = 2.5              # per rail, with each SRAM at 4 mW: the block's share of the chip's 3%, the top grid keeps 0.5%
 
 [routing]
 top_layer = "M7"               # signal routing on M1 to M7
@@ -83,8 +83,14 @@ load_ff = 4.0
 # GOALS from the bench
 [[goal]]
 figure = "bench_lclk_per_group"
-max = 133
+max = 89                       # one group per slot at six lanes, 45 Gb/s a lane
 
 [[goal]]
 figure = "bench_max_latency_lclk"
 max = 156
+
+# OUTLINE at RTL freeze: 257.04 x 128.52 um, twice as wide as tall, near 50% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 32900
+max = 33100
