@@ -99,6 +99,7 @@
     "plusargs": [
       "+test=workload +wphase=300",
       "+test=latency +wphase=700",
+      "+test=latency_phase +wphase=0 +jitter=3 +seed=2",
       "+test=kat +wphase=450",
       "+test=registers +wphase=100",
       "+test=sysref +wphase=850",

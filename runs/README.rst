@@ -266,3 +266,13 @@ Each row is one run that decided something. Figures are from the run's own repor
      - 0 router violations after the patch route; routing, DRC (deck on 68 of 338 windows) and LVS pass
      - 9,424 standard cells, 4.92% hold-fix
      - ``017-clean-checkout.rst``
+   * - 018
+     - 0da4a5d and the bench's working edits (RTL as frozen)
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``018-review-s1.rst``

@@ -102,6 +102,7 @@ module jtx_link_tb;
   // RUN OPTIONS
   string  test_name;
   longint wclk_phase_ps;
+  longint wclk_jitter_ps;      // each wclk edge moves 1 to this many ps either way, 0 for none
   int     seed;
   int     error_count;
 
@@ -111,6 +112,9 @@ module jtx_link_tb;
     end
     if (!$value$plusargs("wphase=%d", wclk_phase_ps)) begin
       wclk_phase_ps = 0;
+    end
+    if (!$value$plusargs("jitter=%d", wclk_jitter_ps)) begin
+      wclk_jitter_ps = 0;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -153,15 +157,34 @@ module jtx_link_tb;
     end
   end
 
+  // wclk edge k is at k * 888 ps + wphase. With +jitter every edge is moved by its own draw
+  // around that time, so the clock never drifts. A draw is never 0, so that at wphase 0 no edge
+  // meets an lclk edge in the same time step, where the simulator's event order would decide.
+  logic [31:0] jitter_state;
+
+  function automatic longint wclk_jitter();
+    logic [31:0] x;
+    if (wclk_jitter_ps <= 0) begin
+      return 0;
+    end
+    x = jitter_state;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    jitter_state = x;
+    return x[31] ? -(longint'(x[15:0]) % wclk_jitter_ps + 1) : longint'(x[15:0]) % wclk_jitter_ps + 1;
+  endfunction
+
   initial begin
     wclk = 1'b0;
+    jitter_state = 32'h2545_F491;
     #(1);
-    #(WCLK_PS + wclk_phase_ps - 1);
-    forever begin
+    jitter_state = jitter_state ^ 32'(seed * 32'h9E37_79B9);
+    for (longint k = 1; ; k++) begin
+      wait_until(k * WCLK_PS + wclk_phase_ps + wclk_jitter());
       wclk = 1'b1;
-      #(WCLK_PS / 2);
+      wait_until(k * WCLK_PS + wclk_phase_ps + WCLK_PS / 2 + wclk_jitter());
       wclk = 1'b0;
-      #(WCLK_PS / 2);
     end
   end
 
@@ -255,6 +278,7 @@ module jtx_link_tb;
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
+      "latency_phase": test_latency_phase();
       "kat": test_known_answers();
       "registers": test_registers();
       "sysref": test_sysref();

@@ -69,6 +69,76 @@
     report_traffic();
   endtask
 
+  // LATENCY ACROSS RESETS AT A MARGINAL WCLK PHASE
+  // Run with the wclk edges a few ps either side of the lclk edges. Every round resets lclk
+  // alone, and each odd round then resets wclk alone 16 cycles after the lclk release, so the
+  // lane FIFOs restart from either side before the sysref edge. Sysref and the source keep their
+  // PLL phase, and the edge moves 7 cycles closer to the release in every round.
+  task automatic test_latency_phase();
+    int     epoch;
+    int     first [MAX_GROUPS];
+    int     first_delay;
+    logic   differs;
+    longint base;
+    longint release_at;
+    longint e;
+    string  domains;
+    string  line;
+    first_delay = -1;
+    for (int i = 0; i < 10; i++) begin
+      rx_stop();
+      source_stop();
+      base = next_common_edge(lclk_now() + 4);
+      at_lclk(base);
+      assert_resets(1'b1, 1'b0, 1'b0, 1'b0);
+      end_epoch(base * LCLK_PS);
+      at_lclk(base + 8 + 7 * i);
+      release_resets();
+      release_at = lclk_now();
+      expect_clear();
+      domains = "lclk";
+      if (i % 2 == 1) begin
+        at_lclk(release_at + 16);
+        assert_resets(1'b0, 1'b0, 1'b0, 1'b1);
+        lclk_wait(12);
+        release_resets();
+        domains = "lclk, then wclk";
+      end
+
+      e = base + 120;
+      source_start(9, e * 2 / 3 - 30);
+      rx_watch_unaligned();
+      align(e, epoch);
+      at_lclk(epoch_b0[epoch] + marker_offset + 6 * slot + 12);
+
+      // COMPARE WITH THE FIRST RESET
+      line = $sformatf("reset %0d (%s), sysref %0d cycles after the lclk release, lane delay %0d ps, latency by group:",
+                       i, domains, e - release_at, rx_delay_ps);
+      differs = 1'b0;
+      for (int g = 1; g < 6; g++) begin
+        line = {line, $sformatf(" %0d", latency_of[epoch][g])};
+        if (latency_of[epoch][g] < 0) begin
+          fail($sformatf("reset %0d: no latency for group %0d", i, g));
+        end
+        if (i == 0) begin
+          first[g] = latency_of[epoch][g];
+        end else if (latency_of[epoch][g] != first[g]) begin
+          differs = 1'b1;
+        end
+      end
+      if (i == 0) begin
+        first_delay = int'(rx_delay_ps);
+      end
+      $display("%s", line);
+      if (differs) begin
+        fail($sformatf("reset %0d: latency differs from the first reset's (lane delay %0d ps, %0d ps after reset 0)",
+                       i, rx_delay_ps, first_delay));
+      end
+    end
+    source_stop();
+    report_traffic();
+  endtask
+
   // KNOWN-ANSWER CASES
   // The meta file gives the sysref edges, the commits with their windows and the status at
   // the end. Its lane count must match ID.
