@@ -3,7 +3,7 @@ Terrace-JTX design plan
 
 Terrace-JTX is one transmit link of an RF-sampling DAC. It packs a 256-bit sample stream into 10-bit symbols, protects every 514 symbols with an RS(528,514) code over GF(2^10), buffers four codewords at a time in sixteen single-port SRAMs, and sends them interleaved over six 40-bit lanes to the serializer. The lane count was set to six by the first synthesis (see Sizing). A 512-bit observation bus from the observation receiver to the predistortion block passes through the outline in two register stages. The DAC has two links, so the block ``jtx_link`` is hardened once and placed twice.
 
-What is seen at the ports and registers is specified in the interface specification (``doc/interface.rst``). This plan covers the structure, clocking, timing budgets and floorplan. The encoding, interleave, marker and ping-pong buffer scheme follows the RSDL ASIC functional specification (Cassini), sections 6.3.4 (sync pattern block), 6.3.5 (RS encoder block) and 6.3.6 (timing and control block).
+What is seen at the ports and registers is specified in the interface specification. This plan covers the structure, clocking, timing budgets and floorplan. The encoding, interleave, marker and ping-pong buffer scheme follows the RSDL ASIC functional specification (Cassini), sections 6.3.4 (sync pattern block), 6.3.5 (RS encoder block) and 6.3.6 (timing and control block).
 
 Data flow
 ---------
@@ -120,7 +120,7 @@ The FIFO has no overflow or underflow detection, because a mesochronous clock ca
 
 Each functional clock passes a ``jtx_clock_mux`` that selects ``sclk`` when ``test_mode`` is high, so in shift mode every register is clocked by ``sclk`` through its own domain's tree.
 
-The neighbours' trees are built to 350 ps, and our port budgets count from our own mean arrival. A shorter tree would pass our sign-off and fail hold at integration. Every domain, ``wclk`` included, is therefore built to a mean insertion of 330 to 350 ps at SS, padded after the clock mux where the tree is small. The clock stage judges the trees on global-route estimates, which read longer than the extracted routes, so each domain is built to 340 ps plus the offset measured on the previous run (run 011: 7 to 46 ps). Leaves have at most 24 sinks within 45 um, for the 60 ps clock slew at TT. Skew is at most 80 ps in every domain. The trees start at the south edge centre (``wclk`` at the east edge centre). Clock nets route on M4 to M7, and the trunks, the nets that drive only the tree's buffers, gates and muxes, keep twice the layer's spacing. Double width is not used, because the kit's width tables allow no width between the minimum and five times it. The leaf nets keep the default rule: with the spacing rule on every clock net the first detailed-route pass took 36 minutes and left 21,132 violations, most of them on M2 and M3 (run 011). The SRAM clock pins are balanced with the registers. Their 50 ps input hold is met by delay cells on the SRAM input pins in the channels, because an early SRAM clock built from buffers shrinks at FF.
+The neighbours' trees are built to 350 ps, and our port budgets count from our own mean arrival. A shorter tree would pass our sign-off and fail hold at integration. Every domain, ``wclk`` included, is therefore built to a mean insertion of 330 to 350 ps at SS, padded after the clock mux where the tree is small. The clock stage judges the trees on global-route estimates, which read longer than the extracted routes, so each domain is built to 340 ps plus a fixed offset measured on run 011 (36.1 ps for ``lclk``, 46.3 for ``dclk``, 21.0 for ``aclk`` and 7.0 for ``wclk``). Leaves have at most 24 sinks within 45 um, for the 60 ps clock slew at TT. Skew is at most 80 ps in every domain. The trees start at the south edge centre (``wclk`` at the east edge centre). Clock nets route on M4 to M7, and the trunks, the nets that drive only the tree's buffers, gates and muxes, keep twice the layer's spacing. Double width is not used, because the kit's width tables allow no width between the minimum and five times it. The leaf nets keep the default rule, because with the spacing rule on every clock net the detailed route did not converge (run 011). The SRAM clock pins are balanced with the registers. Their 50 ps input hold is met by delay cells on the SRAM input pins in the channels, because an early SRAM clock built from buffers shrinks at FF.
 
 Resets
 ------
@@ -143,9 +143,21 @@ The outline is a rectangle twice as wide as tall at 50% utilization (standard ce
 - The corridor between the two SRAM rows holds the ping-pong controller and carries the write and read buses.
 - The east region holds the framer, the lane FIFOs and the lane output registers by the east pins.
 - The observation bus runs over the SRAM rows on M6 (the SRAMs block M1 to M4). Stage 0 sits in the west third and stage 1 in the east third. The ``obs_in`` and ``obs_out`` pins of each bit are at the same height.
-- Power uses M1 and M2 rails, M5 and M6 straps (M5 over the SRAMs' M4 rails), M7 straps every 10.8 um that join M6 to the mesh (M6 and M8 both run east to west; twice the mesh's density, for the drop at the SRAM rows, run 012), and an M8 and M9 mesh whose top straps are the block's supply pins. Signals route on M1 to M7.
+- Power uses M1 and M2 rails, M5 and M6 straps (M5 over the SRAMs' M4 rails), M7 straps and an M8 and M9 mesh whose M9 straps are the block's supply pins. M6 and M8 both run east to west, so the M7 straps are what joins them. They stand every 10.8 um, twice the mesh's density, because the drop peaks at the SRAM rows (run 012). Signals route on M1 to M7.
+
+Power grid and IR drop
+----------------------
+
+The specification's static IR drop limit is 3% per rail, with each SRAM taken as 4 mW, and it holds for the chip. The drop in the top grid, from the bumps to the block's M9 straps, and the drop in the block's own grid, from those straps down to the cells and SRAMs, add. The limit is therefore split between the two levels:
+
+- The block keeps its own drop within 2.5% of the supply (17.5 mV at 0.7 V). Sign-off measures it with the supply fed at the block's M9 straps.
+- The top grid keeps 0.5% (3.5 mV) for its path from the bumps to the block's straps.
+
+Run 017 reads 2.28% (16.0 mV) on the worse rail, 0.22 points inside the block's share. Sign-off judged that run against the 3% limit in force then, not against 2.5%.
 
 Sizing
 ------
 
-The RTL elaborates at ``LANES`` = 4 and 6. The lane count must carry the input at nine beats in ten (172.8 Gb/s of payload), so three lanes (130 Gb/s) is not a candidate. ``LANES`` stays 4 unless the cell count at 6 is nearer 50,000 than the count at 4. The first synthesis gave 34,538 cells at four lanes and 45,576 at six (run 001), so the design has six lanes. The core is sized for the cells as they will be after the clock trees and timing repair, which added a fifth to the cell area in run 008, so that the routed block ends near 50% utilization. At six lanes the outline is 257.04 x 128.52 um, with a core of 252.72 x 124.20 um, 8,293 um2 of cells after the scan swap (9,951 um2 with the growth) and 5,618 um2 of SRAM (run 010). The routed block of run 011 keeps that outline: die 257.04 x 128.52 um (33,034.8 um2), core 252.72 x 124.20 um (31,387.8 um2), 9,127.5 um2 of standard cells and 5,617.9 um2 of SRAM, 47.5% utilization, before the ECO stage adds its delay cells and port buffers. Run 012's final database keeps the same die and core, with 9,642.5 um2 of standard cells (59,355 cells without fill, decap and taps) and 49.1% utilization by the project's layout check. Run 017's final database, from the sorted synthesis, keeps the same die and core, with 9,423.6 um2 of standard cells (57,015 cells without fill, decap and taps) and 48.4% utilization by the project's layout check.
+The RTL elaborates at ``LANES`` = 4 and 6. The lane count must carry the input at nine beats in ten (172.8 Gb/s of payload), so three lanes (130 Gb/s) is not a candidate. ``LANES`` stays 4 unless the cell count at 6 is nearer 50,000 than the count at 4. The first synthesis gave 34,538 cells at four lanes and 45,576 at six (run 001), so the design has six lanes.
+
+The floorplan script derives the outline from the synthesized netlist. It takes the cell area after the scan swap, adds a fifth for the clock trees and timing repair (the growth measured in run 008), adds the SRAMs and the tap cells, and divides by the 50% target to get the core area. The die is twice as wide as tall with a margin of 2.16 um, and the row count is raised until the north core edge lies on the M4 track phase of the SRAM pins. On run 010's netlist this gave 8,293 um2 of cells (9,951 um2 with the growth) and 5,618 um2 of SRAM, a core of 252.72 x 124.20 um (31,387.8 um2) and a die of 257.04 x 128.52 um (33,034.8 um2). The sorted netlist of run 017 gives the same outline. Run 017's final database holds 9,423.6 um2 of standard cells (57,015 cells without fill, decap and taps) at 48.4% utilization by the project's layout check.
