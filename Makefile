@@ -15,7 +15,7 @@ FLOW_ENV = BUILD_DIR=$(abspath $(BUILD)) LANES=$(LANES) DESIGN_JSON=$(abspath $(
   SDC_SHIFT_FILE=$(abspath $(SDC_SHIFT))
 
 .PHONY: synth floorplan scan pdn gpl stitch place cells ci-flow check-floorplan check-floorplan-fault FORCE \
-  cts repair groute route fill eco patch clean-route gds final views check-clocks check-clocks-fault check-layout \
+  cts repair groute route fill eco gds final views check-clocks check-clocks-fault check-layout \
   check-layout-fault checks checks-fault picture timing-report
 
 # STAGE INPUTS
@@ -36,10 +36,7 @@ INPUTS_repair := flow/repair.tcl $(LAYOUT) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/8_c
 INPUTS_groute := flow/global_route.tcl $(LAYOUT) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/9_repair.odb
 INPUTS_fill := flow/fill.tcl $(LAYOUT) $(BUILD)/10_groute.odb
 INPUTS_route := flow/detail_route.tcl $(LAYOUT) $(BUILD)/11_fill.odb
-INPUTS_eco := flow/eco.tcl $(LAYOUT) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/12_route.odb
-INPUTS_patch := flow/patch.tcl flow/route_retry.tcl $(LAYOUT) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/13_eco.odb
-INPUTS_clean := flow/clean.tcl flow/route_retry.tcl $(LAYOUT) $(BUILD)/13_patch.odb
-INPUTS_touchup := flow/touchup.tcl $(LAYOUT) $(SDC_FUNC) $(BUILD)/13_clean.odb
+INPUTS_eco := flow/eco.tcl flow/route_retry.tcl $(LAYOUT) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/12_route.odb
 INPUTS_gds := flow/gds.py $(BUILD)/final.def
 
 $(BUILD)/stamps/%.hash: FORCE
@@ -61,9 +58,6 @@ $(BUILD)/stamps/groute.hash: $(BUILD)/9_repair.odb
 $(BUILD)/stamps/fill.hash: $(BUILD)/10_groute.odb
 $(BUILD)/stamps/route.hash: $(BUILD)/11_fill.odb
 $(BUILD)/stamps/eco.hash: $(BUILD)/12_route.odb
-$(BUILD)/stamps/patch.hash: $(BUILD)/13_eco.odb
-$(BUILD)/stamps/clean.hash: $(BUILD)/13_patch.odb
-$(BUILD)/stamps/touchup.hash: $(BUILD)/13_clean.odb
 $(BUILD)/stamps/gds.hash: $(BUILD)/final.def
 
 # STAGES
@@ -111,38 +105,31 @@ $(BUILD)/10_groute.odb: $(BUILD)/stamps/groute.hash
 $(eval $(call layout_stage,11_fill.odb,fill,fill.tcl))
 $(eval $(call layout_stage,12_route.odb,route,detail_route.tcl))
 
-# The ECO stage edits and routes the block again; the patch stage mends what its route left with a few
-# cells and routes only their nets; the cleaning stage routes again, in a session of its own, the nets
-# that the patch route's report names; the touch-up stage swaps flavours on the routed result and writes
-# the final database and its DEF, from which the GDS is streamed.
-$(BUILD)/13_eco.odb: $(BUILD)/stamps/eco.hash
-	MODE=func $(FLOW_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/13_eco_func.log 2>&1 || (tail -5 $(BUILD)/logs/13_eco_func.log; false)
-	MODE=shift $(FLOW_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/13_eco_shift.log 2>&1 || (tail -5 $(BUILD)/logs/13_eco_shift.log; false)
-
-$(BUILD)/13_patch.odb: $(BUILD)/stamps/patch.hash
-	PHASE=judge MODE=func $(FLOW_ENV) $(OPENROAD) flow/patch.tcl > $(BUILD)/logs/13_patch_func.log 2>&1 || (tail -5 $(BUILD)/logs/13_patch_func.log; false)
-	PHASE=judge MODE=shift $(FLOW_ENV) $(OPENROAD) flow/patch.tcl > $(BUILD)/logs/13_patch_shift.log 2>&1 || (tail -5 $(BUILD)/logs/13_patch_shift.log; false)
-	PHASE=apply $(FLOW_ENV) $(OPENROAD) flow/patch.tcl > $(BUILD)/logs/13_patch_apply.log 2>&1 || (tail -5 $(BUILD)/logs/13_patch_apply.log; false)
-
-$(eval $(call layout_stage,13_clean.odb,clean,clean.tcl))
-
-$(BUILD)/final.def: $(BUILD)/stamps/touchup.hash
-	PHASE=judge $(FLOW_ENV) $(OPENROAD) flow/touchup.tcl > $(BUILD)/logs/13_touchup.log 2>&1 || (tail -5 $(BUILD)/logs/13_touchup.log; false)
-	PHASE=apply $(FLOW_ENV) $(OPENROAD) flow/touchup.tcl > $(BUILD)/logs/13_touchup_apply.log 2>&1 || (tail -5 $(BUILD)/logs/13_touchup_apply.log; false)
+# The ECO stage aims the trees, judges both modes on the extracted routes, makes its edits and routes
+# only the nets that they change, then cleans what that route left in a session of its own. It writes
+# the final database, its DEF and netlist.
+$(BUILD)/final.def: $(BUILD)/stamps/eco.hash
+	PHASE=aim $(FLOW_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/13_eco_aim.log 2>&1 || (tail -5 $(BUILD)/logs/13_eco_aim.log; false)
+	PHASE=judge MODE=func $(FLOW_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/13_eco_func.log 2>&1 || (tail -5 $(BUILD)/logs/13_eco_func.log; false)
+	PHASE=judge MODE=shift $(FLOW_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/13_eco_shift.log 2>&1 || (tail -5 $(BUILD)/logs/13_eco_shift.log; false)
+	PHASE=apply $(FLOW_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/13_eco_apply.log 2>&1 || (tail -5 $(BUILD)/logs/13_eco_apply.log; false)
+	PHASE=clean $(FLOW_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/13_eco_clean.log 2>&1 || (tail -5 $(BUILD)/logs/13_eco_clean.log; false)
 
 $(BUILD)/final.gds: $(BUILD)/stamps/gds.hash
 	BUILD_DIR=$(abspath $(BUILD)) $(PYTHON_EXE) flow/gds.py > $(BUILD)/logs/14_gds.log 2>&1 || (tail -5 $(BUILD)/logs/14_gds.log; false)
 
 # HAND-OFF VIEWS
-# GDS, LEF, netlist and the functional SDC as resolved on the final tree, with Liberty and SPEF for each corner.
-$(BUILD)/views/jtx_link.lef: $(BUILD)/final.gds flow/views.tcl
-	@mkdir -p $(BUILD)/views
-	for corner in SS TT FF; do \
-	  CORNER=$$corner $(FLOW_ENV) $(OPENROAD) flow/views.tcl > $(BUILD)/logs/15_views_$$corner.log 2>&1 \
-	    || (tail -5 $(BUILD)/logs/15_views_$$corner.log; false) || exit 1; \
+# One session a corner writes its SPEF and Liberty (SS also the LEF, netlist and pin order), then one a
+# mode its SDC. The LEF is removed when a session fails, so that make runs them all again.
+VIEW_SESSIONS := SS TT FF func shift
+$(BUILD)/views/jtx_link.lef: $(BUILD)/final.gds flow/views.tcl $(LAYOUT) $(SDC_FUNC) $(SDC_SHIFT)
+	rm -rf $(BUILD)/views
+	mkdir -p $(BUILD)/views
+	for view in $(VIEW_SESSIONS); do \
+	  VIEW=$$view $(FLOW_ENV) $(OPENROAD) flow/views.tcl > $(BUILD)/logs/15_views_$$view.log 2>&1 \
+	    || { tail -5 $(BUILD)/logs/15_views_$$view.log; rm -f $@; exit 1; }; \
 	done
 	cp $(BUILD)/final.gds $(BUILD)/views/jtx_link.gds
-	cp $(SDC_SHIFT) $(BUILD)/views/jtx_link.shift.sdc
 
 # LAYOUT PICTURE
 # The routed block as a small PNG for the run records.
@@ -165,9 +152,7 @@ repair: $(BUILD)/9_repair.odb
 groute: $(BUILD)/10_groute.odb
 fill: $(BUILD)/11_fill.odb
 route: $(BUILD)/12_route.odb
-eco: $(BUILD)/13_eco.odb
-patch: $(BUILD)/13_patch.odb
-clean-route: $(BUILD)/13_clean.odb
+eco: $(BUILD)/final.def
 final: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
 views: $(BUILD)/views/jtx_link.lef
@@ -241,7 +226,7 @@ CHECK_DIR := build/checks
 SCAN_DB ?= $(BUILD)/7_dpl.odb
 SCAN_REPORT ?= $(BUILD)/reports/scan_chains.txt
 
-.PHONY: check-scan check-scan-fault check-x check-x-fault
+.PHONY: check-scan check-scan-fault check-x check-x-fault check-views check-views-fault
 
 check-scan: $(SCAN_DB)
 	scripts/scan_shift.sh $(SCAN_DB) $(SCAN_REPORT) $(CHECK_DIR)/scan
@@ -266,6 +251,23 @@ check-x-fault:
 	patch -s -p1 -d $(CHECK_DIR)/xprop_fault_source < tests/cases/xprop_no_reset.patch
 	! LANES=$(LANES) scripts/xprop.sh $(CHECK_DIR)/xprop_fault_source $(CHECK_DIR)/xprop_fault > $(CHECK_DIR)/xprop_fault.log 2>&1
 	grep -F -m 1 'axi_bvalid is unknown' $(CHECK_DIR)/xprop_fault.log
+
+# The views against the RTL ports, the plan's pin sides and layers, and the block's own timing of its ports
+# at every corner.
+VIEWS_DB ?= $(BUILD)/final.odb
+check-views: $(BUILD)/views/jtx_link.lef
+	$(FLOW_ENV) python3 scripts/check_views.py $(BUILD)/views $(VIEWS_DB) $(CHECK_DIR)/views
+
+# The check must fail on views with the setup arc of sysref moved by 50 ps in the SS Liberty and the pin
+# lane_data[17] dropped from the LEF.
+check-views-fault: $(BUILD)/views/jtx_link.lef
+	rm -rf $(CHECK_DIR)/views_fault
+	python3 tests/cases/views_fault.py $(BUILD)/views $(CHECK_DIR)/views_fault/views
+	! $(FLOW_ENV) python3 scripts/check_views.py $(CHECK_DIR)/views_fault/views $(VIEWS_DB) $(CHECK_DIR)/views_fault \
+	  > $(CHECK_DIR)/views_fault/check.log 2>&1
+	grep -E 'FAIL SS SYSREF setup lclk: .* worst difference \+(49\.9|50\.0)' $(CHECK_DIR)/views_fault/check.log
+	grep -F 'FAIL LEF signal pins equal the RTL ports: 1670 pins against 1671 RTL ports, missing lane_data[17]' \
+	  $(CHECK_DIR)/views_fault/check.log
 
 # CONTINUOUS INTEGRATION AND SIGN-OFF
 .PHONY: ci signoff

@@ -82,7 +82,7 @@ set asynchronous_inputs {lclk_rst_n dclk_rst_n aclk_rst_n wclk_rst_n}
 
 # SYNTHESIS
 set clock_period_ps 889
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DLL* DHL*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DLL* DHL*}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set wrapper_modules {jtx_clock_mux jtx_clock_gate jtx_sync jtx_reset_sync jtx_sram}
@@ -113,6 +113,7 @@ set west_units {samples mapper encoder regs obs_west}
 set east_units {framer g_lane obs_east}
 
 # PINS
+set port_buffer_cell BUFx4_ASAP7_75t_L
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set obs_pin_layer M6
@@ -121,6 +122,7 @@ set obs_pin_layer M6
 set scan_flop_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_chains {lclk 9 dclk 5 aclk 1 wclk 1}
 set scan_out_buffer BUFx4_ASAP7_75t_L
+set west_scan_clocks {dclk aclk}
 set sync_first_stage_pattern *stage1*
 set chain_stripe 5.4
 
@@ -133,6 +135,10 @@ set min_clock_layer M4
 # The cells take about 42% of the free area outside the channels, so a target of one half lets the
 # encoder and the corridor spread into the space that is left.
 set place_density 0.50
+# Nets longer than this get repeaters before the trees are built. On run 011's routed database a
+# 190 um net from a BUFx4 read 0.456 ns of slew at SS against the 0.32 ns limit, and the patch stage's
+# 120 um spacing of repeaters met the limit on runs 013 to 017.
+set max_wire_length 100.0
 
 # POWER GRID
 set rail_pitch 0.54

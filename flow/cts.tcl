@@ -413,7 +413,7 @@ proc tree_order {net arrivals} {
       if {[llength $behind]} {
         lappend branches [list [tcl::mathfunc::max {*}$behind] [tree_order $output $arrivals]]
       }
-    } elseif {[string match SDFH* $master]} {
+    } elseif {[string match SDF* $master]} {
       lappend flops $inst
       set pin [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]
       if {[dict exists $arrivals $pin]} {
@@ -431,6 +431,52 @@ proc tree_order {net arrivals} {
   return $order
 }
 
+# The leaves are then walked from the latest clock down. The next leaf is the nearest of those that lie
+# within chain_hop_window of the latest leaf not yet walked, so a hop to another leaf never captures
+# more than that window later than it launched, and the walk stays mostly local. On run 017 a hop
+# tree order led to a leaf 44.6 ps later set the worst functional and shift hold at FF (+3.9 ps).
+proc leaf_walk {leaves arrivals x y} {
+  global chain_hop_window
+  set entries {}
+  foreach leaf $leaves {
+    set latest -Inf
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $leaf {
+      set pin [string map {\\ ""} [$inst getName]]/CLK
+      if {[dict exists $arrivals $pin]} {
+        set latest [expr {max($latest, [dict get $arrivals $pin])}]
+      }
+      lassign [$inst getLocation] fx fy
+      set sum_x [expr {$sum_x + $fx}]
+      set sum_y [expr {$sum_y + $fy}]
+    }
+    set count [llength $leaf]
+    lappend entries [list $latest [expr {$sum_x / $count}] [expr {$sum_y / $count}] $leaf]
+  }
+  set entries [lsort -real -decreasing -index 0 $entries]
+  set order {}
+  while {[llength $entries]} {
+    set floor [expr {[lindex $entries 0 0] - $chain_hop_window}]
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach entry $entries {
+      if {[lindex $entry 0] < $floor} break
+      set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $entries $best] latest x y leaf
+    lappend order $leaf
+    set entries [lreplace $entries $best $best]
+  }
+  return $order
+}
+
 proc scan_pin_net {flop pin} {
   set iterm [$flop findITerm $pin]
   set net [$iterm getNet]
@@ -444,18 +490,20 @@ proc scan_pin_net {flop pin} {
 estimate_parasitics -placement
 set chain 0
 set summary {}
+set chain_ends {}
 foreach {clock count} $scan_chains {
   set domain {}
   foreach cell [all_registers -clock [get_clocks $clock] -cells] {
     set inst [sta::sta_to_db_inst $cell]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
       dict set domain $inst 1
     }
   }
   set mux [$block findInst $clock\_select.select_gate]
   set flops {}
   lassign [[$block findBTerm "scan_in\[$chain\]"] getFirstPinLocation] found x y
-  foreach leaf [tree_order [[$mux findITerm Y] getNet] [register_arrivals $clock]] {
+  set arrivals [register_arrivals $clock]
+  foreach leaf [leaf_walk [tree_order [[$mux findITerm Y] getNet] $arrivals] $arrivals $x $y] {
     foreach inst [nearest_order $leaf $x $y] {
       if {[dict exists $domain $inst]} {
         lappend flops $inst
@@ -475,10 +523,21 @@ foreach {clock count} $scan_chains {
       error "$clock has too few scan flops for $count chains"
     }
 
-    # A chain never ends on a synchronizer's first stage.
-    set last [expr {[llength $members] - 1}]
-    for {set index $last} {$index >= 0} {incr index -1} {
-      if {![string match $sync_first_stage_pattern [[lindex $members $index] getName]]} break
+    # The chain ends on its flop nearest the scan_out pin, so that the last hop is short, and never
+    # on a synchronizer's first stage.
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    lassign [$port getFirstPinLocation] found px py
+    set index -1
+    set best_distance Inf
+    for {set k 0} {$k < [llength $members]} {incr k} {
+      set flop [lindex $members $k]
+      if {[string match $sync_first_stage_pattern [$flop getName]]} continue
+      lassign [$flop getLocation] fx fy
+      set distance [expr {abs($fx - $px) + abs($fy - $py)}]
+      if {$distance < $best_distance} {
+        set index $k
+        set best_distance $distance
+      }
     }
     if {$index < 0} {
       error "chain $chain holds only synchronizer first stages"
@@ -486,9 +545,14 @@ foreach {clock count} $scan_chains {
     set end [lindex $members $index]
     set members [lreplace $members $index $index]
     lappend members $end
+    dict set chain_ends $chain [expr {$best_distance / double($dbu)}]
 
     # RESTITCH
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set start_buffer [$block findInst "scan_in_buffer_$chain"]
+    if {$start_buffer eq "NULL"} {
+      error "scan_in\[$chain\] has no buffer"
+    }
+    set previous [[$start_buffer findITerm Y] getNet]
     foreach flop $members {
       set input [$flop findITerm SI]
       $input disconnect
@@ -503,8 +567,6 @@ foreach {clock count} $scan_chains {
     set input [$buffer findITerm A]
     $input disconnect
     $input connect $previous
-    lassign [$end getLocation] x y
-    $buffer setLocation $x $y
     lappend summary [list $chain $clock [llength $members]]
     incr chain
   }
@@ -539,6 +601,9 @@ foreach entry $summary {
   puts $report [join $entry " "]
 }
 close $report
+dict for {index distance} $chain_ends {
+  puts [format "restitch: chain %d ends %.1f um from its scan_out pin" $index $distance]
+}
 puts "restitch: [llength $summary] chains, [join [lmap entry $summary {lindex $entry 2}] { }] flops, $removed buffers removed"
 
 # LEGALIZATION

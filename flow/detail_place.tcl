@@ -6,13 +6,40 @@ set_wire_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 
+# PORT BUFFERS AT THEIR PINS
+# Global placement leaves a port's buffer where the logic pulls it. Each is set back in front of its pin,
+# so that the wire between buffer and pin, which the block's timing models leave out, stays short.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match port_buffer_* [$inst getName]]} continue
+  set bterm ""
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]]} {
+      set bterm [lindex [$net getBTerms] 0]
+    }
+  }
+  if {$bterm eq ""} {
+    error "[$inst getName] meets no port"
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 4 * $dbu), [$core xMax] - 4 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu)}]
+  $inst setLocation $x $y
+  incr moved
+}
+puts "detail place: $moved port buffers set in front of their pins"
+
 # ELECTRICAL REPAIR
 # The resizer leaves nets under case analysis alone, so scan_en and test_mode are freed while the slew
 # and fanout repair runs, to give the thousands of SE pins a buffer tree and test_mode its long run to
 # the clock muxes and reset synchronizers.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # LEGALIZATION

@@ -1,28 +1,30 @@
 source [file dirname [info script]]/layout_setup.tcl
+source [file dirname [info script]]/route_retry.tcl
 
-# Functional mode first, then shift mode, each in a session of its own on the routed database.
-set mode $::env(MODE)
-read_db $build_dir/[dict get {func 12_route.odb shift 13_eco_func.odb} $mode]
-read_scenes $mode
-set_dont_use $dont_use_cells
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set reports $build_dir/reports
+# ECO OF THE ROUTED DATABASE
+# One stage closes the routed block: it adds cells and swaps flavours, and routes only the nets that
+# the edits change. It runs as five sessions:
+#   aim           each domain's tree on extracted routes, padded after its clock mux towards the target
+#   judge func    setup, hold and slew in functional mode, after the aim's edits
+#   judge shift   hold and slew in shift mode, after the functional edits
+#   apply         every edit on the routed database, and a route of the changed nets on their old guides
+#   clean         a new session that routes again the nets that the apply route left with violations
+# Extraction drops the router's patches from the database in memory (run 012b: 22,155 M2 minimum-area
+# faults in a database written after it), so the aim and judging sessions write only a list of edits:
+#   pad CLOCK MASTER NAME       a buffer between the clock mux of CLOCK and its loads
+#   swap INST MASTER            another flavour of the same cell
+#   delay PIN MASTER NAME       a delay cell in front of an endpoint pin or output port
+#   split PIN MASTER X Y NAME   a buffer at X Y (um) in front of one load pin or output port
+#   size INST MASTER            a driver of another drive strength
+set phase $::env(PHASE)
+set edit_file $build_dir/eco_edits.txt
+read_db $build_dir/[expr {$phase eq "clean" ? "13_eco.odb" : "12_route.odb"}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set reports $build_dir/reports
+set added {}
+set touched {}
 
-# The targets here are above zero because the shift session routes the whole block again after the
-# edits, and the new routes move the slack of paths that no edit touched. With a 10 ps hold target on
-# run 011's routed database, the new routes left SRAM inputs and one output port at FF at -1.8 ps.
-set eco_hold_margin [expr {$hold_margin + 10.0}]
-set eco_setup_margin 5.0
-
-# EXTRACTED TIMING
-proc extract {} {
-  global build_dir mode
-  extract_routed $build_dir/eco_$mode.spef
-}
-
-# Slacks are in the SDC's unit, ps. An endpoint is a register pin or an output port.
 proc endpoint {name} {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
@@ -31,7 +33,406 @@ proc endpoint {name} {
   return $pin
 }
 
-# failing endpoints of one kind over every scene, worst first
+# The edits, made on the database. The judging sessions make them too, so that the timer sees them.
+proc core_point {x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {min(max($x, [$core xMin] + 4 * $dbu), [$core xMax] - 4 * $dbu)}] \
+    [expr {min(max($y, [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu)}]
+}
+
+proc place_new {inst x y} {
+  lassign [core_point $x $y] x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  lappend ::added $inst
+}
+
+proc find_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "eco: no master $name"
+  }
+  return $master
+}
+
+proc apply_edit {edit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set kind [lindex $edit 0]
+  switch $kind {
+    delay {
+      lassign $edit kind pin master name
+      set inst [odb::dbInst_create $block [find_master $master] $name]
+      set bterm [$block findBTerm $pin]
+      if {$bterm eq "NULL"} {
+        set iterm [db_iterm $pin]
+        set input [$iterm getNet]
+        set output [odb::dbNet_create $block ${name}_net]
+        $iterm disconnect
+        $iterm connect $output
+        lassign [$iterm getAvgXY] found x y
+      } else {
+        # An output port keeps its net; the driver and any other loads move to a new one.
+        set output [$bterm getNet]
+        set input [odb::dbNet_create $block ${name}_net]
+        foreach other [$output getITerms] {
+          $other disconnect
+          $other connect $input
+        }
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      [$inst findITerm A] connect $input
+      [$inst findITerm Y] connect $output
+      place_new $inst [expr {$x - 2 * $dbu}] $y
+      lappend ::touched [$input getName] [$output getName]
+      return $inst
+    }
+    split {
+      lassign $edit kind pin master x y name
+      set inst [odb::dbInst_create $block [find_master $master] $name]
+      set bterm [$block findBTerm $pin]
+      if {$bterm ne "NULL"} {
+        # An output port keeps its net, whose name is the port's: the driver moves to a new net. Run
+        # 013 moved the port instead, and the netlist then had a wire of the port's name on the driver.
+        set output [$bterm getNet]
+        set net [odb::dbNet_create $block ${name}_net]
+        foreach other [$output getITerms] {
+          $other disconnect
+          $other connect $net
+        }
+      } else {
+        set output [odb::dbNet_create $block ${name}_net]
+        set iterm [db_iterm $pin]
+        set net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $output
+      place_new $inst [expr {$x * $dbu}] [expr {$y * $dbu}]
+      lappend ::touched [$net getName] [$output getName]
+      return $inst
+    }
+    size {
+      lassign $edit kind name master
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "eco: no instance $name"
+      }
+      $inst swapMaster [find_master $master]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend ::touched [[$iterm getNet] getName]
+        }
+      }
+      lappend ::added $inst
+      return $inst
+    }
+    swap {
+      # Another flavour of the same cell: one footprint and one set of pin shapes, so no wire moves.
+      lassign $edit kind name master
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "eco: no instance $name"
+      }
+      $inst swapMaster [find_master $master]
+      return $inst
+    }
+    pad {
+      # A buffer between a clock mux and everything that it drives, on a clock net of its own that
+      # keeps the trunks' spacing rule.
+      lassign $edit kind clock master name
+      set mux [$block findInst ${clock}_select.select_gate]
+      set input [[$mux findITerm Y] getNet]
+      set inst [odb::dbInst_create $block [find_master $master] $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      set rule [$block findNonDefaultRule clock_spacing]
+      if {$rule ne "NULL"} {
+        $output setNonDefaultRule $rule
+      }
+      foreach iterm [$input getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $output
+        }
+      }
+      [$inst findITerm A] connect $input
+      [$inst findITerm Y] connect $output
+      lassign [[$mux findITerm Y] getAvgXY] found x y
+      place_new $inst [expr {$x + 2 * $dbu}] $y
+      lappend ::touched [$input getName] [$output getName]
+      return $inst
+    }
+    default {
+      error "eco: unknown edit $edit"
+    }
+  }
+}
+
+# Takes a delay cell out again and joins its two nets as they were.
+proc remove_delay {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set bterms [$output getBTerms]
+  if {[llength $bterms]} {
+    # An output port's net stays; the driver side moves back onto it.
+    foreach iterm [$input getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $input
+  } else {
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  set index [lsearch -exact $::added $inst]
+  if {$index >= 0} {
+    set ::added [lreplace $::added $index $index]
+  }
+}
+
+proc read_edits {} {
+  set edits {}
+  if {[file exists $::edit_file]} {
+    set in [open $::edit_file]
+    foreach line [split [read $in] "\n"] {
+      if {$line ne ""} {
+        lappend edits $line
+      }
+    }
+    close $in
+  }
+  return $edits
+}
+
+proc write_edits {edits} {
+  set out [open $::edit_file w]
+  foreach edit $edits {
+    puts $out $edit
+  }
+  close $out
+}
+
+# CLEAN
+# The apply route can leave a few violations that its own later passes do not clear (run 014: 26 shorts
+# and cut spacing faults on V4 and V5, the same after two more passes in the same session). A new
+# session takes the wires off every signal net that the router's report names, keeps their guides, and
+# routes once; on runs 014s and 015 that cleared all of them.
+if {$phase eq "clean"} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  set report $reports/eco_drc.rpt
+  if {![file exists $report]} {
+    error "eco clean: no router report $report from the apply session"
+  }
+  set cleared 0
+  foreach name [report_nets $report] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco clean: the router's report names net $name, which the database lacks"
+    }
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "eco clean: $cleared nets named in the apply route's report lose their wires"
+  if {$cleared > 0} {
+    route_with_retry $reports/eco_clean_drc.rpt "eco clean"
+  } else {
+    file copy -force $report $reports/eco_clean_drc.rpt
+  }
+  check_antennas -report_file $reports/antenna_eco.rpt
+  write_db $build_dir/final.odb
+  write_def $build_dir/final.def
+  write_verilog $build_dir/final.v
+  exit
+}
+
+# APPLY
+if {$phase eq "apply"} {
+  set edits [read_edits]
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  # Every existing route keeps its wires and its guides. The global router follows the edits from here
+  # and routes only the nets that they change, and the detailed router then works on those nets alone.
+  global_route -start_incremental
+  foreach edit $edits {
+    apply_edit $edit
+  }
+  # The new and resized cells are legalized with every other cell locked, with the fill taken out to
+  # make room and put back after.
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  # Every net of a new or moved cell loses its old wire and is routed again.
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        lappend touched [$net getName]
+      }
+    }
+  }
+  set touched [lsort -unique $touched]
+  foreach name $touched {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+  check_supply_pins
+  puts "eco apply: [llength $edits] edits, [llength $added] cells placed, [llength $touched] nets routed again"
+  route_with_retry $reports/eco_drc.rpt "eco apply"
+  check_antennas -report_file $reports/antenna_eco_apply.rpt
+  write_db $build_dir/13_eco.odb
+  exit
+}
+
+# AIM
+# Each domain's mean insertion at SS is read on the extracted routes, with one corner loaded as the
+# clock check reads it, and taken to the target: pad buffers after the clock mux in whole steps, then
+# the flavour of the cells between the mux and the tree's root for the rest. The delay of each pad is
+# measured as it goes in. A domain above the target can only be sped up by flavour.
+if {$phase eq "aim"} {
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC_FILE)
+  extract_routed $build_dir/eco_aim.spef
+
+  proc mean_insertion {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+      set cell [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match ICG* $cell] || [string match fakeram* $cell]} continue
+      set sum [expr {$sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+      incr count
+    }
+    expr {$sum / $count}
+  }
+
+  # The mux, the pads and the root buffer: every cell from the mux down to the first net that fans out.
+  proc trunk_cells {clock} {
+    set mux [[ord::get_db_block] findInst ${clock}_select.select_gate]
+    set cells [list $mux]
+    set net [[$mux findITerm Y] getNet]
+    while {1} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} break
+      set inst [[lindex $loads 0] getInst]
+      lappend cells $inst
+      set net [[$inst findITerm Y] getNet]
+    }
+    return $cells
+  }
+
+  set edits {}
+  set serial 0
+  foreach clock {lclk dclk aclk wclk} {
+    set before [mean_insertion $clock]
+    set mean $before
+    set pads 0
+    set step $clock_pad_step
+    while {$mean + $step / 2 < $clock_insertion_target} {
+      if {$pads >= $clock_pads_max} {
+        error "eco aim: $clock still at [format %.1f $mean] ps after $pads pads"
+      }
+      set edit [list pad $clock $clock_pad_buffer ${clock}_eco_pad_$serial]
+      apply_edit $edit
+      lappend edits $edit
+      incr serial
+      incr pads
+      set previous $mean
+      set mean [mean_insertion $clock]
+      set step [expr {$mean - $previous}]
+    }
+    set swaps 0
+    foreach inst [trunk_cells $clock] {
+      set old [$inst getMaster]
+      if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$old getName] -> stem flavour]} continue
+      set best $old
+      set best_error [expr {abs($mean - $clock_insertion_target)}]
+      foreach other {R SL} {
+        set master [[ord::get_db] findMaster $stem$other]
+        if {$master eq "NULL"} continue
+        $inst swapMaster $master
+        set error [expr {abs([mean_insertion $clock] - $clock_insertion_target)}]
+        if {$error < $best_error - 0.1} {
+          set best $master
+          set best_error $error
+        }
+        $inst swapMaster $old
+      }
+      if {$best ne $old} {
+        $inst swapMaster $best
+        lappend edits [list swap [$inst getName] [$best getName]]
+        incr swaps
+      }
+      set mean [mean_insertion $clock]
+    }
+    puts [format "eco aim: %-5s %6.1f ps before, %d pads and %d flavour swaps, %6.1f ps after" \
+      $clock $before $pads $swaps $mean]
+  }
+  write_edits $edits
+  exit
+}
+
+# JUDGING, one mode a session: the functional session first, then the shift session. Each makes the
+# edits of the sessions before it, reads its constraints after them, so that the port budgets see the
+# padded trees, and judges on extracted routes.
+set mode $::env(MODE)
+set edits {}
+foreach edit [read_edits] {
+  apply_edit $edit
+  lappend edits $edit
+}
+read_scenes $mode
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+extract_routed $build_dir/eco_$mode.spef
+
+# The targets leave room for the new routes of the touched nets. Hold is judged at every corner, setup
+# at SS; the slew target is the Liberty's limit less a tenth.
+set setup_target 2.0
+set hold_target 3.0
+set setup_floor 10.0
+set slew_share 0.9
+
+proc worst {kind pin} {
+  set slack [get_property [endpoint $pin] [dict get {max slack_max min slack_min} $kind]]
+  expr {$slack eq "" || $slack eq "INF" ? 1e6 : $slack}
+}
+
 proc failing {kind margin} {
   set found {}
   foreach path [find_timing_paths -path_delay $kind -group_path_count 5000 -endpoint_path_count 1 \
@@ -44,305 +445,135 @@ proc failing {kind margin} {
   return $found
 }
 
-proc worst {kind pin} {
-  set slack [get_property [endpoint $pin] [dict get {max slack_max min slack_min} $kind]]
-  expr {$slack eq "" || $slack eq "INF" ? 1e6 : $slack}
-}
-
-extract
-set setup_misses [failing max $eco_setup_margin]
-set hold_misses [failing min $eco_hold_margin]
-puts [format "eco %s: before, %d setup endpoints under %.1f ps, %d hold endpoints under %.1f ps" $mode \
-  [dict size $setup_misses] $eco_setup_margin [dict size $hold_misses] $eco_hold_margin]
+puts [format "eco %s: before, %d setup endpoints under %.1f ps, %d hold endpoints under 0 ps, %d under %.1f ps" \
+  $mode [dict size [failing max $setup_target]] $setup_target [dict size [failing min 0]] \
+  [dict size [failing min $hold_target]] $hold_target]
 report_worst_slack -max
 report_worst_slack -min
 
-# The resizer cannot work on extracted parasitics (EST-0104), so the edits are made on the database
-# directly and judged by the timer on the extracted nets. The few new nets carry no parasitics until
-# the next extraction. Every net that an edit touches is routed again at the end of the session.
-set added {}
-set touched {}
-
-# PORT BUFFERS
-# Every signal port meets a buffer of its own: an input drives only that buffer, and an output is
-# driven by one. The flow did not buffer the ports before this stage, and sign-off found 84 ports that
-# meet logic directly on run 011's routed database. Clock ports, which feed the clock muxes, are left.
-set port_buffer_cell BUFx4_ASAP7_75t_L
-if {$mode eq "func"} {
-  set port_buffer [[ord::get_db] findMaster $port_buffer_cell]
-  set core [$block getCoreArea]
-  set buffered 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
-    set inputs {}
-    set drivers {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend inputs $iterm
-      } elseif {[$iterm isOutputSignal]} {
-        lappend drivers $iterm
-      }
-    }
-    set name eco_port_$buffered
-    if {[$bterm getIoType] eq "INPUT"} {
-      if {[llength $inputs] == 1 && [string match BUF* [[[[lindex $inputs 0] getInst] getMaster] getName]]} continue
-      if {[llength $inputs] == 0} continue
-      set inst [odb::dbInst_create $block $port_buffer $name]
-      set inner [odb::dbNet_create $block ${name}_net]
-      foreach iterm $inputs {
-        $iterm disconnect
-        $iterm connect $inner
-      }
-      [$inst findITerm A] connect $net
-      [$inst findITerm Y] connect $inner
-    } else {
-      if {[llength $drivers] == 1 && [llength $inputs] == 0 \
-          && [string match BUF* [[[[lindex $drivers 0] getInst] getMaster] getName]]} continue
-      if {[llength $drivers] == 0} continue
-      set inst [odb::dbInst_create $block $port_buffer $name]
-      set inner [odb::dbNet_create $block ${name}_net]
-      foreach iterm [concat $drivers $inputs] {
-        $iterm disconnect
-        $iterm connect $inner
-      }
-      [$inst findITerm A] connect $inner
-      [$inst findITerm Y] connect $net
-    }
-    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 4 * $dbu), [$core xMax] - 4 * $dbu)}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu)}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    lappend added $inst
-    lappend touched [$net getName] [$inner getName]
-    incr buffered
-  }
-  puts "eco func: $buffered port buffers added"
-}
-
-# SETUP: HOLD BUFFERS TAKEN OUT
-# A hold buffer that repair put on a crossing at placement can cost the slow corner its setup once the
-# trees are routed. Hold buffers on a failing path are taken out one at a time from the endpoint back,
-# and each stays out only where every endpoint behind it keeps its hold margin.
-proc remove_buffer {inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-  lappend ::touched [$input getName]
-  return [list $input $loads]
-}
-
-proc restore_buffer {name master input loads} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  lappend ::touched [$input getName] [$output getName]
-  return $inst
-}
-
-proc hold_buffers_on {pin} {
-  set buffers {}
-  foreach path [find_timing_paths -path_delay max -to [endpoint $pin] -group_path_count 1] {
-    foreach point [get_property $path points] {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
-      if {$inst ne "NULL" && [string match HB* [[$inst getMaster] getName]] && [lsearch $buffers $inst] < 0} {
-        lappend buffers $inst
-      }
-    }
-  }
-  lreverse $buffers
-}
-
-set removed 0
-dict for {pin slack} $setup_misses {
-  foreach inst [hold_buffers_on $pin] {
-    if {[worst max $pin] >= $::eco_setup_margin} break
-    set name [$inst getName]
-    set master [$inst getMaster]
-    lassign [$inst getLocation] x y
-    set orient [$inst getOrient]
-    set endpoints [get_fanout -from [get_pins $name/Y] -endpoints_only]
-    lassign [remove_buffer $inst] input loads
-    set hold Inf
-    foreach endpoint $endpoints {
-      set hold [expr {min($hold, [worst min [get_full_name $endpoint]])}]
-    }
-    if {$hold < $eco_hold_margin} {
-      # The buffer goes back exactly as it stood, orientation included: run 012 put two back unflipped
-      # in flipped rows, which joined their VDD pins to the VSS rails (sign-off's grid and LVS).
-      set inst [restore_buffer $name $master $input $loads]
-      $inst setOrient $orient
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      continue
-    }
-    incr removed
-  }
-}
-
-# SETUP: FASTER FLAVOUR ON THE FAILING PATH
-# Where taking hold buffers out is not enough, the logic cells of the worst path to the endpoint take
-# the SLVT flavour of the same cell. The kit's flavours share one footprint and one set of pin shapes,
-# so nothing moves. Registers and clock cells keep theirs. A swap stays only where every endpoint
-# behind the cell keeps the hold target, and each endpoint gets at most three rounds.
-proc setup_path_cells {pin} {
+# SETUP
+# The logic cells of a failing path take the SLVT flavour of the same cell, which needs no new route. A
+# swap stays only where every endpoint behind the cell keeps the hold target. Registers and clock cells
+# keep theirs: with registers swapped as well, a trial on run 012's final database stopped with a
+# corrupted Tcl variable name.
+proc path_cells {pin} {
   set cells {}
   foreach path [find_timing_paths -path_delay max -to [endpoint $pin] -group_path_count 1] {
     foreach point [get_property $path points] {
       set sta_pin [get_property $point pin]
       if {[catch {sta::sta_to_db_pin $sta_pin} iterm] || $iterm eq "NULL" || ![$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isSequential] || ![regexp {_ASAP7_75t_[LR]$} [$master getName]]} continue
+      if {[[$inst getMaster] isSequential] || ![regexp {_ASAP7_75t_(L|R)$} [[$inst getMaster] getName]]} continue
       if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
-      lappend cells [list $inst $iterm]
+      lappend cells [list $inst [[$iterm getMTerm] getName]]
     }
   }
   return $cells
 }
 
 set swapped 0
-dict for {pin slack} $setup_misses {
-  for {set round 0} {$round < 3 && [worst max $pin] < $eco_setup_margin} {incr round} {
-    set changed 0
-    foreach cell [setup_path_cells $pin] {
-      lassign $cell inst iterm
-      set old [$inst getMaster]
-      regsub {_ASAP7_75t_[LR]$} [$old getName] {_ASAP7_75t_SL} faster
-      set new [[ord::get_db] findMaster $faster]
-      if {$new eq "NULL"} continue
-      $inst swapMaster $new
-      set hold Inf
-      foreach endpoint [get_fanout -from [get_pins [$inst getName]/[[$iterm getMTerm] getName]] -endpoints_only] {
-        set hold [expr {min($hold, [worst min [get_full_name $endpoint]])}]
+if {$mode eq "func"} {
+  dict for {pin slack} [failing max $setup_target] {
+    for {set round 0} {$round < 3 && [worst max $pin] < $setup_target} {incr round} {
+      set changed 0
+      foreach cell [path_cells $pin] {
+        lassign $cell inst output
+        set old [$inst getMaster]
+        regsub {_ASAP7_75t_(L|R)$} [$old getName] _ASAP7_75t_SL name
+        set new [[ord::get_db] findMaster $name]
+        if {$new eq "NULL"} continue
+        $inst swapMaster $new
+        set kept 1
+        foreach end [get_fanout -from [get_pins [$inst getName]/$output] -endpoints_only] {
+          if {[worst min [get_full_name $end]] < $hold_target} {
+            set kept 0
+            break
+          }
+        }
+        if {!$kept} {
+          $inst swapMaster $old
+          continue
+        }
+        lappend edits [list swap [$inst getName] $name]
+        incr swapped
+        incr changed
       }
-      if {$hold < $eco_hold_margin} {
-        $inst swapMaster $old
-        continue
-      }
-      incr swapped
-      incr changed
+      if {$changed == 0} break
     }
-    if {$changed == 0} break
   }
 }
-set still_setup 0
-dict for {pin slack} $setup_misses {
-  if {[worst max $pin] < 0} {
-    puts [format "eco %s: setup still failing at %s: %.1f ps" $mode $pin [worst max $pin]]
-    incr still_setup
-  }
-}
-puts "eco $mode: $removed hold buffers taken out, $swapped cells swapped to SLVT for setup, $still_setup endpoints still failing setup"
+puts "eco $mode: $swapped cells swapped to SLVT for setup"
 
-# HOLD: DELAY CELLS AHEAD OF THE ENDPOINT
-# Each endpoint under the target gets one delay cell on its own pin, the smallest that meets the target.
-# The cells go in as a batch at the smallest size, and each later round takes the next size for the
-# endpoints still under the target, so that the timer updates once a round and not once an edit. An
-# endpoint that the largest cell leaves under the target, with setup to spare, gets a second cell in
-# front of its pin: on run 011's routed database one cell left 30 shift-mode endpoints at 6.9 to 9.7 ps.
-set delay_cells {}
+# HOLD
+# Each endpoint under the target gets a delay cell on its own pin, the smallest that meets the target
+# and leaves setup above its floor. An endpoint that no size serves keeps the smallest cell only where
+# it gains hold without breaking setup, and is reported.
+set delay_masters {}
 foreach pattern $hold_delay_cells {
-  lappend delay_cells [[ord::get_db] findMaster [get_name [lindex [get_lib_cells $pattern] 0]]]
+  lappend delay_masters [get_name [lindex [get_lib_cells $pattern] 0]]
 }
-set inserted 0
-set cells {}
-set pending [dict keys $hold_misses]
-set all_cells {}
-for {set pass 0} {$pass < 2 && [llength $pending]} {incr pass} {
-  set cells {}
-  foreach pin $pending {
-    set name eco_${mode}_hold_$inserted
-    set inst [odb::dbInst_create $block [lindex $delay_cells 0] $name]
-    set sta_pin [get_pins -quiet $pin]
-    if {$sta_pin ne ""} {
-      set iterm [sta::sta_to_db_pin $sta_pin]
-      set input [$iterm getNet]
-      set output [odb::dbNet_create $block ${name}_net]
-      $iterm disconnect
-      $iterm connect $output
-      lassign [$iterm getAvgXY] found x y
-    } else {
-      # An output port keeps its net, and the driver and any other loads move to a new one. The delay
-      # cell goes inside the core, in front of the port's pin.
-      set bterm [$block findBTerm $pin]
-      set output [$bterm getNet]
-      set input [odb::dbNet_create $block ${name}_net]
-      foreach other [$output getITerms] {
-        $other disconnect
-        $other connect $input
-      }
-      set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-      set core [$block getCoreArea]
-      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 4 * $dbu), [$core xMax] - 4 * $dbu)}]
-      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu)}]
-    }
-    [$inst findITerm A] connect $input
-    [$inst findITerm Y] connect $output
-    lappend touched [$input getName] [$output getName]
-    $inst setLocation [expr {$x - 2 * $dbu}] $y
-    $inst setPlacementStatus PLACED
-    lappend added $inst
-    dict set cells $pin $inst
-    dict set all_cells $pin $inst
-    incr inserted
-  }
-  set short [dict keys $cells]
-  foreach master [lrange $delay_cells 1 end] {
-    set still {}
-    foreach pin $short {
-      if {[worst min $pin] < $eco_hold_margin && [worst max $pin] > 0} {
-        lappend still $pin
-      }
-    }
-    foreach pin $still {
-      [dict get $cells $pin] swapMaster $master
-    }
-    set short $still
-  }
-  set pending {}
-  foreach pin [dict keys $cells] {
-    if {[worst min $pin] < $eco_hold_margin && [worst max $pin] > 50.0} {
-      lappend pending $pin
-    }
-  }
-  puts "eco $mode: delay cell pass $pass, [dict size $cells] endpoints, [llength $pending] still under the target with setup to spare"
+set hold_misses [failing min $hold_target]
+puts [format "eco %s: %d hold endpoints under %.1f ps" $mode [dict size $hold_misses] $hold_target]
+report_worst_slack -min
+# Delay cells for hold are named eco_MODE_hold_N, which the layout check counts as hold-fix cells;
+# buffers for slew are eco_MODE_slew_N.
+set serial 0
+proc new_name {kind} {
+  return eco_${::mode}_${kind}_[incr ::serial]
 }
-set unmet {}
-dict for {pin inst} $all_cells {
-  if {[worst max $pin] < 0 || [worst min $pin] < $eco_hold_margin} {
-    lappend unmet [format "%s hold %.1f setup %.1f (%s)" $pin [worst min $pin] [worst max $pin] \
-      [[$inst getMaster] getName]]
-  }
+# In the shift session functional setup is not loaded. An endpoint that the functional session found
+# under the setup guard takes a delay cell only where its functional setup stays above the floor,
+# taking the cell's delay at SS as twice the hold it gains at the corner that asked for it.
+set guard {}
+if {$mode eq "shift"} {
+  set guard [read_setup_guard $build_dir/eco_setup_guard.txt]
 }
-puts [format "eco %s: %d hold buffers taken out, %d delay cells added, %d endpoints still under %.1f ps hold or failing setup" \
-  $mode $removed $inserted [llength $unmet] $eco_hold_margin]
-foreach line [lrange $unmet 0 49] {
-  puts "eco $mode: not met: $line"
+proc setup_after {pin hold_before} {
+  if {[dict exists $::guard $pin]} {
+    return [expr {[dict get $::guard $pin] - 2.0 * ([worst min $pin] - $hold_before)}]
+  }
+  return [worst max $pin]
+}
+set skipped 0
+dict for {pin slack} $hold_misses {
+  set hold_before [worst min $pin]
+  set setup_before [setup_after $pin $hold_before]
+  set name [new_name hold]
+  set inst [apply_edit [list delay $pin [lindex $delay_masters 0] $name]]
+  set chosen ""
+  foreach master $delay_masters {
+    $inst swapMaster [find_master $master]
+    if {[worst min $pin] >= $hold_target && [setup_after $pin $hold_before] >= min($setup_floor, $setup_before)} {
+      set chosen $master
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    set chosen [lindex $delay_masters 0]
+    $inst swapMaster [find_master $chosen]
+    if {[dict exists $guard $pin] && [setup_after $pin $hold_before] < $setup_floor} {
+      puts [format "eco %s: hold at %s left at %.1f ps, functional setup %.1f ps" $mode $pin $hold_before \
+        [dict get $guard $pin]]
+      remove_delay $inst
+      incr skipped
+      continue
+    }
+    puts [format "eco %s: hold at %s stays at %.1f ps with %s (setup %.1f ps)" $mode $pin \
+      [worst min $pin] $chosen [setup_after $pin $hold_before]]
+  }
+  lappend edits [list delay $pin $chosen $name]
+}
+puts "eco $mode: $skipped hold endpoints left for functional setup"
+if {$mode eq "func"} {
+  write_setup_guard $build_dir/eco_setup_guard.txt
 }
 
 # SLEW
-# Drivers of pins over the slew limit on the extracted nets take the next drive strength of their own
-# kind, up to three rounds. The limits are Liberty's, read by report_check_types; tie cells are split
-# below instead.
+# A pin over the target on a net from one driver to one load, or an output port over it on a net with
+# no other load, gets buffers along the course from the driver; a driver with several loads takes the
+# next drive strength of its kind. Clock nets and tie cells stay as built. Sign-off judges the
+# Liberty's limit at cell pins only; the ports are judged here against the same target, since the
+# block's outputs drive the top's wires.
 proc next_size {master} {
   if {![regexp {^(.*x)([0-9]+)(p[0-9]+)?(f?)(_ASAP7_75t_[A-Z]+)$} [$master getName] -> kind size fraction fast flavour]} {
     return ""
@@ -364,14 +595,20 @@ proc next_size {master} {
   }
   return $best
 }
+set dont_use_names {}
+foreach pattern $dont_use_cells {
+  foreach cell [get_lib_cells -quiet $pattern] {
+    lappend dont_use_names [get_name $cell]
+  }
+}
 
 proc slew_violators {} {
-  set file [file join $::build_dir reports eco_slew_$::mode.txt]
+  set file [file join $::reports eco_slew_$::mode.txt]
   report_check_types -max_slew -violators > $file
   set pins {}
   set in [open $file]
   foreach line [split [read $in] "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $line -> pin]} {
+    if {[regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+[-0-9.e]+ \(VIOLATED\)} $line -> pin limit slew]} {
       lappend pins $pin
     }
   }
@@ -379,77 +616,89 @@ proc slew_violators {} {
   lsort -unique $pins
 }
 
-set dont_use_names {}
-foreach pattern $dont_use_cells {
-  foreach cell [get_lib_cells -quiet $pattern] {
-    lappend dont_use_names [get_name $cell]
-  }
+# The limit is the Liberty's default_max_transition, read from the slow corner's register library,
+# which the flow keeps as a plain copy; the target is set as a tighter limit for the judging only.
+set library_limit ""
+foreach lib [corner_libs SS] {
+  if {[string match *.gz $lib]} continue
+  set in [open $lib]
+  regexp {default_max_transition\s*:\s*([0-9.]+)} [read $in] -> library_limit
+  close $in
+  if {$library_limit ne ""} break
 }
-set resized 0
-for {set round 0} {$round < 3} {incr round} {
-  set drivers {}
-  foreach pin [slew_violators] {
-    set sta_pin [get_pins -quiet $pin]
-    if {$sta_pin eq ""} continue
-    set iterm [sta::sta_to_db_pin $sta_pin]
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } else {
-      set driver ""
-      set net [$iterm getNet]
-      if {$net eq "NULL"} continue
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver [$other getInst]
-        }
-      }
-      if {$driver eq ""} continue
-    }
-    # Tie cells are split below, and the clock trees stay as built.
-    if {[string match TIE* [[$driver getMaster] getName]]} continue
-    set clocked 0
-    foreach other [$driver getITerms] {
-      if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} {
-        set clocked 1
-      }
-    }
-    if {$clocked} continue
-    if {[lsearch -exact $drivers $driver] < 0} {
-      lappend drivers $driver
-    }
-  }
-  if {[llength $drivers] == 0} break
-  set changed 0
-  foreach inst $drivers {
-    set larger [next_size [$inst getMaster]]
-    if {$larger eq ""} continue
-    $inst swapMaster $larger
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
-        lappend touched [[$iterm getNet] getName]
-      }
-    }
-    if {[lsearch -exact $added $inst] < 0} {
-      lappend added $inst
-    }
-    incr changed
-  }
-  puts "eco $mode: slew round $round, [llength $drivers] drivers, $changed resized"
-  incr resized $changed
-  if {$changed == 0} break
+if {$library_limit eq ""} {
+  error "eco: no default_max_transition found in [corner_libs SS]"
 }
-puts "eco $mode: $resized drivers resized for slew, [llength [slew_violators]] pins still over"
+set slew_limit [expr {$slew_share * $library_limit}]
+puts [format "eco %s: slew judged against %.1f ps" $mode $slew_limit]
+set_max_transition $slew_limit [current_design]
+set slew_buffer BUFx4_ASAP7_75t_L
+set buffer_reach 120.0
+set splits 0
+set sizes 0
+# A net that an edit has changed keeps the parasitics of its old route until it is routed again, so
+# it is not judged again in this session.
+set seen [lsort -unique $touched]
+set done_pins {}
 
-# A long net from one driver to one load that is still over the limit, as the repair buffers' runs
-# across the macro field were on run 011 (0.456 ns against 0.32 ns over 189 um), gets a buffer halfway.
-set slew_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set split 0
+# Buffers evenly along the straight course from a driver to its one load (a pin or an output port),
+# one for each buffer_reach of Manhattan length and at least one; the buffer nearest the load first.
+proc split_chain {driver load_name x1 y1} {
+  global dbu buffer_reach slew_buffer edits splits done_pins
+  lappend done_pins $load_name
+  lassign [$driver getAvgXY] found x0 y0
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  set count [expr {max(1, int($length / $buffer_reach))}]
+  set pin $load_name
+  for {set k $count} {$k >= 1} {incr k -1} {
+    set share [expr {double($k) / ($count + 1)}]
+    set x [expr {($x0 + $share * ($x1 - $x0)) / double($dbu)}]
+    set y [expr {($y0 + $share * ($y1 - $y0)) / double($dbu)}]
+    set name [new_name slew]
+    set edit [list split $pin $slew_buffer [format %.3f $x] [format %.3f $y] $name]
+    apply_edit $edit
+    lappend edits $edit
+    set pin $name/A
+    incr splits
+  }
+  return $count
+}
+
 foreach pin [slew_violators] {
+  if {$pin in $done_pins} continue
   set sta_pin [get_pins -quiet $pin]
-  if {$sta_pin eq ""} continue
+  if {$sta_pin eq ""} {
+    # A port: an output port whose net has one driver and no other load gets buffers from the driver
+    # to the port's pin; an input port's slew is its driver's, set in the SDC.
+    set bterm [$block findBTerm $pin]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} {
+      puts "eco $mode: slew at port $pin left to its driver outside"
+      continue
+    }
+    set net [$bterm getNet]
+    set drivers {}
+    set loads 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend drivers $other
+      } else {
+        incr loads
+      }
+    }
+    if {[llength $drivers] != 1 || $loads > 0 || [llength [$net getBTerms]] != 1 || [$net getName] in $seen} {
+      puts "eco $mode: slew at port $pin not mended ([llength $drivers] drivers, $loads loads)"
+      continue
+    }
+    lappend seen [$net getName]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    lassign [core_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x1 y1
+    set count [split_chain [lindex $drivers 0] $pin $x1 $y1]
+    puts "eco $mode: port $pin gets $count buffers"
+    continue
+  }
   set iterm [sta::sta_to_db_pin $sta_pin]
   set net [$iterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in $seen} continue
   set driver ""
   set loads {}
   foreach other [$net getITerms] {
@@ -459,114 +708,36 @@ foreach pin [slew_violators] {
       lappend loads $other
     }
   }
-  if {$driver eq "" || [llength $loads] != 1} continue
-  set load [lindex $loads 0]
-  lassign [$driver getAvgXY] found x0 y0
-  lassign [$load getAvgXY] found x1 y1
-  set name eco_slew_$split
-  set inst [odb::dbInst_create $block $slew_buffer $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  $load disconnect
-  $load connect $output
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $output
-  $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
-  $inst setPlacementStatus PLACED
-  lappend added $inst
-  lappend touched [$net getName] [$output getName]
-  incr split
-}
-puts "eco $mode: $split long nets split by a buffer halfway"
-
-# TIE CELLS
-# A tie cell that serves several pins over a long net breaks the slew limit at the far pins (1.14 ns
-# against 0.32 ns on run 011's routed database), so every pin gets a tie cell of its own beside it.
-if {$mode eq "func"} {
-  set ties 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        set driver [$iterm getInst]
-      } elseif {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
+  if {$driver eq "" || [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+  if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0} {
+    lappend seen [$net getName]
+    set load [lindex $loads 0]
+    lassign [$load getAvgXY] found x1 y1
+    split_chain $driver [[$load getInst] getName]/[[$load getMTerm] getName] $x1 $y1
+  } elseif {[llength [$net getBTerms]] == 0} {
+    lappend seen [$net getName]
+    set inst [$driver getInst]
+    set larger [next_size [$inst getMaster]]
+    if {$larger eq ""} {
+      puts "eco $mode: no larger cell for [$inst getName] ([[$inst getMaster] getName]) at $pin"
+      continue
     }
-    if {$driver eq "" || [llength $loads] < 2} continue
-    foreach iterm [lrange $loads 1 end] {
-      set name eco_tie_$ties
-      set inst [odb::dbInst_create $block [$driver getMaster] $name]
-      set output [odb::dbNet_create $block ${name}_net]
-      $iterm disconnect
-      $iterm connect $output
-      [$inst findITerm [expr {[string match TIELO* [[$driver getMaster] getName]] ? "L" : "H"}]] connect $output
-      lassign [$iterm getAvgXY] found x y
-      $inst setLocation [expr {$x - 2 * $dbu}] $y
-      $inst setPlacementStatus PLACED
-      lappend added $inst
-      lappend touched [$output getName]
-      incr ties
-    }
-    lappend touched [$net getName]
+    set edit [list size [$inst getName] [$larger getName]]
+    apply_edit $edit
+    lappend edits $edit
+    incr sizes
   }
-  puts "eco func: $ties tie cells added"
+  # A driver whose net reaches an output port is mended at the port.
 }
+puts "eco $mode: $splits nets split and $sizes drivers resized for slew"
 
-# PLACE THE CHANGES
-# The new cells are legalized while every other cell stays locked, with the fill taken out to make room
-# and put back after, as in the fill stage, so that the router sees it.
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+set still_setup [failing max 0]
+set still_hold [failing min 0]
+puts [format "eco %s: after the edits, %d setup and %d hold endpoints failing" $mode [dict size $still_setup] [dict size $still_hold]]
+dict for {pin slack} $still_setup {
+  puts [format "eco %s: setup still failing at %s: %.1f ps" $mode $pin $slack]
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-check_supply_pins
-
-# ROUTE
-# The functional session's edits are routed with the shift session's, once. The block is then routed
-# again whole: every signal wire is taken out and routed from fresh global routes. Two ways of routing
-# only the touched nets failed on run 011's routed database: an incremental global and detailed route
-# on the old guides broke the connectivity of thousands of untouched nets, and a fresh global route of
-# the 2,374 touched nets followed by the detailed router grew to 2.2 million violations in the first
-# pass, so only a full route is trusted here.
-if {$mode eq "func"} {
-  puts "eco func: [llength [lsort -unique $touched]] nets touched, routed in the shift session"
-  write_db $build_dir/13_eco_func.odb
-} else {
-  foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
-  }
-  puts "eco shift: [llength [lsort -unique $touched]] nets touched, $rerouted nets routed again"
-  global_route -congestion_report_file $reports/congestion_eco.rpt -verbose
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-  check_antennas -report_file $reports/antenna_eco.rpt
-
-  # Extraction drops the router's patches, so the database is written first.
-  write_db $build_dir/13_eco.odb
-  extract
-  puts [format "eco shift: after the route, %d setup and %d hold endpoints failing in shift mode" \
-    [dict size [failing max 0]] [dict size [failing min 0]]]
-  report_worst_slack -max
-  report_worst_slack -min
-}
+report_worst_slack -max
+report_worst_slack -min
+write_edits $edits
+puts "eco $mode: [llength $edits] edits written to $edit_file"

@@ -258,11 +258,26 @@ while {[llength $axi_pins] * $step > $field_x - 4.0 - $m && $step > 2 * 0.048} {
   set step [expr {$step - 0.048}]
 }
 pin_row $axi_pins south $pin_layer_vertical [expr {$field_x - 4.0 - [llength $axi_pins] * $step}] $step
-set scan_pins {}
-foreach in [bus scan_in 16] out [bus scan_out 16] {
-  lappend scan_pins $in $out
+# Scan pins sit near their chains' flops: the lclk and wclk chains east of the macro field, the dclk
+# and aclk chains, whose registers lie in the west units, just west of the AXI row.
+set east_scan {}
+set west_scan {}
+set chain 0
+foreach {clock count} $scan_chains {
+  for {set k 0} {$k < $count} {incr k} {
+    set pair [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+    if {$clock in $west_scan_clocks} {
+      lappend west_scan {*}$pair
+    } else {
+      lappend east_scan {*}$pair
+    }
+    incr chain
+  }
 }
-pin_row $scan_pins south $pin_layer_vertical [expr {$field_end + 4.0}] [expr {8 * 0.048}]
+set scan_step [expr {8 * 0.048}]
+pin_row $east_scan south $pin_layer_vertical [expr {$field_end + 4.0}] $scan_step
+pin_row $west_scan south $pin_layer_vertical \
+  [expr {$field_x - 4.0 - [llength $axi_pins] * $step - 4.0 - [llength $west_scan] * $scan_step}] $scan_step
 
 set misplaced {}
 set die [$block getDieArea]

@@ -3,6 +3,11 @@ source [file dirname [info script]]/layout_setup.tcl
 # Functional mode routes and repairs, shift mode then repairs hold on the same routes in a session of its own.
 set mode $::env(MODE)
 set reports $build_dir/reports
+
+# Hold target on the final global routes. Of the endpoints within 15 ps of the target on run 019's
+# global routes, 99% read at most 10.3 ps (functional) and 10.4 ps (shift) less once extracted after
+# detailed routing, so repair here keeps 10 ps in hand and leaves the ECO stage a few dozen endpoints.
+set hold_margin_routed 10.0
 if {$mode eq "shift"} {
   read_db $build_dir/10_groute_func.odb
   read_scenes shift
@@ -18,7 +23,11 @@ if {$mode eq "shift"} {
   report_worst_slack -min
   global_route -start_incremental
   unset_dont_use [get_lib_cells $hold_delay_cells]
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  set guarded [guard_nets $reports/setup_guard_groute.txt]
+  repair_timing -hold -hold_margin $hold_margin_routed -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+  if {[llength $guarded]} {
+    unset_dont_touch $guarded
+  }
   set_dont_use [get_lib_cells $hold_delay_cells]
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_groute_shift.rpt
@@ -88,7 +97,7 @@ if {$mode eq "shift"} {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   unset_dont_use [get_lib_cells $hold_delay_cells]
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_timing -hold -hold_margin $hold_margin_routed -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
   set_dont_use [get_lib_cells $hold_delay_cells]
   global_route -start_incremental
   detailed_placement
@@ -102,6 +111,7 @@ if {$mode eq "shift"} {
   report_worst_slack -max
   report_worst_slack -min
   report_tns
+  write_setup_guard $reports/setup_guard_groute.txt
 
   write_db $build_dir/10_groute_func.odb
 }

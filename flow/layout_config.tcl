@@ -5,16 +5,15 @@ set clock_layers M4-M7
 set route_layer_adjustments {M2 0.35 M3 0.30 M4 0.20 M5 0.10 M6 0.0 M7 0.0}
 
 # CLOCK TREE
-# Insertion target at SS, the middle of the 330 to 350 ps window. A pad's delay is measured as it is
-# inserted; the step is a first guess.
+# The ECO stage aims each domain's mean insertion at SS on the extracted routes at the middle of the 330
+# to 350 ps window, with pad buffers after the clock mux and flavour swaps on the cells ahead of the
+# tree. It can only add delay in steps, so the clock stage builds each tree to 5 ps inside the upper edge
+# on its global-route reading, which read longer than the extracted routes for every domain on run 011
+# (by 7 to 46 ps).
 set clock_insertion_target 340.0
-# The clock stage reads the trees on global-route estimates, and these read longer than the extracted
-# routes of the final database: on run 011, by 36.1 ps for lclk, 46.3 for dclk, 21.0 for aclk and 7.0
-# for wclk (the stage's padding report against scripts/check_clocks.tcl at SS, whose figures equal
-# sign-off's port-skew means). Each domain is built to the target plus its offset.
-set clock_estimate_offset {lclk 36.1 dclk 46.3 aclk 21.0 wclk 7.0}
+set clock_build_target 345.0
 proc clock_target {clock} {
-  expr {$::clock_insertion_target + [dict get $::clock_estimate_offset $clock]}
+  return $::clock_build_target
 }
 set clock_pad_step 15.0
 set clock_pads_max 30
@@ -30,6 +29,8 @@ set clock_gate_cell ICGx3_ASAP7_75t_L
 set clock_cluster_size 24
 set clock_cluster_diameter 45
 set macro_clock_pin clk
+# Largest step up in clock arrival at SS from one scan flop to the next on another leaf.
+set chain_hop_window 10.0
 
 # TIMING REPAIR
 set setup_margin 10.0

@@ -39,3 +39,54 @@ proc extract_routed {spef} {
   read_spef $spef
   report_parasitic_annotation
 }
+
+# SETUP GUARD
+# A shift session repairs hold without functional setup in view, and a hold buffer on a functional
+# path with little setup slack costs the slow corner its setup: on run 017 a 154 ps buffer that shift
+# mode asked for at FF sat on the worst functional setup path at SS (+3.1 ps). Each functional session
+# therefore writes its endpoints under the guard at SS, and the shift session after it keeps their nets
+# untouched, so that their hold is left to the ECO stage, which judges it against functional setup.
+set setup_guard 40.0
+proc write_setup_guard {file} {
+  set out [open $file w]
+  foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 \
+      -sort_by_slack -slack_max $::setup_guard] {
+    puts $out "[get_full_name [get_property $path endpoint]] [get_property $path slack]"
+  }
+  close $out
+}
+
+# Reads a guard file: a dict of endpoint and functional setup slack.
+proc read_setup_guard {file} {
+  if {![file exists $file]} {
+    error "no setup guard $file from the functional session"
+  }
+  set guard {}
+  set in [open $file]
+  foreach line [split [read $in] "\n"] {
+    if {$line eq ""} continue
+    if {[llength $line] != 2} {
+      error "$file: unread line $line"
+    }
+    dict set guard {*}$line
+  }
+  close $in
+  return $guard
+}
+
+proc guard_nets {file} {
+  set nets {}
+  dict for {pin slack} [read_setup_guard $file] {
+    set sta_pin [get_pins -quiet $pin]
+    if {$sta_pin eq ""} continue
+    set net [get_nets -quiet -of_objects $sta_pin]
+    if {$net ne ""} {
+      lappend nets $net
+    }
+  }
+  if {[llength $nets]} {
+    set_dont_touch $nets
+  }
+  puts "setup guard: [llength $nets] nets kept from hold repair"
+  return $nets
+}

@@ -5,34 +5,56 @@ source [file dirname [info script]]/layout_setup.tcl
 set mode $::env(MODE)
 read_db $build_dir/[dict get {func 8_cts.odb shift 9_repair_func.odb} $mode]
 read_scenes $mode
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 set_dont_use $dont_use_cells
 set reports $build_dir/reports
 
-# TIMING AFTER THE TREE
-# check_setup mixes the modes once both are loaded, so the constraints are checked at placement only.
-estimate_parasitics -placement
+# GLOBAL ROUTES
+# Repair judges the trees on global routes. On the placement model the dclk tree read 40 ps earlier and
+# the lclk tree 100 ps wider than on the routes (cts.tcl), so hold was repaired for clock arrivals that
+# the routed trees do not have: on run 017 a 154 ps hold buffer sat on the worst setup path at SS
+# (samples.hold_data[41] on dclk to samples.entry[553] on lclk), whose capture leaf reads 81 ps earlier
+# than its launch leaf once routed.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
 # Hold is repaired at every corner at once. The SRAM inputs' 50 ps hold is part of it, and their buffers
-# land in the channels beside the macros' pins.
-repair_design
+# land in the channels beside the macros' pins. Hold buffers keep the setup margin, so that a path with
+# little setup slack gets none.
+global_route -start_incremental
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # The kit's delay cells are barred with the other sub-unit cells, but they give the most hold per area.
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {$mode eq "func"} {
+  write_setup_guard $reports/setup_guard_repair.txt
+} else {
+  set guarded [guard_nets $reports/setup_guard_repair.txt]
+}
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+if {$mode eq "shift" && [llength $guarded]} {
+  unset_dont_touch $guarded
+}
 set_dont_use [get_lib_cells $hold_delay_cells]
 
 # LEGALIZATION
 detailed_placement
+global_route -end_incremental
 check_placement -verbose
 global_connect
 check_supply_pins
 
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+foreach net [[ord::get_db_block] getNets] {
+  $net clearGuides
+}
 write_db $build_dir/[dict get {func 9_repair_func.odb shift 9_repair.odb} $mode]

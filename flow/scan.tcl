@@ -37,10 +37,13 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped for their scan twins"
 
+# The reset synchronizers' flops (DFFASRHQN) have no scan twin. The two falling-edge flops of the lane
+# edge detector (DFFLQN) stay off the chains too: in a chain behind a rising-edge flop a falling-edge
+# flop takes the new bit half a cycle later and the chain loses a stage.
 set left {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match DFF* $master] && ![string match DFFASRHQN* $master]} {
+  if {[string match DFF* $master] && ![string match DFFASRHQN* $master] && ![string match DFFLQN* $master]} {
     lappend left "[$inst getName] ($master)"
   }
 }

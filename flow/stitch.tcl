@@ -35,13 +35,24 @@ proc scan_pin_net {flop pin} {
   return $net
 }
 
+# A port's buffer stands inside the core in front of the pin.
+proc place_at_port {inst bterm} {
+  global dbu
+  set core [[ord::get_db_block] getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 4 * $dbu), [$core xMax] - 4 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 set chain 0
 set summary {}
 foreach {clock count} $scan_chains {
   set flops {}
   foreach cell [all_registers -clock [get_clocks $clock] -cells] {
     set inst [sta::sta_to_db_inst $cell]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
       lappend flops $inst
     }
   }
@@ -66,7 +77,13 @@ foreach {clock count} $scan_chains {
     lappend members $end
 
     # STITCH
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # The chain starts behind a buffer at its scan_in pin.
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "scan_in_buffer_$chain"]
+    set previous [odb::dbNet_create $block "scan_in_buffer_${chain}_net"]
+    [$buffer findITerm A] connect [$port getNet]
+    [$buffer findITerm Y] connect $previous
+    place_at_port $buffer $port
     foreach flop $members {
       [$flop findITerm SI] connect $previous
       set previous [scan_pin_net $flop QN]
@@ -84,10 +101,8 @@ foreach {clock count} $scan_chains {
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "scan_out_buffer_$chain"]
       [$buffer findITerm A] connect $previous
       [$buffer findITerm Y] connect $port_net
-      lassign [$end getLocation] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
     }
+    place_at_port [[$port_net getFirstOutput] getInst] [$block findBTerm "scan_out\[$chain\]"]
     lappend summary [list $chain $clock [llength $members]]
     incr chain
   }

@@ -31,7 +31,7 @@ if {$ports != [llength $lengths]} {
 # Every scan flop must lie on exactly one chain, so the lengths add up to the scan flop count.
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
     incr scan_flops
   }
 }

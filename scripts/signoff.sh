@@ -44,6 +44,8 @@ step scan make check-scan SCAN_DB=build/flow/final.odb
 step scan-fault make check-scan-fault SCAN_DB=build/flow/final.odb
 step xprop make check-x
 step xprop-fault make check-x-fault
+step views make check-views
+step views-fault make check-views-fault
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
