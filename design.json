@@ -12,6 +12,7 @@
     "rtl/jtx_pingpong.sv",
     "rtl/jtx_framer.sv",
     "rtl/jtx_lane_fifo.sv",
+    "rtl/jtx_lane_edge.sv",
     "rtl/jtx_obs_stage.sv",
     "rtl/jtx_regs.sv",
     "rtl/jtx_link.sv"
@@ -98,7 +99,7 @@
     "timescale": "1ps/1ps",
     "plusargs": [
       "+test=workload +wphase=300",
-      "+test=latency +wphase=700",
+      "+test=latency +wphase=666 +jitter=3 +seed=1",
       "+test=latency_phase +wphase=0 +jitter=3 +seed=2",
       "+test=kat +wphase=450",
       "+test=registers +wphase=100",

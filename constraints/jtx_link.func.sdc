@@ -85,10 +85,29 @@ set_false_path -hold -from [get_ports wclk_rst_n]
 set lane_entries [get_cells {g_lane*.fifo.entry*_reg}]
 set_max_delay 888.889 -ignore_clock_latency -from $lane_entries -to [get_clocks wclk]
 set_false_path -hold -from $lane_entries -to [get_clocks wclk]
-# Lane run flag into the first stage of its wclk synchronizer: same bound, no hold check
-set lane_run_sync [get_cells {lane_run_crossing.stage1*}]
-set_max_delay 888.889 -ignore_clock_latency -from [get_clocks lclk] -to $lane_run_sync
+# Lane run flag into the first stages of its two wclk synchronizers, one on each wclk edge. The
+# lane start edge is chosen by comparing wclk with a dclk falling-edge reference a quarter lclk
+# period (222 ps) from the lclk edge, and that reference reaches wclk through the frame path below.
+# The two paths are bounded alike at 150 ps, so that their difference, which moves the detector's
+# threshold against this flag's own, stays well inside the quarter period. No hold check.
+set lane_run_sync [get_cells {lane_run_crossing.stage1* lane_run_falling_crossing.stage1*}]
+set_max_delay 150 -ignore_clock_latency -from [get_clocks lclk] -to $lane_run_sync
 set_false_path -hold -from [get_clocks lclk] -to $lane_run_sync
+# dclk frame reference into the first stage of its wclk synchronizer: 150 ps as above, no hold check
+set frame_sync [get_cells {lane_edge_choice.frame_crossing.stage1*}]
+set_max_delay 150 -ignore_clock_latency -from [get_clocks dclk] -to $frame_sync
+set_false_path -hold -from [get_clocks dclk] -to $frame_sync
+# Phase detector result into its lclk synchronizer. The bits stay still for sixteen wclk cycles
+# before valid rises and the lclk side waits for valid in two cycles, so one lclk period only sets
+# the decision time. No hold check.
+set decision_sync [get_cells {lane_edge_choice.decision_crossing.stage1*}]
+set_max_delay 888.889 -ignore_clock_latency -from [get_clocks wclk] -to $decision_sync
+set_false_path -hold -from [get_clocks wclk] -to $decision_sync
+# Lane edge select into its wclk synchronizer. It changes only after the run flag has been low for
+# eight lclk cycles and eight before it rises again, so one wclk period is ample. No hold check.
+set select_sync [get_cells {lane_edge_choice.select_crossing.stage1*}]
+set_max_delay 888.889 -ignore_clock_latency -from [get_clocks lclk] -to $select_sync
+set_false_path -hold -from [get_clocks lclk] -to $select_sync
 # wclk reset into the first stage of its lclk synchronizer: same bound, no hold check
 set wclk_reset_sync [get_cells {wclk_reset_crossing.stage1*}]
 set_max_delay 888.889 -ignore_clock_latency -from [get_clocks wclk] -to $wclk_reset_sync

@@ -1,7 +1,7 @@
 Design review
 =============
 
-Findings R1 to R9 come from the first review of the plan, and S1 to S6 from a second one, both before design work and both reading only the requirements and the plan. When the first synthesis moved the design to six lanes, a review of the six-lane plan gave N1 to N5. With six lanes R6 is closed (259.9 Gb/s of capacity against 172.8 Gb/s of input), R8 is replaced by N1, and R1 and R7 keep their fixes with new figures (N2, and 672 SRAM input pins in place of 420). Each row gives the failing case, its severity, the fix in the plan or the specification, and the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument.
+Findings R1 to R9 come from the first review of the plan, and S1 to S6 from a second one, both before design work and both reading only the requirements and the plan. When the first synthesis moved the design to six lanes, a review of the six-lane plan gave N1 to N5. With six lanes R6 is closed (259.9 Gb/s of capacity against 172.8 Gb/s of input), R8 is replaced by N1, and R1 and R7 keep their fixes with new figures (N2, and 672 SRAM input pins in place of 420). Findings S1a to S1l come from a review of the design of the fix for S1, made before its RTL was written, that read the requirements, the plan and the design note of the fix. Each row gives the failing case, its severity, the fix in the plan or the specification, and the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -58,10 +58,70 @@ Findings R1 to R9 come from the first review of the plan, and S1 to S6 from a se
      - A real sample equal to the fill code moves one step toward zero.
      - ``fill``
    * - S1
-     - A synchronizer that resolves the lane start one ``wclk`` cycle apart after two resets gives two latencies, and separate synchronizers can start two lanes one cycle apart.
+     - A synchronizer that resolves the lane start one ``wclk`` cycle apart after two resets gives two latencies, and separate synchronizers can start two lanes one cycle apart. Run 018 shows the lane delay at 2664 or 3552 ps from one reset to the next at a ``wclk`` phase on the ``lclk`` edge.
      - medium
-     - One read start for all lanes, crossed through one synchronizer, so lanes cannot start apart. The latency step at a marginal ``wclk`` phase is not fixed.
-     - ``latency``, ``reset_wclk`` (lanes); the latency step is open
+     - One read start for all lanes, taken on the ``wclk`` edge that lies at least a quarter period from the ``lclk`` edge, chosen by a phase detector against a ``dclk`` falling-edge reference and held in copies on ``lclk``, ``dclk`` and ``aclk`` (specification, section "Lane start edge"). A reset of all three clears the choice, and software restores it through ``CONTROL.lane_edge``.
+     - ``latency_phase``, ``latency``, ``reset_wclk``; run 018
+   * - S1a
+     - The fix's note kept the choice only in ``lclk`` and ``wclk`` copies, so a reset of ``lclk`` and ``wclk`` together, the common case and part of the ``latency`` run, decides again. Its proposed wording narrowed the specification's rule to resets that leave one of them running.
+     - high
+     - Copies on ``lclk``, ``dclk`` and ``aclk`` joined by timed paths, none on ``wclk``. The latency rule is unchanged. A reset of ``lclk``, ``dclk`` and ``aclk`` together still decides again, which is listed as a weakness in the specification, with the software restore of S1h.
+     - ``latency_phase`` (``lclk`` and ``wclk`` together and in both release orders, every domain together), ``latency`` at the threshold with a restore after a reset of every domain
+   * - S1b
+     - The margin at the chosen edge rests on tree offsets, the difference of the two crossing paths and ``wclk`` skew between the capture flops, which no limit bounds, and in the note's scheme the two data paths added.
+     - high
+     - The detector samples the ``dclk`` reference on ``wclk``, as the lane start flag is sampled, so their data paths subtract. Both are bounded at 150 ps in the constraints. A check of the offset on the routed database is not written yet, and ``lane_edge_margin`` stands in ``signoff/pending``.
+     - not covered (no routed database with the fix)
+   * - S1c
+     - Loose rules for the copies: a held copy following later flickering decisions, reload winning a race only by speed, copies that follow each other to none, two ``wclk``-to-``lclk`` synchronizers gating the start flag, and an undefined code 3.
+     - medium
+     - A copy clears only on its own reset and otherwise takes only held values. The ``lclk`` copy takes the detector's result only when no copy holds one or on request. The start waits for a settled select sequenced on ``lclk``. Code 3 reads as none. RTL assertions check the copies and that the select is still for three ``wclk`` cycles before a start.
+     - ``latency_phase``, ``reset_wclk``, assertions in every run
+   * - S1d
+     - A frame one ``dclk`` cycle off after an ``lclk`` restart inverts the detector's count, and a decision would still be legal.
+     - medium
+     - The detector counts only after sixteen valid windows in a row, and a stopped ``lclk`` or ``dclk`` gives no valid window. The ``lclk`` copy reloads rather than decides whenever a copy holds a choice.
+     - ``latency_phase`` (release orders, ``dclk`` reset after ``lclk``)
+   * - S1e
+     - The lane start waits for ``dclk`` after a reset of ``lclk`` and ``wclk``, against the reset table, and the note's eight-in-a-row rule had no time bound near a threshold.
+     - medium
+     - With the ``aclk`` and ``dclk`` copies the wait arises only when ``lclk``, ``dclk`` and ``aclk`` are all reset. The result is sampled once after a fixed settle time, about 40 ``lclk`` cycles. A forced edge starts the lanes without ``dclk``. The specification states the dependency.
+     - ``latency_phase``, ``reset_wclk``
+   * - S1f
+     - The flow bars negative-edge flops and has no scan twin for them.
+     - medium
+     - Two negative-edge flops only: the ``dclk`` frame flop and the first stage of the falling-edge lane start synchronizer. Their mapping to DFFLQN and SDFL and their place in the chains belong to the flow.
+     - synthesis of the fix (run 018, last section)
+   * - S1g
+     - A mux between the falling flop and the synchronizer breaks the synchronizer structure, and the note's ``aclk`` status path used an exception on a timed crossing.
+     - medium
+     - Two whole synchronizers for the start flag, one with a falling first stage, selected after their last stages. The status is the ``aclk`` copy itself, read without a crossing. Every ``wclk`` crossing has a ``[[crossing]]`` entry and a bound with its reason.
+     - crossings check in sign-off (not run on the fix)
+   * - S1h
+     - Software cannot tell a held rising edge from no choice, cannot restore the choice after a reset of every domain, and cannot ask for a new one after a relock of the serializer's clock.
+     - medium
+     - ``STATUS.lane_edge`` shows none, rising or falling. ``CONTROL.lane_edge`` forces an edge or asks for a new decision.
+     - ``reset_wclk`` (forced edge, copies, decision, auto), ``latency`` (restore)
+   * - S1i
+     - A scan test can leave a value in the copies that survives later single resets.
+     - low
+     - The specification requires a reset of ``lclk``, ``dclk`` and ``aclk`` together after test mode.
+     - specification only
+   * - S1j
+     - The note's lane delay range (3 to 4.33 cycles) was wrong.
+     - low
+     - The delay is 3 + P or 2 + P lclk periods (2.75 to 3.75 over every phase) in the specification and the reference model.
+     - model self-test, every bench run's lane delay
+   * - S1k
+     - At a threshold phase the detector's synchronizer sees an edge in its aperture every third cycle.
+     - low
+     - Either result is safe there, and the result is used only when no copy holds a choice or on request.
+     - ``latency`` at the threshold
+   * - S1l
+     - A simpler scheme: detect on ``dclk`` and hold the choice on the related domains only.
+     - low
+     - Adopted for the copies. Detection stays on ``wclk`` with the note's ``dclk`` falling-edge reference, because sampling ``wclk`` on ``dclk`` would add the two crossing delays into the margin of S1b instead of subtracting them.
+     - ``latency_phase``, ``latency``
    * - S2
      - A reset of ``aclk`` or ``lclk`` alone leaves the commit toggles out of step, so the link loses or keeps its settings by the parity of earlier commits.
      - high

@@ -175,9 +175,34 @@ The timing below is exact. The reference model follows it, so the model and the 
 
 *Mapping.* Write position ``p`` of a group (``p`` from 0 to 88) is cycle ``Bg + p``. Position ``p = 22c + j`` with ``c`` from 0 to 3 takes the chunk of codeword ``c`` for encoder step ``j``: 10 payload symbols for ``j = 0`` (behind 14 zero symbols, as a shortened code) and 24 for ``j`` from 1 to 21. Position 88 takes nothing. For each position the mapper needs the samples that overlap the chunk and were not taken before. It takes as many of them as are available in that cycle, in stream order, and uses the fill code for the rest. Samples that are not needed stay in the FIFO for the next position. When a group is not sent, the mapper still takes every available sample, and those samples are discarded.
 
-*Lane words.* The lane words of group ``g`` leave the framer register in these ``lclk`` cycles: the marker in ``Bg + 93`` and data word ``r`` in ``Bg + 94 + r``. The lane FIFOs then carry every word to ``wclk`` with a fixed delay that depends on the phase of ``wclk``. That delay is set when the lane FIFOs restart after a reset of ``lclk`` or ``wclk``, is the same on every lane, and stays constant until the next restart.
+*Lane words.* The lane words of group ``g`` leave the framer register in these ``lclk`` cycles: the marker in ``Bg + 93`` and data word ``r`` in ``Bg + 94 + r``. The lane FIFOs then carry every word to ``wclk`` with a delay that is the same on every lane and depends on the lane start edge (next section). Let ``P`` be the time from an ``lclk`` rising edge to the next ``wclk`` rising edge, in ``lclk`` periods (0 to 1). The word that leaves the framer register at an ``lclk`` edge appears on ``lane_data`` at the ``wclk`` edge ``3 + P`` periods later, or ``2 + P`` periods later where ``P`` is above 0.75 and the falling edge is chosen. Over every phase the delay therefore lies between 2.75 and 3.75 periods.
 
 *Latency.* The latency of a group is counted from the ``dclk`` edge at which the input register takes the beat holding the group's position 0 to the ``wclk`` edge at which lane 0 shows data word 0 of that group, in ``lclk`` periods rounded up. It is defined only for groups whose position 0 is a real sample. For a source that starts at a fixed ``dclk`` offset from ``sysref`` and a fixed ``wclk`` phase, the sequence of latencies is the same after every reset. The requirement is at most 156 cycles.
+
+Lane start edge
+---------------
+
+The lane FIFO readers start when the run flag of the lane FIFOs, an ``lclk`` level, is seen on ``wclk``. Where a ``wclk`` edge lies close to an ``lclk`` edge, a synchronizer could take the flag one cycle apart from one restart to the next. The link therefore takes the flag on one of the two ``wclk`` edges, the lane start edge, chosen so that it lies at least a quarter period from the ``lclk`` edge: the falling edge where ``P`` is below 0.25 or above 0.75, and the rising edge elsewhere. Near ``P`` = 0.25 and ``P`` = 0.75 either edge is safe and either may be chosen. Both edges give the same lane delay at ``P`` = 0.25. At ``P`` = 0.75 the falling edge gives one cycle less.
+
+A phase detector compares ``wclk`` with a reference taken from the falling edges of ``dclk``, which lie a quarter ``lclk`` period away from the ``lclk`` edges. It needs ``lclk``, ``dclk`` and ``wclk`` running and out of reset, and gives a result about 40 ``lclk`` cycles after all three are running. The choice, once made, is held in three copies, on ``lclk``, ``dclk`` and ``aclk``. Each copy is cleared by its own domain's reset only, and a cleared ``lclk`` copy reloads from the others. The detector's result is taken only when no copy holds a choice, or when software asks for a new decision, so the edge and the lane delay stay the same across every reset that leaves one of ``lclk``, ``dclk`` and ``aclk`` running. A ``wclk`` reset never changes the choice.
+
+``CONTROL.lane_edge`` is a write-side field. It acts when its commit is taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Effect
+   * - 0 (auto)
+     - The choice is kept, or taken from the detector where no copy holds one.
+   * - 1 (rising), 2 (falling)
+     - The choice is this edge while the value is in force, whether or not the detector runs. It stays held when the field returns to 0.
+   * - 3 (decide)
+     - The detector's next result replaces the choice. Each commit taken with this value asks again, so software writes 0 before its next commit.
+
+A change of the choice restarts the lane FIFOs on the new edge: the lanes stop within four cycles, the new edge takes effect after eight cycles with the lanes stopped, and the lanes start eight cycles later. Lane words that are in the FIFOs or leave the framer register in that time are lost, which costs the read slot in progress. A commit that leaves the choice as it is restarts nothing. ``STATUS.lane_edge`` shows the ``aclk`` copy: 0 while no choice is held, 1 for the rising edge and 2 for the falling edge.
+
+After a reset of ``lclk``, ``dclk`` and ``aclk`` together (a reset of every domain, for example) no copy is left, and the lanes start on the detector's new result. Where ``P`` lies near 0.75 that result can differ from the one before, and the latency then moves by one cycle. Software that must keep the latency across such a reset reads ``STATUS.lane_edge`` once the link runs, and after the reset writes that value into ``CONTROL.lane_edge`` and commits it before the first ``sysref`` edge. Software also asks for a new decision (value 3) after anything that may move the ``wclk`` phase, such as a relock of the serializer's clock.
 
 Registers
 ---------
@@ -198,7 +223,7 @@ Registers are 32 bits wide at 4-byte aligned addresses. Bits not listed read 0 a
    * - 0x004
      - ``CONTROL``
      - RW, committed
-     - [0] ``link_enable`` (1), [1] ``realign`` (0), [13:8] ``lane_enable``, one bit per lane (0x3F)
+     - [0] ``link_enable`` (1), [1] ``realign`` (0), [13:8] ``lane_enable``, one bit per lane (0x3F), [17:16] ``lane_edge`` (0)
    * - 0x008
      - ``FILL_CODE``
      - RW, committed
@@ -222,7 +247,7 @@ Registers are 32 bits wide at 4-byte aligned addresses. Bits not listed read 0 a
    * - 0x01C
      - ``STATUS``
      - RO, W1C
-     - [0] ``pending`` (RO), [1] ``aligned`` (RO), [2] ``sysref_error`` (W1C), [3] ``overflow`` (W1C)
+     - [0] ``pending`` (RO), [1] ``aligned`` (RO), [2] ``sysref_error`` (W1C), [3] ``overflow`` (W1C), [5:4] ``lane_edge`` (RO)
    * - 0x020
      - ``DROP_COUNT``
      - RO
@@ -243,7 +268,7 @@ Committing changes
 
 Committed registers have three copies: the staged copy that AXI writes, the pending copy that a commit fills, and the copy in force on ``lclk``. A write to ``COMMIT`` with bit 0 set copies every staged register into the pending copy and sets ``STATUS.pending``. A commit written while ``pending`` is 1 is ignored.
 
-While the link is aligned, a pending change is taken at the first write-slot start ``Bg`` that comes at least eight ``lclk`` cycles after the ``COMMIT`` write is taken on AXI. A commit taken in the eight cycles before ``Bg`` applies at ``Bg`` or at the next write-slot start, and the order is free. The write-side fields (``link_enable``, ``realign`` and ``FILL_CODE``) apply from group ``g`` on. The read-side fields (``lane_enable``, ``MARKER``, ``LANE_NUMBER``, ``TEST_SELECT`` and the test words) apply from the marker of group ``g`` on, so every group is sent with one complete set of settings. ``pending`` reads 1 until the read-side fields are in force. While the link is unaligned, a pending change is taken within eight ``lclk`` cycles, both sides at once.
+While the link is aligned, a pending change is taken at the first write-slot start ``Bg`` that comes at least eight ``lclk`` cycles after the ``COMMIT`` write is taken on AXI. A commit taken in the eight cycles before ``Bg`` applies at ``Bg`` or at the next write-slot start, and the order is free. The write-side fields (``link_enable``, ``realign``, ``lane_edge`` and ``FILL_CODE``) apply from group ``g`` on. The read-side fields (``lane_enable``, ``MARKER``, ``LANE_NUMBER``, ``TEST_SELECT`` and the test words) apply from the marker of group ``g`` on, so every group is sent with one complete set of settings. ``pending`` reads 1 until the read-side fields are in force. While the link is unaligned, a pending change is taken within eight ``lclk`` cycles, both sides at once.
 
 A write to ``STATUS`` clears each sticky bit whose written bit is 1. The clear reaches the bit's own domain within four ``aclk`` cycles, so a read in those cycles may still show it. An event in the cycle of the clear leaves the bit set.
 
@@ -265,13 +290,15 @@ Each domain has its own reset input, synchronized inside the block. Assertion ta
    * - Reset
      - Effect
    * - ``lclk_rst_n``
-     - The link becomes unaligned and waits for the next ``sysref`` edge. The sample FIFO and the lane FIFOs restart. The settings in force are loaded from the pending copy, which holds the last commit (or the reset values), and ``pending`` clears. The lanes send zeros. The PRBS generators restart. ``STATUS.sysref_error`` clears.
+     - The link becomes unaligned and waits for the next ``sysref`` edge. The sample FIFO and the lane FIFOs restart, the lane FIFOs on the lane start edge kept in the ``dclk`` and ``aclk`` copies, about 20 cycles after the release. The settings in force are loaded from the pending copy, which holds the last commit (or the reset values), and ``pending`` clears. A request for a new lane edge decision that was not yet served is dropped. The lanes send zeros. The PRBS generators restart. ``STATUS.sysref_error`` clears.
    * - ``dclk_rst_n``
-     - The sample FIFO restarts. Beats are dropped during the reset and are not counted, and ``DROP_COUNT`` and ``STATUS.overflow`` clear. The group in progress is completed with fill samples. Acceptance starts again at the next write-slot start of a group that is sent. The observation bus is not affected.
+     - The sample FIFO restarts. Beats are dropped during the reset and are not counted, and ``DROP_COUNT`` and ``STATUS.overflow`` clear. The group in progress is completed with fill samples. Acceptance starts again at the next write-slot start of a group that is sent. The phase detector stops, and the lane start edge is kept. The observation bus is not affected.
    * - ``aclk_rst_n``
-     - The staged and pending copies return to their reset values, ``pending`` clears, and no change is requested. The settings in force stay as they are, and the link keeps running.
+     - The staged and pending copies return to their reset values, ``pending`` clears, and no change is requested. The settings in force stay as they are, ``CONTROL.lane_edge`` included, and the link keeps running. The ``aclk`` copy of the lane start edge is reloaded within four cycles.
    * - ``wclk_rst_n``
-     - The lane FIFOs restart and ``lane_data`` is zero. The rest of the link keeps running.
+     - The lane FIFOs restart on the same lane start edge, and ``lane_data`` is zero until they do. The rest of the link keeps running.
+
+Resets of several domains add up in the same way. The lane start edge and the lane delay are kept by every combination that leaves ``lclk``, ``dclk`` or ``aclk`` running, in any order of release. A reset of all three clears the edge, and the lanes wait for the detector as described in the section on the lane start edge, so they start only once ``dclk`` and ``wclk`` run too, unless ``CONTROL.lane_edge`` forces an edge.
 
 A two-clock FIFO restarts as one unit: a reset on either side clears both its pointers. The lane FIFOs restart together, so their lanes stay aligned.
 
@@ -283,4 +310,4 @@ In functional mode ``obs_out`` equals ``obs_in`` two ``dclk`` cycles earlier, wh
 Scan
 ----
 
-With ``test_mode`` high every register is clocked by ``sclk`` through its own domain's clock mux and tree, and with ``scan_en`` high the sixteen chains shift from ``scan_in`` to ``scan_out``. In test mode each reset pin drives its domain's reset directly, without the synchronizer, so a tester controls it in every cycle. Chains are built per clock domain: nine on ``lclk``, five on ``dclk``, one on ``aclk`` and one on ``wclk``. The chains are added after synthesis, so the RTL ties ``scan_out`` low.
+With ``test_mode`` high every register is clocked by ``sclk`` through its own domain's clock mux and tree, and with ``scan_en`` high the sixteen chains shift from ``scan_in`` to ``scan_out``. In test mode each reset pin drives its domain's reset directly, without the synchronizer, so a tester controls it in every cycle. Chains are built per clock domain: nine on ``lclk``, five on ``dclk``, one on ``aclk`` and one on ``wclk``. The chains are added after synthesis, so the RTL ties ``scan_out`` low. A scan test can leave any value in the copies of the lane start edge, so leaving test mode needs a reset of ``lclk``, ``dclk`` and ``aclk`` together.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import random
 import sys
@@ -12,9 +13,27 @@ CASES_DIR = os.path.join("tests", "cases")
 GENERATOR = "python3 model/jtx_model.py --write-cases"
 LATENCY_LIMIT = 156                 # the specification's bound, sample input register to lane pins
 FIFO_ENTRIES = 6                    # sample FIFO size in the plan
-LANE_DELAY_MIN = 3                  # lane FIFOs, framer register to pins, by wclk phase
-LANE_DELAY_MAX = 4
+LANE_DELAY_MIN = 2.75               # lane FIFOs, framer register to pins, over every wclk phase
+LANE_DELAY_MAX = 3.75
 SECOND_LANES = {6: 4, 4: 6}         # lane count also checked by the self-test
+
+
+# LANE DELAY
+
+def lane_delay(phase):
+    """lclk periods from a framer register edge to the wclk edge that shows its word on the lanes.
+
+    phase is the wclk rising edge after the lclk edge, in lclk periods from 0 to 1. The readers
+    start from the falling wclk edge where the rising edge lies within a quarter period of the lclk
+    edge, and from the rising edge elsewhere, so the delay is 3 + phase up to three quarters of a
+    period and 2 + phase above. At a quarter and at three quarters either edge may be chosen,
+    and this function takes the rising edge.
+    """
+    phase = phase % 1.0
+    falling = phase < 0.25 or phase > 0.75
+    if falling and phase > 0.5:
+        return 2.0 + phase
+    return 3.0 + phase
 
 
 # STIMULUS
@@ -357,7 +376,7 @@ def figures(layout):
     listed = set(CASES["workload"](layout)[1])
     delivered = [group for group in workload.delivered_groups() if (group.epoch, group.index) in listed]
     offered = 0.9 * link_model.SAMPLES_PER_BEAT * layout.slot / 1.5
-    worst_total = latencies[-1] + LANE_DELAY_MAX
+    worst_total = int(math.ceil(latencies[-1] + LANE_DELAY_MAX))
     lines = [
         "lanes %d: %d symbols a row, %d rows a codeword, slot %d lclk, marker in Bg + %d"
         % (layout.lanes, layout.symbols_per_row, layout.rows_per_codeword, layout.slot, layout.marker_offset),
@@ -373,17 +392,19 @@ def figures(layout):
         % (probe_count, probe_depth, probe_latency),
         "figure latency_at_framer_lclk min %d max %d  (values seen: %s; worst at %s)"
         % (latencies[0], latencies[-1], " ".join(str(value) for value in latencies), where.get("latency")),
-        "figure latency_at_pins_lclk min %d max %d  (lane delay %d to %d lclk by wclk phase)"
-        % (latencies[0] + LANE_DELAY_MIN, worst_total, LANE_DELAY_MIN, LANE_DELAY_MAX),
+        "figure latency_at_pins_lclk min %d max %d  (lane delay %g to %g lclk by wclk phase)"
+        % (int(math.ceil(latencies[0] - 1 + LANE_DELAY_MIN)), worst_total, LANE_DELAY_MIN, LANE_DELAY_MAX),
         "latency budget: %d against the specification's %d: %s"
         % (worst_total, LATENCY_LIMIT, "met" if worst_total <= LATENCY_LIMIT else "NOT MET"),
         "figure lclk_per_group %d  (%d payload samples a group, %.1f samples a slot offered at 9 in 10, %.1f%% fill)"
         % (layout.slot, link_model.GROUP_SAMPLES, offered, 100.0 * (1 - offered / link_model.GROUP_SAMPLES)),
         "workload case latency per group at the framer: %s" % per_group(delivered, 0),
-        "workload case latency per group at the pins, lane delay %d: %s"
+        "workload case latency per group at the pins, lane delay %g: %s"
         % (LANE_DELAY_MIN, per_group(delivered, LANE_DELAY_MIN)),
-        "workload case latency per group at the pins, lane delay %d: %s"
+        "workload case latency per group at the pins, lane delay %g: %s"
         % (LANE_DELAY_MAX, per_group(delivered, LANE_DELAY_MAX)),
+        "lane delay by wclk phase (0, 0.25, 0.5, 0.75 and 0.875 lclk): %s"
+        % " ".join("%g" % lane_delay(phase) for phase in (0.0, 0.25, 0.5, 0.75, 0.875)),
     ]
     return lines
 
@@ -531,8 +552,8 @@ def check_figures(checks, layout):
     worst, _, latencies, _ = depth_search(layout)
     checks.check("%s sample FIFO depth %d within %d entries" % (label, worst["depth"], FIFO_ENTRIES),
                  worst["depth"] <= FIFO_ENTRIES)
-    total = latencies[-1] + LANE_DELAY_MAX
-    checks.check("%s latency %d <= %d at a lane delay of %d" % (label, total, LATENCY_LIMIT, LANE_DELAY_MAX),
+    total = int(math.ceil(latencies[-1] + LANE_DELAY_MAX))
+    checks.check("%s latency %d <= %d at a lane delay of %g" % (label, total, LATENCY_LIMIT, LANE_DELAY_MAX),
                  total <= LATENCY_LIMIT)
 
 
@@ -586,6 +607,9 @@ def self_test(codeword_path, layout, cases_dir):
         check_cases(checks, each, directory)
         check_figures(checks, each)
 
+    checks.check("lane delay by wclk phase: 3 + phase up to three quarters, 2 + phase above, continuous at 0",
+                 [lane_delay(phase) for phase in (0.0, 0.1, 0.5, 0.74, 0.76, 0.9)] == [3.0, 3.1, 3.5, 3.74, 2.76, 2.9]
+                 and abs(lane_delay(0.999) + 1.0 - lane_delay(1.0) - 1.0) < 0.01)
     print("self-test: %d passed, %d failed" % (checks.passed, checks.failed))
     return checks.failed == 0
 
@@ -608,7 +632,7 @@ def main():
     parser.add_argument("--cases-dir", default=CASES_DIR, help="folder of the known-answer files")
     parser.add_argument("--write-cases", action="store_true")
     parser.add_argument("--figures", action="store_true")
-    parser.add_argument("--lane-delay", type=int, default=LANE_DELAY_MAX, help="lane FIFO delay for --trace")
+    parser.add_argument("--lane-delay", type=int, default=3, help="whole lclk cycles of lane FIFO delay for --trace")
     parser.add_argument("--trace", choices=sorted(CASES), help="print the lane words of a case per wclk cycle")
     arguments = parser.parse_args()
     layout = link_model.Layout(arguments.lanes)

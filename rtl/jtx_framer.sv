@@ -6,6 +6,7 @@ module jtx_framer #(
   input  logic                  reset,
   input  logic                  sysref,
   input  logic                  wclk_reset,          // synchronized to clk
+  input  logic                  edge_ready,          // lane start edge chosen and settled
   input  logic                  link_enable,
   input  logic                  realign,
   input  logic [LANES-1:0]      lane_enable,
@@ -198,7 +199,7 @@ module jtx_framer #(
 
   // LANE FIFO RUN FLAG
   always_ff @(posedge clk) begin
-    if (reset || wclk_reset) begin
+    if (reset || wclk_reset || !edge_ready) begin
       lane_run <= 1'b0;
     end else begin
       lane_run <= 1'b1;

@@ -126,6 +126,9 @@ module jtx_link #(
   logic [31:0]          drop_count;
   logic                 link_enable;
   logic                 realign;
+  logic [1:0]           lane_edge;
+  logic                 lane_decide;
+  logic [1:0]           lane_edge_status;
   logic [15:0]          fill_code;
   logic [LANES-1:0]     lane_enable;
   logic [31:0]          marker;
@@ -164,9 +167,12 @@ module jtx_link #(
     .sysref_error_event (sysref_error_event),
     .overflow           (overflow),
     .drop_count         (drop_count),
+    .lane_edge_status   (lane_edge_status),
     .overflow_clear     (overflow_clear),
     .link_enable        (link_enable),
     .realign            (realign),
+    .lane_edge          (lane_edge),
+    .lane_decide        (lane_decide),
     .fill_code          (fill_code),
     .lane_enable        (lane_enable),
     .marker             (marker),
@@ -241,7 +247,11 @@ module jtx_link #(
   logic [40*LANES-1:0]  read_word;
   logic [40*LANES-1:0]  lane_word;
   logic                 lane_run;
-  logic                 lane_run_wclk;
+  logic                 lane_run_rising;
+  logic                 lane_run_falling;
+  logic                 lane_start;
+  logic                 edge_ready;
+  logic                 edge_falling;
   logic                 wclk_reset_lclk;
 
   jtx_pingpong #(
@@ -263,6 +273,7 @@ module jtx_link #(
     .reset              (lclk_reset),
     .sysref             (sysref),
     .wclk_reset         (wclk_reset_lclk),
+    .edge_ready         (edge_ready),
     .link_enable        (link_enable),
     .realign            (realign),
     .lane_enable        (lane_enable),
@@ -281,6 +292,23 @@ module jtx_link #(
     .lane_run           (lane_run)
   );
 
+  // LANE START EDGE
+  jtx_lane_edge lane_edge_choice (
+    .lclk         (lclk_mux),
+    .lclk_reset   (lclk_reset),
+    .dclk         (dclk_mux),
+    .dclk_reset   (dclk_reset),
+    .aclk         (aclk_mux),
+    .aclk_reset   (aclk_reset),
+    .wclk         (wclk_mux),
+    .wclk_reset   (wclk_reset),
+    .lane_edge    (lane_edge),
+    .decide       (lane_decide),
+    .edge_ready   (edge_ready),
+    .edge_falling (edge_falling),
+    .edge_status  (lane_edge_status)
+  );
+
   // LANE FIFOS
   // Neither synchronizer is reset: the lane FIFOs restart only once both sides have seen the other side's true state.
   jtx_sync wclk_reset_crossing (
@@ -290,12 +318,29 @@ module jtx_link #(
     .q     (wclk_reset_lclk)
   );
 
+  // The run flag is taken on both wclk edges, and the chosen edge lies at least a quarter period
+  // from the lclk edge that launches it.
   jtx_sync lane_run_crossing (
     .clk   (wclk_mux),
     .reset (1'b0),
     .d     (lane_run),
-    .q     (lane_run_wclk)
+    .q     (lane_run_rising)
   );
+
+  jtx_sync #(
+    .FIRST_FALLING (1'b1)
+  ) lane_run_falling_crossing (
+    .clk   (wclk_mux),
+    .reset (1'b0),
+    .d     (lane_run),
+    .q     (lane_run_falling)
+  );
+
+  assign lane_start = edge_falling ? lane_run_falling : lane_run_rising;
+
+  // The select must hold for three wclk cycles before a start, so a start never comes from a select that moves.
+  assert property (@(posedge wclk_mux) disable iff (wclk_reset) $rose(lane_start) |-> $past(edge_falling, 1) == edge_falling
+                   && $past(edge_falling, 2) == edge_falling && $past(edge_falling, 3) == edge_falling);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     jtx_lane_fifo fifo (
@@ -306,7 +351,7 @@ module jtx_link #(
       .write_data  (lane_word[40*lane +: 40]),
       .read_clk    (wclk_mux),
       .read_reset  (wclk_reset),
-      .read_run    (lane_run_wclk),
+      .read_run    (lane_start),
       .read_data   (lane_data[40*lane +: 40])
     );
   end

@@ -34,11 +34,14 @@ module jtx_regs #(
   input  logic                 sysref_error_event,
   input  logic                 overflow,            // dclk
   input  logic [31:0]          drop_count,          // dclk
+  input  logic [1:0]           lane_edge_status,    // aclk
   output logic                 overflow_clear,      // aclk, one cycle high per clear
 
   // settings in force, lclk
   output logic                 link_enable,
   output logic                 realign,
+  output logic [1:0]           lane_edge,
+  output logic                 lane_decide,         // one cycle after a commit that carries lane_edge 3 is taken
   output logic [15:0]          fill_code,
   output logic [LANES-1:0]     lane_enable,
   output logic [31:0]          marker,
@@ -66,7 +69,7 @@ module jtx_regs #(
 
   function automatic logic [31:0] word_mask(int word);
     case (word)
-      0: return {16'd0, 8'((1 << LANES) - 1), 8'h03};
+      0: return {14'd0, 2'h3, 8'((1 << LANES) - 1), 8'h03};
       1: return 32'h0000FFFF;
       2: return 32'hFFFFFFFF;
       3: return 32'((64'd1 << (4 * LANES)) - 64'd1);
@@ -228,7 +231,7 @@ module jtx_regs #(
       read_word = ID;
     end
     if (axi_araddr == STATUS_ADDRESS) begin
-      read_word = {28'd0, overflow_seen, sysref_error_seen, aligned_seen, pending};
+      read_word = {26'd0, lane_edge_status, overflow_seen, sysref_error_seen, aligned_seen, pending};
     end
     if (axi_araddr == DROP_COUNT_ADDRESS) begin
       read_word = drop_count_seen;
@@ -366,8 +369,23 @@ module jtx_regs #(
   always_ff @(posedge write_side_clk) begin
     link_enable <= pending_copy[0][0];
     realign <= pending_copy[0][1];
+    lane_edge <= pending_copy[0][17:16];
     fill_code <= pending_copy[1][15:0];
   end
+
+  // A request for a new lane edge decision acts once, when its commit is taken, and not when an
+  // lclk reset reloads the same pending copy.
+  logic commit_taken;
+
+  always_ff @(posedge lclk) begin
+    if (lclk_reset) begin
+      commit_taken <= 1'b0;
+    end else begin
+      commit_taken <= take;
+    end
+  end
+
+  assign lane_decide = commit_taken & (lane_edge == 2'd3);
 
   always_ff @(posedge holding_clk) begin
     holding[READ_BITS-1 -: LANES] <= pending_copy[0][8 +: LANES];

@@ -1,6 +1,7 @@
 // Two-flop synchronizer for a signal from another clock domain.
 module jtx_sync #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter bit FIRST_FALLING = 1'b0      // first stage on the falling edge of clk
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -12,8 +13,14 @@ module jtx_sync #(
   logic [WIDTH-1:0] stage2;
 
   // The first stage has no reset, so nothing but the foreign signal reaches its input.
-  always_ff @(posedge clk) begin
-    stage1 <= d;
+  if (FIRST_FALLING) begin : g_falling
+    always_ff @(negedge clk) begin
+      stage1 <= d;
+    end
+  end else begin : g_rising
+    always_ff @(posedge clk) begin
+      stage1 <= d;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -12,12 +12,16 @@ odb = "$flow/final.odb"
 gds = "$flow/final.gds"
 
 # ECO
-# The ECO stage edits the routed database: hold buffers out, delay cells in, the signal nets routed again;
-# the patch stage adds delay cells and buffers and routes their nets. Everything else must stay as the
-# detailed route left it.
+# The ECO stage edits the routed database: pad buffers after the clock muxes, delay cells and buffers in,
+# flavours swapped, and only the nets of new or resized cells routed again. Everything else must stay as
+# the detailed route left it.
 [frozen]
 start = "$flow/12_route.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+# The ECO stage aims each tree on its extracted routes: pad buffers after the clock mux and other flavours
+# of the mux and the pads ahead of the tree's root. The rest of every tree stays as routed.
+except = ["*_select.select_gate", "*_pad_*"]
+reason = "the ECO stage aims each clock tree at its insertion target with pad buffers after the clock mux and flavour swaps of the mux and pads"
 
 # MODES
 [[mode]]
@@ -75,7 +79,22 @@ reason = "each reset pin is asserted asynchronously and released through its dom
 [[crossing]]
 scheme = "synchroniser"
 from = ["framer.lane_run_reg"]
-reason = "the lane run flag is a level that starts every lane FIFO reader through one wclk synchronizer"
+reason = "the lane run flag is a level taken by two wclk synchronizers, one with its first stage on the falling edge; the chosen one, selected on wclk, starts every lane FIFO reader"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane_edge_choice.frame_reg"]
+reason = "the dclk frame reference, a level high from 0.75 to 2.25 lclk periods after each common edge, is sampled on wclk by the phase detector through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane_edge_choice.detect_valid_reg", "lane_edge_choice.detect_falling_reg"]
+reason = "the phase detector's valid and result bits reach lclk through two-flop synchronizers; valid rises sixteen wclk cycles after the result settles and lclk takes the result only after seeing valid in two cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane_edge_choice.edge_used"]
+reason = "the lane edge select is a level that changes only while the lane run flag has been low for eight lclk cycles, and reaches wclk through a two-flop synchronizer that no reset touches"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -85,4 +104,4 @@ reason = "the wclk reset reaches the lane FIFOs' lclk side as a level through an
 [[crossing]]
 scheme = "qualified"
 from = ["g_lane[*].fifo.entry[*]_reg"]
-reason = "lane FIFO words are held for several cycles before the wclk reader selects them; the read pointer runs from the synchronized lane run flag"
+reason = "lane FIFO words are held for several cycles before the wclk reader selects them; the read pointer runs from the synchronized lane run flag of the chosen edge"

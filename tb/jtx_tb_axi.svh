@@ -82,6 +82,10 @@
     axi_arvalid = 1'b0;
     reply_taken = 2 * (k + 1);
     reply_data = axi_rdata;
+    if (request_read && request_read_address == ADDR_STATUS) begin
+      check_lane_edge(reply_data[STATUS_LANE_EDGE +: 2]);
+      reply_data[STATUS_LANE_EDGE +: 2] = 2'b00;
+    end
     if (request_write) begin
       if (axi_bvalid !== 1'b1) begin
         fail($sformatf("no write response in the cycle after the write to 0x%03h", request_write_address));

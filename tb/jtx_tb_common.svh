@@ -1,3 +1,47 @@
+  // LANE START EDGE
+  // Away from the detector's threshold the edge follows from the wclk phase: the falling edge
+  // within a quarter period of the lclk edge, the rising edge elsewhere. Near the threshold
+  // either may be chosen, and the bench takes the first one that STATUS shows.
+  logic [1:0] edge_expected;
+  logic       edge_maybe_none;       // no choice need be held yet after a reset of lclk, dclk and aclk together
+
+  function automatic logic [1:0] edge_from_phase();
+    longint phase;
+    longint distance;
+    phase = ((wclk_phase_ps % WCLK_PS) + WCLK_PS) % WCLK_PS;
+    distance = (phase < WCLK_PS / 2) ? phase : WCLK_PS - phase;
+    if (distance + wclk_jitter_ps + 2 < WCLK_PS / 4) begin
+      return EDGE_FALLING;
+    end
+    if (distance > WCLK_PS / 4 + wclk_jitter_ps + 2) begin
+      return EDGE_RISING;
+    end
+    return EDGE_NONE;
+  endfunction
+
+  function automatic void check_lane_edge(input logic [1:0] field);
+    if (field == EDGE_NONE) begin
+      if (!edge_maybe_none) begin
+        fail("STATUS.lane_edge shows no choice where one is held");
+      end
+    end else if (field == EDGE_DECIDE) begin
+      fail("STATUS.lane_edge reads 3");
+    end else begin
+      edge_maybe_none = 1'b0;
+      if (edge_expected == EDGE_NONE) begin
+        edge_expected = field;
+        $display("lane edge %0d (1 rising, 2 falling), first seen at a wclk phase of %0d ps", field, wclk_phase_ps);
+      end else if (field != edge_expected) begin
+        fail($sformatf("STATUS.lane_edge is %0d, expected %0d", field, edge_expected));
+      end
+    end
+  endfunction
+
+  initial begin
+    edge_expected = EDGE_NONE;
+    edge_maybe_none = 1'b1;
+  end
+
   // RESETS
   task automatic reset_bench_copies();
     staged = reset_settings();
@@ -8,6 +52,10 @@
 
   task automatic assert_resets(input logic lclk_domain, input logic dclk_domain, input logic aclk_domain,
                                input logic wclk_domain);
+    if (lclk_domain && dclk_domain && aclk_domain) begin
+      edge_maybe_none = 1'b1;
+      edge_expected = edge_from_phase();
+    end
     if (lclk_domain) begin
       lclk_rst_n = 1'b0;
     end
@@ -61,6 +109,8 @@
     wclk_rst_n = 1'b0;
     reset_bench_copies();
     unaligned_force = reset_settings();
+    edge_maybe_none = 1'b1;
+    edge_expected = edge_from_phase();
     commits_taken = 0;
     epoch_count = 0;
     link_aligned = 1'b0;

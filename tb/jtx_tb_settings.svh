@@ -14,10 +14,17 @@
   localparam int STATUS_ALIGNED = 1;
   localparam int STATUS_SYSREF_ERROR = 2;
   localparam int STATUS_OVERFLOW = 3;
+  localparam int STATUS_LANE_EDGE = 4;
+
+  localparam logic [1:0] EDGE_NONE = 2'd0;
+  localparam logic [1:0] EDGE_RISING = 2'd1;
+  localparam logic [1:0] EDGE_FALLING = 2'd2;
+  localparam logic [1:0] EDGE_DECIDE = 2'd3;
 
   typedef struct packed {
     logic                link_enable;
     logic                realign;
+    logic [1:0]          lane_edge;
     logic [MAX_LANES-1:0]    lane_enable;
     logic [15:0]         fill_code;
     logic [31:0]         marker;
@@ -57,6 +64,7 @@
     end
     reset_values.link_enable = 1'b1;
     reset_values.realign = 1'b0;
+    reset_values.lane_edge = EDGE_NONE;
     reset_values.lane_enable = lane_mask;
     reset_values.fill_code = 16'h8000;
     reset_values.marker = 32'h1ACFFC1D;
@@ -85,7 +93,7 @@
     value = '0;
     lane = int'(address[5:3]);
     case (address)
-      ADDR_CONTROL: value = {16'h0, 8'(values.lane_enable), 6'h0, values.realign, values.link_enable};
+      ADDR_CONTROL: value = {14'h0, values.lane_edge, 8'(values.lane_enable), 6'h0, values.realign, values.link_enable};
       ADDR_FILL_CODE: value = {16'h0, values.fill_code};
       ADDR_MARKER: value = values.marker;
       ADDR_LANE_NUMBER: value = 32'(values.lane_number);
@@ -112,6 +120,7 @@
       ADDR_CONTROL: begin
         values.link_enable = value[0];
         values.realign = value[1];
+        values.lane_edge = value[17:16];
         values.lane_enable = value[8 +: MAX_LANES] & lane_mask;
       end
       ADDR_FILL_CODE: values.fill_code = value[15:0];

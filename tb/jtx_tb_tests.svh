@@ -29,28 +29,51 @@
   // LATENCY ACROSS RESETS
   // Ten resets, each released at another distance from the next sysref edge.
   // The source always starts 30 dclk cycles before the edge, at the same PLL phase.
+  // The last round resets every domain, which clears the lane start edge, and restores it
+  // through CONTROL as software must where the wclk phase lies near the detector's threshold.
   task automatic test_latency();
-    int     epoch;
-    int     first [MAX_GROUPS];
-    longint base;
-    longint e;
-    string  line;
-    for (int i = 0; i < 10; i++) begin
+    int          epoch;
+    int          first [MAX_GROUPS];
+    longint      base;
+    longint      e;
+    longint      taken;
+    string       line;
+    logic [1:0]  kept;
+    settings_t   restore;
+    for (int i = 0; i < 11; i++) begin
       rx_stop();
       source_stop();
       base = next_common_edge(lclk_now() + 4);
-      at_lclk(base);
-      assert_resets(1'b1, i % 2 == 1, 1'b0, i % 3 == 2);
+      if (i == 10) begin
+        expect_status(32'h2, "STATUS before the reset of every domain");
+        kept = edge_expected;
+        at_lclk(base);
+        assert_resets(1'b1, 1'b1, 1'b1, 1'b1);
+      end else begin
+        at_lclk(base);
+        assert_resets(1'b1, i % 2 == 1, 1'b0, i % 3 == 2);
+      end
       end_epoch(base * LCLK_PS);
-      at_lclk(base + 8 + 7 * i);
+      at_lclk(base + 8 + 7 * (i % 10));
       release_resets();
       expect_clear();
+      if (i == 10) begin
+        reset_bench_copies();
+        unaligned_force = reset_settings();
+        restore = reset_settings();
+        restore.lane_edge = kept;
+        lclk_wait(8);
+        commit_at(restore, lclk_now() + 1, taken);
+        edge_expected = kept;
+      end
       e = base + 96;
       source_start(9, e * 2 / 3 - 30);
       rx_watch_unaligned();
       align(e, epoch);
       at_lclk(epoch_b0[epoch] + marker_offset + 6 * slot + 12);
-      line = $sformatf("reset %0d, sysref %0d cycles after release, latency by group:", i, 88 - 7 * i);
+      expect_status(32'h2, $sformatf("STATUS after reset %0d", i));
+      line = $sformatf("reset %0d, sysref %0d cycles after release, lane delay %0d ps, latency by group:", i,
+                       88 - 7 * (i % 10), rx_delay_ps);
       for (int g = 1; g < 6; g++) begin
         line = {line, $sformatf(" %0d", latency_of[epoch][g])};
         if (latency_of[epoch][g] < 0) begin
@@ -70,10 +93,11 @@
   endtask
 
   // LATENCY ACROSS RESETS AT A MARGINAL WCLK PHASE
-  // Run with the wclk edges a few ps either side of the lclk edges. Every round resets lclk
-  // alone, and each odd round then resets wclk alone 16 cycles after the lclk release, so the
-  // lane FIFOs restart from either side before the sysref edge. Sysref and the source keep their
-  // PLL phase, and the edge moves 7 cycles closer to the release in every round.
+  // Run with the wclk edges a few ps either side of the lclk edges. Every round resets lclk, so
+  // that the link aligns again, together with other domains or followed by one of them alone, in
+  // the orders below. The lane start edge must survive every round but the one that resets lclk,
+  // dclk and aclk together, where it is decided again. Sysref and the source keep their PLL phase,
+  // and the edge moves 7 cycles closer to the release in every round.
   task automatic test_latency_phase();
     int     epoch;
     int     first [MAX_GROUPS];
@@ -90,19 +114,61 @@
       source_stop();
       base = next_common_edge(lclk_now() + 4);
       at_lclk(base);
-      assert_resets(1'b1, 1'b0, 1'b0, 1'b0);
+      case (i)
+        2, 9: begin
+          assert_resets(1'b1, 1'b0, 1'b0, 1'b1);
+          domains = "lclk and wclk together";
+        end
+        3: begin
+          assert_resets(1'b1, 1'b0, 1'b0, 1'b1);
+          domains = "lclk and wclk, wclk released 12 cycles first";
+        end
+        4: begin
+          assert_resets(1'b1, 1'b0, 1'b0, 1'b1);
+          domains = "lclk and wclk, lclk released 12 cycles first";
+        end
+        6: begin
+          assert_resets(1'b1, 1'b1, 1'b0, 1'b1);
+          domains = "lclk, dclk and wclk together";
+        end
+        7: begin
+          assert_resets(1'b1, 1'b0, 1'b1, 1'b1);
+          domains = "lclk, aclk and wclk together";
+        end
+        8: begin
+          assert_resets(1'b1, 1'b1, 1'b1, 1'b1);
+          domains = "all four together";
+        end
+        default: begin
+          assert_resets(1'b1, 1'b0, 1'b0, 1'b0);
+          domains = "lclk";
+        end
+      endcase
       end_epoch(base * LCLK_PS);
+      if (i == 3) begin
+        at_lclk(base + 8 + 7 * i - 12);
+        wclk_rst_n = 1'b1;
+      end
       at_lclk(base + 8 + 7 * i);
+      if (i == 4) begin
+        lclk_rst_n = 1'b1;
+        at_lclk(base + 8 + 7 * i + 12);
+      end
       release_resets();
-      release_at = lclk_now();
+      release_at = (i == 4) ? lclk_now() - 12 : lclk_now();
+      if (i == 7 || i == 8) begin
+        reset_bench_copies();
+        unaligned_force = reset_settings();
+      end
       expect_clear();
-      domains = "lclk";
-      if (i % 2 == 1) begin
+
+      // ONE DOMAIN ALONE AFTER THE LCLK RESET
+      if (i == 1 || i == 5) begin
         at_lclk(release_at + 16);
-        assert_resets(1'b0, 1'b0, 1'b0, 1'b1);
+        assert_resets(1'b0, i == 5, 1'b0, i == 1);
         lclk_wait(12);
         release_resets();
-        domains = "lclk, then wclk";
+        domains = (i == 1) ? "lclk, then wclk" : "lclk, then dclk";
       end
 
       e = base + 120;
@@ -110,6 +176,7 @@
       rx_watch_unaligned();
       align(e, epoch);
       at_lclk(epoch_b0[epoch] + marker_offset + 6 * slot + 12);
+      expect_status(32'h2, $sformatf("STATUS after reset %0d", i));
 
       // COMPARE WITH THE FIRST RESET
       line = $sformatf("reset %0d (%s), sysref %0d cycles after the lclk release, lane delay %0d ps, latency by group:",

@@ -54,7 +54,7 @@
 
     // UNUSED BITS AND BYTE STROBES
     axi_write(ADDR_CONTROL, 32'hFFFF_FFFF);
-    axi_expect(ADDR_CONTROL, {16'h0, 8'(lane_mask), 8'h03}, "CONTROL unused bits");
+    axi_expect(ADDR_CONTROL, {14'h0, 2'h3, 8'(lane_mask), 8'h03}, "CONTROL unused bits");
     axi_write(ADDR_FILL_CODE, 32'hFFFF_FFFF);
     axi_expect(ADDR_FILL_CODE, 32'h0000_FFFF, "FILL_CODE unused bits");
     axi_write(ADDR_LANE_NUMBER, 32'hFFFF_FFFF);

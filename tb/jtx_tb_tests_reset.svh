@@ -232,9 +232,12 @@
     int     next_group;
     longint reset_at;
     longint release_at;
+    longint base_delay;
+    longint count_from;
     logic [40*MAX_LANES-1:0] previous;
     start_link(9, epoch);
 
+    count_from = 0;
     at_lclk(slot_start(epoch, 4) + 60);
     reset_at = lclk_now();
     rx_stop();
@@ -271,5 +274,79 @@
       fail("lanes did not return after the wclk reset");
     end
     expect_status(32'h2, "STATUS after a wclk reset");
-    finish_traffic(0, "wclk reset");
+
+    // LANE EDGE SET BY SOFTWARE
+    // At this phase the rising edge starts the readers one wclk cycle later than the falling edge.
+    // A forced edge and a new decision restart the lane FIFOs, and auto changes nothing.
+    base_delay = rx_delay_ps;
+    lane_edge_round(epoch, EDGE_RISING, base_delay + WCLK_PS, 1'b1, "rising edge forced");
+
+    // The aclk reset takes the forced value out of the pending copy, so after these two rounds the
+    // edge can come only from the dclk copy and then only from the aclk copy.
+    held_copy_round(epoch, 1'b0, 1'b1, base_delay + WCLK_PS, count_from, "lclk and aclk reset, rising kept");
+    held_copy_round(epoch, 1'b1, 1'b0, base_delay + WCLK_PS, count_from, "lclk and dclk reset, rising kept");
+    lane_edge_round(epoch, EDGE_DECIDE, base_delay, 1'b1, "new decision");
+    lane_edge_round(epoch, EDGE_NONE, base_delay, 1'b0, "auto after a decision");
+    finish_traffic(count_from, "wclk reset");
+  endtask
+
+  // Resets lclk with dclk or aclk, aligns again and checks the lane delay that the kept edge gives.
+  task automatic held_copy_round(inout int epoch, input logic dclk_domain, input logic aclk_domain,
+                                 input longint delay_ps, inout longint count_from, input string what);
+    longint reset_at;
+    longint release_at;
+    longint e;
+    at_lclk(slot_start(epoch, group_now(epoch) + 1) + 50);
+    reset_at = lclk_now();
+    rx_stop();
+    lose_window((reset_at - 3 * slot - 20) * LCLK_PS, reset_at * LCLK_PS);
+    assert_resets(1'b1, dclk_domain, aclk_domain, 1'b0);
+    end_epoch(reset_at * LCLK_PS);
+    lclk_wait(12);
+    release_resets();
+    release_at = lclk_now();
+    if (aclk_domain) begin
+      reset_bench_copies();
+    end
+    unaligned_force = pending_copy;
+    e = next_common_edge(release_at + 40);
+    lose_window_counted(reset_at * LCLK_PS + 1, (e + 2) * LCLK_PS, 1'b1);
+    if (dclk_domain) begin
+      count_from = release_at * LCLK_PS;
+    end
+    rx_reference_delay_ps = delay_ps;
+    rx_watch_unaligned();
+    align(e, epoch);
+    at_lclk(slot_start(epoch, 3) + marker_offset + 20);
+    if (rx_state != RX_LOCKED || rx_delay_ps != delay_ps) begin
+      fail($sformatf("%s: lanes locked %0d with a delay of %0d ps, expected %0d ps", what, rx_state == RX_LOCKED,
+                     rx_delay_ps, delay_ps));
+    end
+    expect_status(32'h2, {what, ": STATUS"});
+    $display("%s: lane delay %0d ps", what, rx_delay_ps);
+  endtask
+
+  // Commits CONTROL.lane_edge and follows the lanes through the restart that it causes.
+  task automatic lane_edge_round(input int epoch, input logic [1:0] value, input longint delay_ps, input logic restarts,
+                                 input string what);
+    settings_t change;
+    int        group;
+    change = staged;
+    change.lane_edge = value;
+    commit_soon(epoch, change, group);
+    if (restarts) begin
+      at_lclk(slot_start(epoch, group) - 1);
+      rx_stop();
+      lose_window(slot_start(epoch, group - 2) * LCLK_PS - 16 * LCLK_PS, slot_start(epoch, group) * LCLK_PS);
+      rx_reference_delay_ps = delay_ps;
+      rx_search(epoch, group, group, 1'b0, marker_pins_ps(epoch, group) + 2 * WCLK_PS);
+    end
+    edge_expected = (value == EDGE_RISING) ? EDGE_RISING : edge_from_phase();
+    at_lclk(slot_start(epoch, group + 2));
+    if (rx_state != RX_LOCKED || rx_delay_ps != delay_ps) begin
+      fail($sformatf("%s: lanes locked %0d with a delay of %0d ps, expected %0d ps", what, rx_state == RX_LOCKED,
+                     rx_delay_ps, delay_ps));
+    end
+    expect_status(32'h2, {what, ": STATUS"});
+    $display("%s: lane delay %0d ps", what, rx_delay_ps);
   endtask
