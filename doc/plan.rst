@@ -96,11 +96,11 @@ The requirement is at most 156 ``lclk`` cycles from the input register to the la
    * - marker, then data word 0 from the preload, in the framer register
      - 2
    * - lane FIFO write, synchronizer and output register, worst ``wclk`` phase
-     - 4
+     - 3.75
    * - total, worst group
-     - 103
+     - 103 (102.75 rounded up)
 
-The reference model (``python3 model/jtx_model.py --figures``, six lanes) gives 96 to 99 cycles from the input register to the framer register over every phase of a nine-in-ten source, and 99 to 103 at the pins with a lane delay of three to four cycles. The 53 cycles left under the requirement are not needed by the pipeline. At four lanes the same model gives 140 to 144 and 148.
+The reference model (``python3 model/jtx_model.py --figures``, six lanes) gives 96 to 99 cycles from the input register to the framer register over every phase of a nine-in-ten source, and 98 to 103 at the pins with a lane delay of 2.75 to 3.75 cycles. The 53 cycles left under the requirement are not needed by the pipeline. At four lanes the same model gives 140 to 144 and 148.
 
 Throughput is one group of 1285 samples every 89 cycles, so the lanes carry 259.9 Gb/s of payload capacity against 172.8 Gb/s offered at nine beats in ten, and about a third of the payload is fill. The requirement's figure of one group per 133 cycles is the four-lane format's. The lane rate stays 45 Gb/s.
 
@@ -116,11 +116,16 @@ Clocks
 
 ``wclk`` is mesochronous and treated as asynchronous. Only the lane FIFOs cross into it. Because ``wclk`` has the frequency of ``lclk``, the writer writes one word every ``lclk`` cycle and the reader reads one every ``wclk`` cycle, so the occupancy is fixed at the restart and no pointer needs to cross. One read-start flag crosses through one ``jtx_sync`` and starts every lane's reader on the same ``wclk`` edge, so the lanes cannot start apart. The FIFO words are held for several cycles before the reader selects them. The start flag, the words and the resets are bounded by ``set_max_delay -ignore_clock_latency`` of one ``wclk`` period with ``set_false_path -hold``.
 
-The FIFO has no overflow or underflow detection, because a mesochronous clock cannot drift. A ``wclk`` that stops or slips a cycle would move the lane words silently until the next restart. The synchronizer can also resolve the start flag one cycle apart after two resets at a marginal phase, which moves the latency by one cycle (review case S1), and this is open.
+The FIFO has no overflow or underflow detection, because a mesochronous clock cannot drift. A ``wclk`` that stops or slips a cycle would move the lane words silently until the next restart. A single synchronizer could also resolve the start flag one cycle apart from one reset to the next where the ``wclk`` and ``lclk`` edges nearly coincide, which moved the latency by one cycle (review case S1, run 018). The start flag is therefore taken through two synchronizers, one with a falling first stage, and the lane start uses the one whose ``wclk`` edge lies farther from the flag's transition:
+
+- A detector on ``wclk`` samples a ``dclk`` falling-edge frame that lies a quarter ``lclk`` period from every ``lclk`` edge, so its thresholds sit where both ``wclk`` edges have margin. The lane delay is 3 + P cycles, or 2 + P above P = 0.75, where P is the ``wclk`` phase in ``lclk`` periods.
+- The choice is held in copies on ``lclk``, ``dclk`` and ``aclk``, each cleared only by its own domain's reset and joined by timed paths, and reaches ``wclk`` through one synchronizer. A reset that leaves any of those three domains running keeps the choice, and with it the latency.
+- A reset of ``lclk``, ``dclk`` and ``aclk`` together decides again. At a phase on the detector's threshold that can move the latency by one cycle, unless software restores the edge through ``CONTROL.lane_edge`` as the interface specification describes. This stays a known weakness.
+- The detector's margin holds only while the ``lclk``-to-``dclk`` tree offset, the ``wclk`` skew between its capture flops and the difference of the two 150 ps crossing paths stay within about 150 ps together. No script measures that on the routed database yet (``signoff/pending``, ``lane_edge_margin``).
 
 Each functional clock passes a ``jtx_clock_mux`` that selects ``sclk`` when ``test_mode`` is high, so in shift mode every register is clocked by ``sclk`` through its own domain's tree.
 
-The neighbours' trees are built to 350 ps, and our port budgets count from our own mean arrival. A shorter tree would pass our sign-off and fail hold at integration. Every domain, ``wclk`` included, is therefore built to a mean insertion of 330 to 350 ps at SS, padded after the clock mux where the tree is small. The clock stage judges the trees on global-route estimates, which read longer than the extracted routes, so each domain is built to 340 ps plus a fixed offset measured on run 011 (36.1 ps for ``lclk``, 46.3 for ``dclk``, 21.0 for ``aclk`` and 7.0 for ``wclk``). Leaves have at most 24 sinks within 45 um, for the 60 ps clock slew at TT. Skew is at most 80 ps in every domain. The trees start at the south edge centre (``wclk`` at the east edge centre). Clock nets route on M4 to M7, and the trunks, the nets that drive only the tree's buffers, gates and muxes, keep twice the layer's spacing. Double width is not used, because the kit's width tables allow no width between the minimum and five times it. The leaf nets keep the default rule, because with the spacing rule on every clock net the detailed route did not converge (run 011). The SRAM clock pins are balanced with the registers. Their 50 ps input hold is met by delay cells on the SRAM input pins in the channels, because an early SRAM clock built from buffers shrinks at FF.
+The neighbours' trees are built to 350 ps, and our port budgets count from our own mean arrival. A shorter tree would pass our sign-off and fail hold at integration. Every domain, ``wclk`` included, is therefore built to a mean insertion of 330 to 350 ps at SS, padded after the clock mux where the tree is small. The clock stage judges the trees on global-route estimates, which read longer than the extracted routes (7 to 46 ps on run 011), so it builds each domain to 345 ps on that estimate. The ECO stage then reads every domain's mean insertion on the same run's extracted routes and brings it to 340 ps, with pad buffers after the clock mux for whole steps of about 15 ps and other flavours of the mux and pads for the rest. Leaves have at most 24 sinks within 45 um, for the 60 ps clock slew at TT. Skew is at most 80 ps in every domain. The trees start at the south edge centre (``wclk`` at the east edge centre). Clock nets route on M4 to M7, and the trunks, the nets that drive only the tree's buffers, gates and muxes, keep twice the layer's spacing. Double width is not used, because the kit's width tables allow no width between the minimum and five times it. The leaf nets keep the default rule, because with the spacing rule on every clock net the detailed route did not converge (run 011). The SRAM clock pins are balanced with the registers. Their 50 ps input hold is met by delay cells on the SRAM input pins in the channels, because an early SRAM clock built from buffers shrinks at FF.
 
 Resets
 ------
@@ -130,7 +135,7 @@ Each domain has its own reset input. ``jtx_reset_sync`` asserts asynchronously a
 Scan
 ----
 
-Full scan in sixteen chains, built per clock domain so that no chain crosses a tree: nine on ``lclk``, five on ``dclk``, one on ``aclk`` and one on ``wclk``. Flops are swapped for their scan twins and stitched by our own odb scripts, since the flow's scan replacement does not work on ASAP7. The chains are stitched by location after placement and again in tree order after the clock tree, so that consecutive flops share a leaf and the shift path needs few hold buffers (run 009). No chain ends on a synchronizer's first stage.
+Full scan in sixteen chains, built per clock domain so that no chain crosses a tree: nine on ``lclk``, five on ``dclk``, one on ``aclk`` and one on ``wclk``. Flops are swapped for their scan twins and stitched by our own odb scripts, since the flow's scan replacement does not work on ASAP7. The chains are stitched by location after placement and again after the clock tree. The second order walks each domain's leaves from the latest clock down, taking the nearest leaf within 10 ps of the latest one left, so that a hop to another leaf never captures more than 10 ps after it launched. Each chain then ends on its flop nearest the ``scan_out`` pin, and starts and ends behind a buffer at its pins. The pins of the ``lclk`` and ``wclk`` chains lie east of the macro field and those of the ``dclk`` and ``aclk`` chains west of the AXI row, near their registers. No chain ends on a synchronizer's first stage. The two falling-edge flops of the lane edge detector are not on a chain, because behind a rising-edge flop a falling-edge flop takes the new bit half a cycle later and the chain loses a stage.
 
 Floorplan
 ---------
@@ -144,6 +149,16 @@ The outline is a rectangle twice as wide as tall at 50% utilization (standard ce
 - The east region holds the framer, the lane FIFOs and the lane output registers by the east pins.
 - The observation bus runs over the SRAM rows on M6 (the SRAMs block M1 to M4). Stage 0 sits in the west third and stage 1 in the east third. The ``obs_in`` and ``obs_out`` pins of each bit are at the same height.
 - Power uses M1 and M2 rails, M5 and M6 straps (M5 over the SRAMs' M4 rails), M7 straps and an M8 and M9 mesh whose M9 straps are the block's supply pins. M6 and M8 both run east to west, so the M7 straps are what joins them. They stand every 10.8 um, twice the mesh's density, because the drop peaks at the SRAM rows (run 012). Signals route on M1 to M7.
+
+Timing repair and margins
+-------------------------
+
+Every repair judges setup at SS and hold at SS, TT and FF, in functional and shift mode, each mode in a session of its own. Port buffers and one tie cell per tied pin go in before placement, and the design repair before the trees breaks nets longer than 100 um.
+
+- After the trees the block is routed globally, and setup and hold are repaired on those routes, with a hold target of 5 ps. Hold buffers must keep 10 ps of setup.
+- On the final global routes hold is repaired again, to 10 ps. We measured the margin on run 019: of the endpoints within 15 ps of the target on global routes, 99% read at most 10.3 ps (functional) or 10.4 ps (shift) less once extracted after detailed routing. With 10 ps about 20 to 30 endpoints a mode are left under 0 ps, against 30 and 48 with run 019's 5 ps.
+- A shift session cannot see functional setup. Each functional session therefore writes its endpoints within 40 ps of a setup failure at SS, and the shift session after it keeps their nets out of hold repair. Their shift-mode hold is mended by the ECO stage only where functional setup stays above 10 ps, taking a delay cell's delay at SS as twice the hold that it gains. Run 017's worst setup path (+3.1 ps) carried a 154 ps hold buffer that shift mode had asked for at FF for 3 to 5 ps of hold (run 019).
+- The ECO stage judges the routed block on its extraction and aims at 3 ps of hold, 2 ps of setup and 90% of the slew limit, which leaves room for the new routes of the nets that it changes.
 
 Power grid and IR drop
 ----------------------
