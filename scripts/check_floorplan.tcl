@@ -137,7 +137,12 @@ foreach clock {lclk dclk aclk wclk} {
 }
 set chains [dict create]
 for {set chain 0} {$chain < 16} {incr chain} {
+  # The chain starts behind the buffer at its scan_in pin.
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
   set clocks {}
   set length 0
   while {1} {

@@ -41,7 +41,7 @@ step_fails() {
 
 # SPECIFICATION MODEL
 step model python3 model/jtx_model.py --self-test
-step_fails model-bad-codeword "self-test: 60 passed, 1 failed" python3 model/jtx_model.py --self-test --codeword tests/cases/rs_codeword_flipped.hex
+step_fails model-bad-codeword "self-test: 61 passed, 1 failed" python3 model/jtx_model.py --self-test --codeword tests/cases/rs_codeword_flipped.hex
 
 # FUNCTION
 step signoff-function signoff run signoff/jtx_link.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci

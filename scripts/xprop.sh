@@ -8,9 +8,21 @@ lanes=${LANES:?LANES must name the lane count that the flow builds}
 mkdir -p "$out_dir"
 rm -f "$out_dir"/{xprop.vvp,compile.log,xprop.log}
 
+# Icarus does not read concurrent assertions, so the check compiles a copy of the RTL without them.
+# The bench runs them; a copy that still holds "assert property" fails here.
 rtl=()
+mkdir -p "$out_dir/rtl"
 for file in $(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$source_root/design.json"); do
-  rtl+=("$source_root/$file")
+  copy="$out_dir/rtl/$(basename "$file")"
+  python3 -c '
+import re, sys
+text = open(sys.argv[1]).read()
+text = re.sub(r"\bassert\s+property\s*\((?:[^;]|\n)*?\)\s*;", "", text)
+if "assert property" in text:
+    sys.exit(sys.argv[1] + ": an assertion was not removed")
+open(sys.argv[2], "w").write(text)
+' "$source_root/$file" "$copy"
+  rtl+=("$copy")
 done
 
 # Kit cells in the RTL wrappers take the platform's own four-state models, read where they lie.
