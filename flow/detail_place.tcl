@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
   set bterm ""
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [llength [$net getBTerms]]} {
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} {
       set bterm [lindex [$net getBTerms] 0]
     }
   }
