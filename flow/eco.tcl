@@ -154,16 +154,17 @@ proc apply_edit {edit} {
       if {$rule ne "NULL"} {
         $output setNonDefaultRule $rule
       }
-      foreach iterm [$input getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm disconnect
-          $iterm connect $output
-        }
+      # The pad stands beside the mux's first load, so that the mux still drives the run to the tree
+      # and keeps that wire's route, and the pad's own net is short.
+      set loads [lmap iterm [$input getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      lassign [[lindex $loads 0] getAvgXY] found x y
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
       }
       [$inst findITerm A] connect $input
       [$inst findITerm Y] connect $output
-      lassign [[$mux findITerm Y] getAvgXY] found x y
-      place_new $inst [expr {$x + 2 * $dbu}] $y
+      place_new $inst [expr {$x - 2 * $dbu}] $y
       lappend ::touched [$input getName] [$output getName]
       return $inst
     }
@@ -357,10 +358,29 @@ if {$phase eq "aim"} {
     return $cells
   }
 
+  proc pin_arrival {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+  }
+  proc first_load {clock} {
+    set mux [[ord::get_db_block] findInst ${clock}_select.select_gate]
+    foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        return $iterm
+      }
+    }
+    error "eco aim: the clock mux of $clock drives nothing"
+  }
+
+  # A pad goes in beside the mux's first load, so the mux keeps its run to the tree, but that net's
+  # extracted wire no longer ends on a pin of the net and reads as nothing. The arrival at the first
+  # load's input before the pads, less the arrival at the first pad's input after them, is added back.
   set edits {}
   set serial 0
   foreach clock {lclk dclk aclk wclk} {
     set before [mean_insertion $clock]
+    set reach [pin_arrival [first_load $clock]]
+    set correction 0.0
     set mean $before
     set pads 0
     set step $clock_pad_step
@@ -373,21 +393,25 @@ if {$phase eq "aim"} {
       lappend edits $edit
       incr serial
       incr pads
+      set correction [expr {$reach - [pin_arrival [first_load $clock]]}]
       set previous $mean
-      set mean [mean_insertion $clock]
+      set mean [expr {[mean_insertion $clock] + $correction}]
       set step [expr {$mean - $previous}]
     }
+    # A pad's own net has no route when it is judged, and its wire can only add delay (3.2 to 4.3 ps
+    # on the padded trees of run 020), so a padded domain is trimmed to 2.5 ps below the target.
+    set aim [expr {$pads ? $clock_insertion_target - 2.5 : $clock_insertion_target}]
     set swaps 0
     foreach inst [trunk_cells $clock] {
       set old [$inst getMaster]
       if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$old getName] -> stem flavour]} continue
       set best $old
-      set best_error [expr {abs($mean - $clock_insertion_target)}]
+      set best_error [expr {abs($mean - $aim)}]
       foreach other {R SL} {
         set master [[ord::get_db] findMaster $stem$other]
         if {$master eq "NULL"} continue
         $inst swapMaster $master
-        set error [expr {abs([mean_insertion $clock] - $clock_insertion_target)}]
+        set error [expr {abs([mean_insertion $clock] + $correction - $aim)}]
         if {$error < $best_error - 0.1} {
           set best $master
           set best_error $error
@@ -399,10 +423,10 @@ if {$phase eq "aim"} {
         lappend edits [list swap [$inst getName] [$best getName]]
         incr swaps
       }
-      set mean [mean_insertion $clock]
+      set mean [expr {[mean_insertion $clock] + $correction}]
     }
-    puts [format "eco aim: %-5s %6.1f ps before, %d pads and %d flavour swaps, %6.1f ps after" \
-      $clock $before $pads $swaps $mean]
+    puts [format "eco aim: %-5s %6.1f ps before, %d pads and %d flavour swaps, %6.1f ps after (%.1f ps of the mux's wire added back)" \
+      $clock $before $pads $swaps $mean $correction]
   }
   write_edits $edits
   exit
@@ -423,7 +447,7 @@ extract_routed $build_dir/eco_$mode.spef
 
 # The targets leave room for the new routes of the touched nets. Hold is judged at every corner, setup
 # at SS; the slew target is the Liberty's limit less a tenth.
-set setup_target 2.0
+set setup_target 6.0
 set hold_target 3.0
 set setup_floor 10.0
 set slew_share 0.9
