@@ -276,3 +276,33 @@ Each row is one run that decided something. Figures are from the run's own repor
      -
      -
      - ``018-review-s1.rst``
+   * - 019
+     - 797aadd (flow as run 017), ``make route`` from an empty build folder
+     - detailed route; hold on global routes against extraction; new ECO stage tried on its routed database
+     - +10.2 (global route)
+     - 0
+     - -3.8 (extracted, before any ECO), 30 functional and 48 shift endpoints under 0
+     - 0
+     - 0 after detailed route; 18 after the trial ECO route, 0 after its cleaning session
+     - as run 017 through routing
+     - ``019-hold-margins.rst``
+   * - 020
+     - flow of 6356fec but the port buffers' move, RTL as frozen; working copy
+     - ECO stage, views and project checks (no ``signoff run``)
+     - -2.4 (flow's extracted timing, 4 endpoints)
+     - -6.6
+     - +1.6 (shift, FF)
+     - 0
+     - 0 after the ECO route (797, 28, 10, 0 by iteration)
+     - 9,343 standard cells, 3.22% hold-fix, 21.2% SLVT
+     - ``020-one-eco-stage.rst``
+   * - 021
+     - 69a74e9, ``make signoff`` from an empty build folder
+     - stopped in the clock stage's global route
+     -
+     -
+     -
+     -
+     -
+     - placed wire 802,881 um against 567,415
+     - ``020-one-eco-stage.rst``
