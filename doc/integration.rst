@@ -51,7 +51,7 @@ For the last item one OpenROAD session a corner reads the final database, that c
 
 **Tolerance.** The model and the check use the same timer, libraries and SPEF, so their setup and hold values differ only by the model's single-precision numbers, under 0.02 ps on run 019's routed database. The exception is the register file's clock gates behind the AXI inputs, where the model's setup values lie up to 0.85 ps (SS) from the timer's own check, for a reason we did not find. We allow 1 ps for setup and hold, which is above both. The faults that the check is for are far larger: the clock ports' driving cell moves the arcs by 10 ps or more, and the median arc moves by 49 ps from SS to TT. For clock-to-output we allow 3 ps, which the table's own error reaches at about 1 fF of wire between the output cell and the pin. An output cell by its pin stays within that (``obs_out`` nets of 0.24 to 0.81 fF read at most 2.5 ps early at SS on run 019's routed database), and an output with a longer net fails, because the top would time its receiver on a clock-to-output that is early by more.
 
-Run 019's routed database, before the ECO stage (copied outside the build folder, with the views and the check at four threads), gave the worst differences below. It has no port buffers yet, and its failures are the long output nets that the ECO stage buffers. The final database has not been checked.
+Run 019's routed database, before the ECO stage (copied outside the build folder, with the views and the check at four threads), gave the worst differences below. It has no port buffers yet, and its failures are the long output nets. Run 020's final database, built by the new flow with the port buffers where global placement left them, passed every item but two: the clock-to-output of the lanes (-5.6 ps at FF, output nets up to 3.96 fF) and of the AXI outputs (-3.4 ps at FF, up to 2.28 fF). The flow now sets every port buffer in front of its pin before detailed placement.
 
 .. list-table::
    :header-rows: 1
