@@ -43,7 +43,8 @@ The worst paths of run 017 are in `runs/017-worst-paths.txt`.
 
 ## Open
 
-- No whole `make signoff` has run on the S1 fix and the new flow, so the figures above are run 017's.
+- No whole `make signoff` has passed on the S1 fix and the new flow, so the figures above are run 017's. Run 022, the first whole run of both (commit 2d3f5f5 from the ECO stage on, `runs/022-whole-run.rst`), reached the ECO stage with the lane start flag 188 ps over its new 150 ps bound into the `wclk` synchronizers: shift-mode hold repair put two 114 ps hold buffers on that short path, which the setup guard did not cover. The next flow must keep the lane start crossings out of shift-mode hold repair or judge each shift hold buffer against functional setup.
+- The ECO stage's detailed route stopped once with DRT-1231 on a scan-enable pin beside a new cell in run 019's trial and in run 022, and routed again (about 20 minutes each time).
 - A reset of `lclk`, `dclk` and `aclk` together decides the lane edge again, and at a `wclk` phase on the detector's threshold the latency can then move by one cycle unless software restores the edge through `CONTROL.lane_edge`. No script measures the detector's margin on the routed database (`signoff/pending`, `lane_edge_margin`).
 - The two falling-edge flops of the lane edge detector are not on a scan chain.
 - The lane FIFOs have no slip detection.
@@ -52,7 +53,7 @@ The worst paths of run 017 are in `runs/017-worst-paths.txt`.
 - No flat timing of two copies has run, since there is no top (integration notes, flat timing).
 - `STATUS.overflow` cannot be reached at six lanes and is tested at four lanes only, and mutant 107 survives because the value it changes is never read (run 003).
 - The synthesis repeats only because the script sorts the design twice, and the step that reorders it was not found (runs 015c and 016).
-- The ECO stage's detailed route still walks the whole block in its first passes, and on run 019's database it stopped once with DRT-1231 on a net that no edit touched and ended at 18 violations, which the cleaning session cleared (run 019).
+- The ECO stage's detailed route still walks the whole block in its first passes; on run 019's database it ended at 18 violations, which the cleaning session cleared (run 019).
 
 ## Building
 
