@@ -43,7 +43,7 @@ The worst paths of run 017 are in `runs/017-worst-paths.txt`.
 
 ## Open
 
-- No whole `make signoff` has passed on the S1 fix and the new flow, so the figures above are run 017's. Run 022, the first whole run of both (commit 2d3f5f5 from the ECO stage on, `runs/022-whole-run.rst`), reached the ECO stage with the lane start flag 188 ps over its new 150 ps bound into the `wclk` synchronizers: shift-mode hold repair put two 114 ps hold buffers on that short path, which the setup guard did not cover. The next flow must keep the lane start crossings out of shift-mode hold repair or judge each shift hold buffer against functional setup.
+- No whole `make signoff` has passed on the S1 fix and the new flow, so the figures above are run 017's. Run 022, the first whole run of both (commit 2d3f5f5 from the ECO stage on, `runs/022-whole-run.rst`), left the lane start flag 93 ps over its new 150 ps bound into the `wclk` synchronizers after the ECO stage's flavour swaps (188 ps before them): shift-mode hold repair put two 114 ps hold buffers on that short path, which the setup guard did not cover. The next flow must keep the lane start crossings out of shift-mode hold repair or judge each shift hold buffer against functional setup.
 - The ECO stage's detailed route stopped once with DRT-1231 on a scan-enable pin beside a new cell in run 019's trial and in run 022, and routed again (about 20 minutes each time).
 - A reset of `lclk`, `dclk` and `aclk` together decides the lane edge again, and at a `wclk` phase on the detector's threshold the latency can then move by one cycle unless software restores the edge through `CONTROL.lane_edge`. No script measures the detector's margin on the routed database (`signoff/pending`, `lane_edge_margin`).
 - The two falling-edge flops of the lane edge detector are not on a scan chain.
