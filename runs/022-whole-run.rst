@@ -40,3 +40,5 @@ The lane start flag misses the new 150 ps bound into both of its ``wclk`` synchr
 Two hold buffers of 114 ps each sit on it. In shift mode the flag and the synchronizer share ``sclk``, and the shift sessions of the repair stages repaired the hold of that short path. The functional bound had not been broken yet when the functional session wrote its setup guard (endpoints within 40 ps of a failure), so the guard did not cover it, and a shift session cannot see what the buffers cost in functional mode. The same happened to the falling-edge synchronizer. This is the hold buffer of run 017 again, on a path with more slack than the guard's window and a tighter bound than before.
 
 The apply route stopped once with DRT-1231 (``Pin framer.lane_word\[139\]_reg/SE does not have access point``, a net that no edit touched, as in run 019's trial) and started again. It then stood at 270 violations from its fourth pass to its 64th (627, 293, 277, 270, ...), 151 of them shorts; the nets with the most were ``eco_func_slew_1_net`` (26), ``chunk_data[168]`` (18) and ``encoder.u2981`` (15). The cleaning session took the wires off the 246 nets that the report names and routed them to no violation (1,078, 40, 11, 5, 1, 0). The ECO stage took 1 h 9 min, against 25 minutes in run 020, where no restart and no cleaning were needed.
+
+``runs/022-layout.png`` is the final database of run 022 (``flow/picture.tcl``, supply wires hidden).
