@@ -306,3 +306,13 @@ Each row is one run that decided something. Figures are from the run's own repor
      -
      - placed wire 802,881 um against 567,415
      - ``020-one-eco-stage.rst``
+   * - 022
+     - 5f594a1, ECO stage of 2d3f5f5; ``make signoff`` from an empty build folder
+     - whole sign-off run, SIGNOFF FAIL (crossings, slack, clocks, electrical); project checks but the view check pass
+     - -93.1 (lane start crossing bound, 2 endpoints)
+     - -157.5
+     - -31.6 (shift, SS, same path); functional +2.7
+     - 0
+     - 0 after the ECO stage's cleaning session (270 after its apply route); routing, DRC (68 of 338 windows) and LVS pass
+     - 9,423 um2, 55,320 cells, 3.17% hold-fix
+     - ``022-whole-run.rst``

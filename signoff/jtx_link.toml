@@ -93,7 +93,7 @@ reason = "the phase detector's valid and result bits reach lclk through two-flop
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["lane_edge_choice.edge_used"]
+from = ["lane_edge_choice.edge_used[1]_reg"]
 reason = "the lane edge select is a level that changes only while the lane run flag has been low for eight lclk cycles, and reaches wclk through a two-flop synchronizer that no reset touches"
 
 [[crossing]]
