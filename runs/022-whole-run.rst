@@ -64,7 +64,7 @@ Bench, gate-level simulation, coverage, mutants, equivalence, frozen, placement,
 - Crossings: the entry for the lane edge select named ``lane_edge_choice.edge_used``, which matches no register. With ``lane_edge_choice.edge_used[1]_reg``, ``signoff run --only crossings`` on run 022's database passed (commit after this run).
 - Slack: the lane start flag, as the ECO stage found it. Apart from it, functional hold is +2.7 ps at FF, +6.2 ps at TT and +7.2 ps at SS, and no other endpoint misses setup.
 - Clocks: ``lane_edge_choice.frame_reg``, one of the two falling-edge flops, was placed at 127.9, 48.1 um, between the ``dclk`` registers in the west and its ``wclk`` synchronizer at 222.3, 48.1 um, and hangs on ``clknet_3_2_0_dclk_mux``, driven by a ``BUFx12f`` at 20.9, 43.3 um.
-- Electrical: the scan-enable nets. The flow holds ``scan_en`` by case analysis in both modes, so neither the ECO stage's slew judging nor the timing report sees them; the repair before the trees frees it, the later stages do not.
+- Electrical: the scan-enable nets. The ECO stage's functional session saw them but resizes the driver of a net with several loads only, and reported ``no larger cell`` for their ``BUFx24`` drivers (``wire10380 (BUFx24_ASAP7_75t_R) at samples.entry[1010]_reg/SE``); such a net needs splitting, which the stage does only for nets with one load.
 
 Against run 017, on the project's checks (all passed: clocks, layout, scan, four-state, each with its bad input):
 
@@ -102,3 +102,18 @@ Against run 017, on the project's checks (all passed: clocks, layout, scan, four
 The view check (``make check-views``) failed on the lanes only: ``FAIL SS lanes clock-to-output wclk: 240 ports, 480 arcs, worst difference -9.9758 ps at lane_data[7] rise (output nets 0.20 to 3.46 fF without the load)``, and the same at TT (-6.8 ps) and FF (-4.9 ps). The AXI outputs, which failed on run 020's database, passed. The lane outputs are driven by buffers that synthesis made, so the placement stage adds no port buffer there and the detailed placement stage does not move them.
 
 ``scripts/signoff.sh`` ended at 23:16 with ``9 passed, 2 failed`` (the sign-off command and the view check), 3 h 1 min after the start. The view check's bad input failed as it must (``PASS views-fault``).
+
+``make timing-report`` on the final database (``flow/timing_report.tcl``)::
+
+   func  SS setup worst    -93.1 ps  failing endpoints     2  total     -157.5 ps
+   func  SS hold worst      7.2 ps  failing endpoints     0  total        0.0 ps
+   func  TT setup worst    -15.8 ps  failing endpoints     1  total      -15.8 ps
+   func  TT hold worst      6.2 ps  failing endpoints     0  total        0.0 ps
+   func  FF setup worst     24.3 ps  failing endpoints     0  total        0.0 ps
+   func  FF hold worst      3.3 ps  failing endpoints     0  total        0.0 ps
+   func  slew: 29 pins over the limit (reports/final_slew_func.txt)
+   shift SS hold worst    -31.6 ps  failing endpoints     3  total      -31.9 ps
+   shift TT hold worst    -18.8 ps  failing endpoints     1  total      -18.8 ps
+   shift FF hold worst    -10.9 ps  failing endpoints     1  total      -10.9 ps
+
+Worst paths: ``022-worst-paths.txt``.

@@ -46,7 +46,7 @@ The worst paths of run 017 are in `runs/017-worst-paths.txt`.
 - No whole `make signoff` has passed on the S1 fix and the new flow, so the figures above are run 017's. Run 022 (`runs/022-whole-run.rst`) is the first whole run of both, from an empty build folder at commit 5f594a1 with the ECO stage of commit 2d3f5f5: `SIGNOFF FAIL jtx_link: 24 passed; failed: crossings, slack, clocks, electrical`, and of the project's checks only the view check failed. Each miss stands in `signoff/pending` with its figure and cause:
   - slack: the lane start flag misses its new 150 ps bound into the `wclk` synchronizers by 93.1 ps at SS and its shift-mode hold by 31.6 ps, behind two 114 ps hold buffers that shift-mode repair put on that short path, which the functional setup guard did not cover;
   - clocks: one falling-edge flop of the lane edge detector, placed far from its tree's leaves, reads 87.5 ps of clock slew at TT against 60 ps;
-  - electrical: 29 to 51 scan-enable pins over the slew limit (0.364 ns against 0.32 ns at SS), a net that the flow holds by case analysis after the trees;
+  - electrical: 29 to 51 scan-enable pins over the slew limit (0.364 ns against 0.32 ns at SS), on nets whose drivers are already the largest buffer and which the ECO stage does not split;
   - the view check: the lane outputs' clock-to-output reads up to 10.0 ps early in the models, because their buffers come from synthesis and stay where placement put them;
   - crossings: an entry that named no register, mended since and passed on run 022's database.
 - Run 022 met the rest of this session's targets: every domain's mean insertion at SS within 338.6 to 341.4 ps from its own run's aim, `lclk`, `dclk` and `aclk` within 2.6 ps, skew at most 64.1 ps, hold-fix 3.17%, SLVT 20.1%, static IR 2.27% against 2.5%, and one ECO stage of 1 h 7 min in place of four post-route stages.
