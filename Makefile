@@ -226,7 +226,7 @@ CHECK_DIR := build/checks
 SCAN_DB ?= $(BUILD)/7_dpl.odb
 SCAN_REPORT ?= $(BUILD)/reports/scan_chains.txt
 
-.PHONY: check-scan check-scan-fault check-x check-x-fault check-views check-views-fault
+.PHONY: check-scan check-scan-fault check-x check-x-fault check-views check-views-fault check-lane-edge check-lane-edge-fault
 
 check-scan: $(SCAN_DB)
 	scripts/scan_shift.sh $(SCAN_DB) $(SCAN_REPORT) $(CHECK_DIR)/scan
@@ -255,6 +255,27 @@ check-x-fault:
 # The views against the RTL ports, the plan's pin sides and layers, and the block's own timing of its ports
 # at every corner.
 VIEWS_DB ?= $(BUILD)/final.odb
+# Margin of the lane start edge at SS, TT and FF, one session a corner, on the views' SPEF.
+LANE_EDGE_RUN = CORNER=$$corner CHECK_DB=$(VIEWS_DB) VIEWS_DIR=$(BUILD)/views $(FLOW_ENV) $(OPENROAD) scripts/check_lane_edge.tcl
+check-lane-edge: $(BUILD)/views/jtx_link.lef
+	rm -rf $(CHECK_DIR)/lane_edge
+	mkdir -p $(CHECK_DIR)/lane_edge
+	for corner in SS TT FF; do \
+	  $(LANE_EDGE_RUN) > $(CHECK_DIR)/lane_edge/$$corner.log 2>&1; \
+	  grep '^LANE EDGE' $(CHECK_DIR)/lane_edge/$$corner.log; \
+	done; true
+	for corner in SS TT FF; do \
+	  grep -qx "LANE EDGE PASS $$corner" $(CHECK_DIR)/lane_edge/$$corner.log || { echo "FAIL lane edge at $$corner"; exit 1; }; \
+	done
+
+# The check must fail at SS with dclk delivered 250 ps after lclk.
+check-lane-edge-fault: $(BUILD)/views/jtx_link.lef
+	rm -rf $(CHECK_DIR)/lane_edge_fault
+	mkdir -p $(CHECK_DIR)/lane_edge_fault
+	corner=SS; EXTRA_SDC=$(abspath tests/cases/lane_edge_fault.sdc) $(LANE_EDGE_RUN) > $(CHECK_DIR)/lane_edge_fault/SS.log 2>&1; true
+	grep '^LANE EDGE' $(CHECK_DIR)/lane_edge_fault/SS.log
+	grep -qx 'LANE EDGE FAIL SS' $(CHECK_DIR)/lane_edge_fault/SS.log
+
 check-views: $(BUILD)/views/jtx_link.lef
 	$(FLOW_ENV) python3 scripts/check_views.py $(BUILD)/views $(VIEWS_DB) $(CHECK_DIR)/views
 

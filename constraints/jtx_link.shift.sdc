@@ -50,3 +50,17 @@ set_output_delay {*}$outside -min -60 $outputs
 set resets [get_ports {lclk_rst_n dclk_rst_n aclk_rst_n wclk_rst_n}]
 set_input_delay {*}$outside -max 2000 $resets
 set_input_delay {*}$outside -min 60 $resets
+
+# LANE START CROSSINGS
+# lane_run_crossing.stage1 and frame_crossing.stage1 are scan flops on the wclk chain. In this mode
+# scan_en is held at 1 (case analysis above) and reaches their SE pins through buffers only, and an
+# SDFH flop stores SI while SE is 1 (its Liberty function), so the value at D is never stored while the
+# chains shift. The gate-level shift test (make check-scan) shifts random patterns through every chain
+# and compares each scan_out with its scan_in the chain's length earlier: a chain flop that stored D
+# would break that comparison. Their D paths come from lclk and dclk registers, whose trees reach sclk
+# about 180 ps before the wclk tree does (run 022), and hold buffers put in for that skew stay in the
+# functional mode, where these paths are bounded at 150 ps (run 022: two 114 ps buffers, 93 ps over).
+# So these two D pins get no hold check in this mode; their setup check stays. A capture cycle on
+# sclk can race here, and the integration notes ask the test program to mask both flops in capture.
+set lane_start_d [get_pins {lane_run_crossing.stage1_reg/D lane_edge_choice.frame_crossing.stage1_reg/D}]
+set_false_path -hold -to $lane_start_d

@@ -295,7 +295,7 @@ Test
 
 A chain inverts where it holds an odd number of flops, because the ASAP7 scan flop has only an inverted output. The eight flops of the reset synchronizers are on no chain. The project's scan shift simulation shifted all 16 chains of run 017's final netlist. Run 017's records do not give the chain lengths, which the flow writes to its scan chain report.
 
-Shift is the only test mode that the block times. Capture (``test_mode`` high, ``scan_en`` low) is not timed, and ``test_mode`` and ``scan_en`` are held constant in both modes, so neither is timed as a changing signal. ``scan_en`` reaches every scan flop and every clock gate's test enable, and its delay was not measured.
+Shift is the only test mode that the block times. Capture (``test_mode`` high, ``scan_en`` low) is not timed, and ``test_mode`` and ``scan_en`` are held constant in both modes, so neither is timed as a changing signal. ``scan_en`` reaches every scan flop and every clock gate's test enable, and its delay was not measured. In shift mode the D pins of ``lane_run_crossing.stage1_reg`` and ``lane_edge_choice.frame_crossing.stage1_reg`` have no hold check: both are chain flops that store their scan input while ``scan_en`` is high, and their D paths come from ``lclk`` and ``dclk`` registers whose trees reach ``sclk`` well before the ``wclk`` tree (about 180 ps at SS in run 022). A capture cycle on ``sclk`` can race at those two flops, so a test program that captures must mask both, as for any synchronizer's first stage.
 
 Flat timing through the ports
 -----------------------------
@@ -358,7 +358,7 @@ The port budgets are the specification's, counted from the block's mean clock ar
 
 The AXI write address, strobes and valids reach clock gate enables, and a gate is clocked earlier than the registers behind it, so those inputs have less time than the table shows. In shift mode every port is timed on ``sclk`` with 2000 ps and a minimum or receiver hold of 60 ps. In functional mode the scan ports carry nothing, and each is held to its chain's clock with a maximum of half that clock's period and a minimum of 0.
 
-The resets and the ``wclk`` crossings are exceptions, and the top's flat constraints must carry them for each copy under its instance path. Each reset pin is bounded by one period of its own clock, ignoring clock latency, with no hold check. The lane FIFO words into ``wclk``, the lane run flag into its ``wclk`` synchronizer, and the ``wclk`` reset into its ``lclk`` synchronizer are each bounded by one ``wclk`` period (888.9 ps), ignoring clock latency, with no hold check. Sign-off counted 18 exceptions over 508 endpoints in run 017. In shift mode the reset pins are timed like any other input, because there they reach the registers through logic alone.
+The resets and the ``wclk`` crossings are exceptions, and the top's flat constraints must carry them for each copy under its instance path. Each reset pin is bounded by one period of its own clock, ignoring clock latency, with no hold check. The lane FIFO words into ``wclk``, the lane edge decision into its ``lclk`` synchronizer, the lane edge select into its ``wclk`` synchronizer and the ``wclk`` reset into its ``lclk`` synchronizer are each bounded by one ``wclk`` period (888.9 ps), ignoring clock latency, with no hold check. The lane run flag into the first stages of its two ``wclk`` synchronizers and the ``dclk`` frame reference into its ``wclk`` synchronizer are bounded by 150 ps alike, ignoring clock latency, with no hold check, so that the lane start edge keeps its margin (Terrace-JTX design plan, Clocks). Sign-off counted 18 exceptions over 508 endpoints in run 017. In shift mode the reset pins are timed like any other input, because there they reach the registers through logic alone.
 
 Every port path met its budget under sign-off in run 017, whose worst slack over all endpoints, ports included, was +3.1 ps for setup at SS and +3.7 ps for hold over both modes and all three corners. Those figures cover the SRAM paths, which are estimates. Run 017's records give no slack per port.
 

@@ -121,11 +121,11 @@ The FIFO has no overflow or underflow detection, because a mesochronous clock ca
 - A detector on ``wclk`` samples a ``dclk`` falling-edge frame that lies a quarter ``lclk`` period from every ``lclk`` edge, so its thresholds sit where both ``wclk`` edges have margin. The lane delay is 3 + P cycles, or 2 + P above P = 0.75, where P is the ``wclk`` phase in ``lclk`` periods.
 - The choice is held in copies on ``lclk``, ``dclk`` and ``aclk``, each cleared only by its own domain's reset and joined by timed paths, and reaches ``wclk`` through one synchronizer. A reset that leaves any of those three domains running keeps the choice, and with it the latency.
 - A reset of ``lclk``, ``dclk`` and ``aclk`` together decides again. At a phase on the detector's threshold that can move the latency by one cycle, unless software restores the edge through ``CONTROL.lane_edge`` as the interface specification describes. This stays a known weakness.
-- The detector's margin holds only while the ``lclk``-to-``dclk`` tree offset, the ``wclk`` skew between its capture flops and the difference of the two 150 ps crossing paths stay within about 150 ps together. No script measures that on the routed database yet (``signoff/pending``, ``lane_edge_margin``).
+- The detector's margin holds only while the ``lclk``-to-``dclk`` tree offset, the ``wclk`` skew between its capture flops and the difference of the two 150 ps crossing paths stay within 150 ps together, which leaves at least 72 ps of the quarter period for the first stage's setup and hold window and for ``wclk`` jitter. ``scripts/check_lane_edge.tcl`` (``make check-lane-edge``, run by ``make signoff``) reads that sum on the final database and the views' SPEF at SS, TT and FF, late and early arrivals taken at their two extremes, and fails above 150 ps.
 
 Each functional clock passes a ``jtx_clock_mux`` that selects ``sclk`` when ``test_mode`` is high, so in shift mode every register is clocked by ``sclk`` through its own domain's tree.
 
-The neighbours' trees are built to 350 ps, and our port budgets count from our own mean arrival. A shorter tree would pass our sign-off and fail hold at integration. Every domain, ``wclk`` included, is therefore built to a mean insertion of 330 to 350 ps at SS, padded after the clock mux where the tree is small. The clock stage judges the trees on global-route estimates, which read longer than the extracted routes (7 to 46 ps on run 011), so it builds each domain to 345 ps on that estimate. The ECO stage then reads every domain's mean insertion on the same run's extracted routes and brings it to 340 ps, with pad buffers after the clock mux for whole steps of about 15 ps and other flavours of the mux and pads for the rest. A padded domain is trimmed to 337.5 ps, because the pads' own nets carry no wire when they are judged (run 020). In run 022 the four means ended within 338.6 to 341.4 ps at SS. Leaves have at most 24 sinks within 45 um, for the 60 ps clock slew at TT. Skew is at most 80 ps in every domain. The trees start at the south edge centre (``wclk`` at the east edge centre). Clock nets route on M4 to M7, and the trunks, the nets that drive only the tree's buffers, gates and muxes, keep twice the layer's spacing. Double width is not used, because the kit's width tables allow no width between the minimum and five times it. The leaf nets keep the default rule, because with the spacing rule on every clock net the detailed route did not converge (run 011). The SRAM clock pins are balanced with the registers. Their 50 ps input hold is met by delay cells on the SRAM input pins in the channels, because an early SRAM clock built from buffers shrinks at FF.
+The neighbours' trees are built to 350 ps, and our port budgets count from our own mean arrival. A shorter tree would pass our sign-off and fail hold at integration. Every domain, ``wclk`` included, is therefore built to a mean insertion of 330 to 350 ps at SS, padded after the clock mux where the tree is small. The clock stage judges the trees on global-route estimates, which read longer than the extracted routes (7 to 46 ps on run 011), so it builds each domain to 345 ps on that estimate. The ECO stage then reads every domain's mean insertion on the same run's extracted routes and brings it to 340 ps, with pad buffers after the clock mux for whole steps of about 15 ps and other flavours of the mux and pads for the rest. A padded domain is trimmed to 337.5 ps, because the pads' own nets carry no wire when they are judged (run 020). In run 022 the four means ended within 338.6 to 341.4 ps at SS. Leaves have at most 24 sinks within 45 um, for the 60 ps clock slew at TT. Skew is at most 80 ps in every domain. The trees start at the south edge centre (``wclk`` at the east edge centre). Clock nets route on M4 to M7, and the trunks, the nets that drive only the tree's buffers, gates and muxes, keep twice the layer's spacing. Double width is not used, because the kit's width tables allow no width between the minimum and five times it. The leaf nets keep the default rule, because with the spacing rule on every clock net the detailed route did not converge (run 011). The SRAM clock pins are balanced with the registers. A register that the tree builder leaves on a trunk net more than 50 um from its driver gets a leaf buffer of its own beside it, fed from the parent of the nearest leaf, as the SRAM clock pins do: run 022 left the falling-edge ``lane_edge_choice.frame_reg`` 112 um from its trunk buffer, at 87.5 ps of clock slew at TT. Their 50 ps input hold is met by delay cells on the SRAM input pins in the channels, because an early SRAM clock built from buffers shrinks at FF.
 
 Resets
 ------
@@ -136,6 +136,8 @@ Scan
 ----
 
 Full scan in sixteen chains, built per clock domain so that no chain crosses a tree: nine on ``lclk``, five on ``dclk``, one on ``aclk`` and one on ``wclk``. Flops are swapped for their scan twins and stitched by our own odb scripts, since the flow's scan replacement does not work on ASAP7. The chains are stitched by location after placement and again after the clock tree. The second order walks each domain's leaves from the latest clock down, taking the nearest leaf within 10 ps of the latest one left, so that a hop to another leaf never captures more than 10 ps after it launched. Each chain then ends on its flop nearest the ``scan_out`` pin, and starts and ends behind a buffer at its pins. The pins of the ``lclk`` and ``wclk`` chains lie east of the macro field and those of the ``dclk`` and ``aclk`` chains west of the AXI row, near their registers. No chain ends on a synchronizer's first stage. The two falling-edge flops of the lane edge detector are not on a chain, because behind a rising-edge flop a falling-edge flop takes the new bit half a cycle later and the chain loses a stage.
+
+In shift mode ``sclk`` reaches the ``lclk`` and ``dclk`` registers about 180 ps before the ``wclk`` registers (run 022), so every crossing into ``wclk`` is a same-clock path with that much hold skew. Hold buffers put in for it stay in the functional mode. On the two crossings bounded at 150 ps, the lane run flag into ``lane_run_crossing`` and the frame into ``frame_crossing``, they cost the functional bound (run 022: two 114 ps buffers, 93 ps over). Both first stages are chain flops, which store their scan input while ``scan_en`` is high, so the shift constraints give their D pins no hold check. The gate-level shift test would fail if a chain flop stored D. A capture cycle can race at those two flops, and the integration notes ask the test program to mask them.
 
 Floorplan
 ---------
@@ -153,10 +155,10 @@ The outline is a rectangle twice as wide as tall at 50% utilization (standard ce
 Timing repair and margins
 -------------------------
 
-Every repair judges setup at SS and hold at SS, TT and FF, in functional and shift mode, each mode in a session of its own. Port buffers and one tie cell per tied pin go in before placement, and the design repair before the trees breaks nets longer than 100 um.
+Every repair judges setup at SS and hold at SS, TT and FF, in functional and shift mode, each mode in a session of its own. Port buffers and one tie cell per tied pin go in before placement, and the design repair before the trees breaks nets longer than 100 um. Every buffer that is alone on a port's net, the flow's and the ones that synthesis left, is set in front of its pin before that repair, so that the wire that the views leave out stays short (run 022 read the lane outputs up to 10 ps early in the models while synthesis buffers stood away from their pins).
 
 - After the trees the block is routed globally, and setup and hold are repaired on those routes, with a hold target of 5 ps. Hold buffers must keep 10 ps of setup.
-- On the final global routes hold is repaired again, to 10 ps. We measured the margin on run 019: of the endpoints within 15 ps of the target on global routes, 99% read at most 10.3 ps (functional) or 10.4 ps (shift) less once extracted after detailed routing. With 10 ps about 20 to 30 endpoints a mode are left under 0 ps, against 30 and 48 with run 019's 5 ps.
+- On the final global routes the design repair runs again with a fifth of the slew limit in hand, with ``scan_en`` and ``test_mode`` freed from their case analysis as before the trees, since the resizer leaves nets under case analysis alone (run 022 read up to 51 SE pins over the limit, at 0.364 ns at SS). Hold is then repaired again, to 10 ps. We measured the margin on run 019: of the endpoints within 15 ps of the target on global routes, 99% read at most 10.3 ps (functional) or 10.4 ps (shift) less once extracted after detailed routing. With 10 ps about 20 to 30 endpoints a mode are left under 0 ps, against 30 and 48 with run 019's 5 ps.
 - A shift session cannot see functional setup. Each functional session therefore writes its endpoints within 40 ps of a setup failure at SS, and the shift session after it keeps their nets out of hold repair. Their shift-mode hold is mended by the ECO stage only where functional setup stays above 10 ps, taking a delay cell's delay at SS as twice the hold that it gains. Run 017's worst setup path (+3.1 ps) carried a 154 ps hold buffer that shift mode had asked for at FF for 3 to 5 ps of hold (run 019).
 - The ECO stage judges the routed block on its extraction and aims at 3 ps of hold, 2 ps of setup and 90% of the slew limit, which leaves room for the new routes of the nets that it changes.
 

@@ -67,12 +67,12 @@ proc leaf_nets {root} {
   return $leaves
 }
 
-# Each SRAM clock pin loads a leaf as much as 25 flops, so it gets a buffer of its own, a copy of the
-# nearest leaf buffer and fed from the same parent net, which clocks it with that leaf's flops.
+# A clock pin that should not hang on the tree as it was built gets a leaf buffer of its own: a copy of
+# the nearest leaf buffer of its tree, fed from the same parent net and set beside the pin, so that it is
+# clocked with that leaf's flops.
 set dbu [$block getDbUnitsPerMicron]
-foreach entry $srams {
-  lassign $entry sram root
-  set pin [$sram findITerm $macro_clock_pin]
+proc own_leaf {pin root suffix} {
+  global block dbu
   lassign [$pin getAvgXY] found x y
   set best ""
   set best_distance Inf
@@ -84,21 +84,64 @@ foreach entry $srams {
       set best_distance $distance
     }
   }
+  if {$best eq ""} {
+    error "cts: no leaf under [$root getName] for [[$pin getInst] getName]"
+  }
   set leaf_buffer [[$best getFirstOutput] getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
-  set name [$sram getName]
-  regsub -all {[^A-Za-z0-9]+} [string map {.memory.macro ""} $name] _ suffix
-  set suffix [string trim $suffix _]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$suffix]
-  set net [odb::dbNet_create $block clknet_sram_$suffix]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_$suffix]
+  set net [odb::dbNet_create $block clknet_$suffix]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
+  if {[$pin getNet] ne "NULL"} {
+    $pin disconnect
+  }
   $pin connect $net
   $buffer setLocation [expr {$x - 2 * $dbu}] $y
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clocked by %s from %s" $name [$buffer getName] [$parent getName]]
+  puts [format "cts: %s clocked by %s from %s" [[$pin getInst] getName] [$buffer getName] [$parent getName]]
 }
+
+# Each SRAM clock pin loads a leaf as much as 25 flops, so it gets a leaf of its own.
+foreach entry $srams {
+  lassign $entry sram root
+  set pin [$sram findITerm $macro_clock_pin]
+  regsub -all {[^A-Za-z0-9]+} [string map {.memory.macro ""} [$sram getName]] _ suffix
+  own_leaf $pin $root sram_[string trim $suffix _]
+}
+
+# A register that the tree builder left on a trunk net far from the trunk's driver gets a leaf of its
+# own. Run 022 hung the falling-edge lane_edge_choice.frame_reg on a dclk trunk 112 um from its BUFx12f,
+# and its clock pin read 87.5 ps of slew at TT against 60 ps.
+set trunk_reach 50.0
+set far_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [string match clknet_leaf_* [$net getName]] || [string match clknet_sram_* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$driver getAvgXY] found x0 y0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {(abs($x - $x0) + abs($y - $y0)) / double($dbu) > $trunk_reach} {
+      lappend far_pins $iterm
+    }
+  }
+}
+foreach pin $far_pins {
+  # the tree's root is the net above the chain of buffers
+  set root [$pin getNet]
+  while {1} {
+    set driver [$root getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set root [[[$driver getInst] findITerm A] getNet]
+  }
+  regsub -all {[^A-Za-z0-9]+} [[$pin getInst] getName] _ suffix
+  own_leaf $pin $root [string trim $suffix _]
+}
+puts "cts: [llength $far_pins] registers on trunks given leaves of their own"
 
 # CLOCK NETS
 repair_clock_nets

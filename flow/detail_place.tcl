@@ -7,31 +7,42 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_dont_use $dont_use_cells
 
 # PORT BUFFERS AT THEIR PINS
-# Global placement leaves a port's buffer where the logic pulls it. Each is set back in front of its pin,
-# so that the wire between buffer and pin, which the block's timing models leave out, stays short.
+# Global placement leaves a port's buffer where the logic pulls it. Each buffer that is alone on a signal
+# port's net, the placement stage's port_buffer_N and the buffers that synthesis left on ports, is set
+# back in front of its pin, so that the wire between buffer and pin, which the block's timing models
+# leave out, stays short. On run 022 the synthesis buffers on lane_data stayed where placement left
+# them, and the models read those outputs up to 10 ps early.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set moved 0
-foreach inst [$block getInsts] {
-  if {![string match port_buffer_* [$inst getName]]} continue
-  set bterm ""
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} {
-      set bterm [lindex [$net getBTerms] 0]
-    }
-  }
-  if {$bterm eq ""} {
-    error "[$inst getName] meets no port"
-  }
+set synthesis_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] != 1} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set inst [[lindex $iterms 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
   set box [$bterm getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 4 * $dbu), [$core xMax] - 4 * $dbu)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu)}]
   $inst setLocation $x $y
   incr moved
+  if {![string match port_buffer_* [$inst getName]]} {
+    incr synthesis_buffers
+  }
 }
-puts "detail place: $moved port buffers set in front of their pins"
+set added 0
+foreach inst [$block getInsts] {
+  if {[string match port_buffer_* [$inst getName]]} {
+    incr added
+  }
+}
+if {$moved - $synthesis_buffers != $added} {
+  error "detail place: [expr {$moved - $synthesis_buffers}] of $added port buffers are alone on a port's net"
+}
+puts "detail place: $moved port buffers set in front of their pins ($synthesis_buffers from synthesis)"
 
 # ELECTRICAL REPAIR
 # The resizer leaves nets under case analysis alone, so scan_en and test_mode are freed while the slew

@@ -88,8 +88,13 @@ if {$mode eq "shift"} {
   report_worst_slack -min
   # Sign-off read 81 pins over the 0.32 ns slew limit on run 011's final database, mostly at the far end
   # of long nets between repair buffers, which this estimate had read under the limit: the repair keeps
-  # a fifth of the limit in hand.
+  # a fifth of the limit in hand. scan_en and test_mode are freed from their case analysis for it, as in
+  # the detailed placement stage: the resizer leaves nets under case analysis alone, and run 022's
+  # sign-off read 29 to 51 SE pins over the limit (0.364 ns at SS) on scan-enable nets that no stage
+  # after placement had judged.
+  unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 20
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental

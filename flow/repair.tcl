@@ -28,7 +28,15 @@ report_worst_slack -min
 # land in the channels beside the macros' pins. Hold buffers keep the setup margin, so that a path with
 # little setup slack gets none.
 global_route -start_incremental
+# In functional mode scan_en and test_mode are freed from their case analysis for the electrical
+# repair, as in the detailed placement stage, so that their trees are judged on the global routes too.
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
 repair_design -max_wire_length $max_wire_length
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # The kit's delay cells are barred with the other sub-unit cells, but they give the most hold per area.
 unset_dont_use [get_lib_cells $hold_delay_cells]

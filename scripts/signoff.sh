@@ -46,6 +46,8 @@ step xprop make check-x
 step xprop-fault make check-x-fault
 step views make check-views
 step views-fault make check-views-fault
+step lane-edge make check-lane-edge
+step lane-edge-fault make check-lane-edge-fault
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
