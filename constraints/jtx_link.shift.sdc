@@ -64,3 +64,14 @@ set_input_delay {*}$outside -min 60 $resets
 # sclk can race here, and the integration notes ask the test program to mask both flops in capture.
 set lane_start_d [get_pins {lane_run_crossing.stage1_reg/D lane_edge_choice.frame_crossing.stage1_reg/D}]
 set_false_path -hold -to $lane_start_d
+
+# LANE FIFO READS
+# The lane FIFO entries (lclk) into the wclk read registers: the crossing that the functional mode
+# bounds at one wclk period with no hold check. The read registers are chain flops as above, so their
+# D is not stored while the chains shift, and the same proof holds. Run 023 put three 110 ps hold
+# buffers on such D paths for the 180 ps of sclk skew between the two trees, and they lay on the
+# functional read path from the read pointer as well: its setup at SS came to -5.6 ps once the ECO
+# stage added a fourth cell there. The paths from the read pointer (wclk) keep their hold check.
+set lane_entries [get_cells {g_lane*.fifo.entry*_reg}]
+set lane_read_d [get_pins {g_lane*.fifo.read_data*_reg/D}]
+set_false_path -hold -from $lane_entries -to $lane_read_d

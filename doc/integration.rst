@@ -267,7 +267,7 @@ The interface specification (section Resets) gives what a reset of each domain a
 #. Release ``aclk_rst_n``, write the registers and commit. While the link is unaligned a commit is taken within eight ``lclk`` cycles.
 #. Send the first ``sysref`` edge. Beats that arrive before it are dropped and counted in ``DROP_COUNT``.
 
-Every reset must be released before the ``sysref`` edge that is meant to align the link. A later ``lclk`` reset unaligns the link until the next edge, and a later ``wclk`` reset restarts the lane FIFOs, which sets a new ``lclk`` to ``wclk`` delay. After two resets at a marginal ``wclk`` phase that delay, and with it the latency, can differ by one cycle (review case S1, open).
+Every reset must be released before the ``sysref`` edge that is meant to align the link. A later ``lclk`` reset unaligns the link until the next edge, and a later ``wclk`` reset restarts the lane FIFOs. The lane FIFOs start on the ``wclk`` edge that the lane edge choice names, and that choice is kept through a reset of any one domain, so the ``lclk`` to ``wclk`` delay, and with it the latency, comes back the same (review case S1). A reset of ``lclk``, ``dclk`` and ``aclk`` together decides again, and at a ``wclk`` phase on the detector's threshold that can move the latency by one cycle unless software restores the edge through ``CONTROL.lane_edge``, as the interface specification describes.
 
 Test
 ----

@@ -137,7 +137,7 @@ Scan
 
 Full scan in sixteen chains, built per clock domain so that no chain crosses a tree: nine on ``lclk``, five on ``dclk``, one on ``aclk`` and one on ``wclk``. Flops are swapped for their scan twins and stitched by our own odb scripts, since the flow's scan replacement does not work on ASAP7. The chains are stitched by location after placement and again after the clock tree. The second order walks each domain's leaves from the latest clock down, taking the nearest leaf within 10 ps of the latest one left, so that a hop to another leaf never captures more than 10 ps after it launched. Each chain then ends on its flop nearest the ``scan_out`` pin, and starts and ends behind a buffer at its pins. The pins of the ``lclk`` and ``wclk`` chains lie east of the macro field and those of the ``dclk`` and ``aclk`` chains west of the AXI row, near their registers. No chain ends on a synchronizer's first stage. The two falling-edge flops of the lane edge detector are not on a chain, because behind a rising-edge flop a falling-edge flop takes the new bit half a cycle later and the chain loses a stage.
 
-In shift mode ``sclk`` reaches the ``lclk`` and ``dclk`` registers about 180 ps before the ``wclk`` registers (run 022), so every crossing into ``wclk`` is a same-clock path with that much hold skew. Hold buffers put in for it stay in the functional mode. On the two crossings bounded at 150 ps, the lane run flag into ``lane_run_crossing`` and the frame into ``frame_crossing``, they cost the functional bound (run 022: two 114 ps buffers, 93 ps over). Both first stages are chain flops, which store their scan input while ``scan_en`` is high, so the shift constraints give their D pins no hold check. The gate-level shift test would fail if a chain flop stored D. A capture cycle can race at those two flops, and the integration notes ask the test program to mask them.
+In shift mode ``sclk`` reaches the ``lclk`` and ``dclk`` registers about 180 ps before the ``wclk`` registers (run 022), so every crossing into ``wclk`` is a same-clock path with that much hold skew. Hold buffers put in for it stay in the functional mode. On the two crossings bounded at 150 ps, the lane run flag into ``lane_run_crossing`` and the frame into ``frame_crossing``, they cost the functional bound (run 022: two 114 ps buffers, 93 ps over). Both first stages are chain flops, which store their scan input while ``scan_en`` is high, so the shift constraints give their D pins no hold check. The same holds for the lane FIFO read registers' D pins from the FIFO entries, the crossing that the functional mode bounds without a hold check: run 023 put three 110 ps hold buffers on each such path in shift mode, on the functional read path from the read pointer as well. The gate-level shift test would fail if a chain flop stored D. A capture cycle can race at those two flops, and the integration notes ask the test program to mask them.
 
 Floorplan
 ---------
@@ -159,8 +159,8 @@ Every repair judges setup at SS and hold at SS, TT and FF, in functional and shi
 
 - After the trees the block is routed globally, and setup and hold are repaired on those routes, with a hold target of 5 ps. Hold buffers must keep 10 ps of setup.
 - On the final global routes the design repair runs again with a fifth of the slew limit in hand, with ``scan_en`` and ``test_mode`` freed from their case analysis as before the trees, since the resizer leaves nets under case analysis alone (run 022 read up to 51 SE pins over the limit, at 0.364 ns at SS). Hold is then repaired again, to 10 ps. We measured the margin on run 019: of the endpoints within 15 ps of the target on global routes, 99% read at most 10.3 ps (functional) or 10.4 ps (shift) less once extracted after detailed routing. With 10 ps about 20 to 30 endpoints a mode are left under 0 ps, against 30 and 48 with run 019's 5 ps.
-- A shift session cannot see functional setup. Each functional session therefore writes its endpoints within 40 ps of a setup failure at SS, and the shift session after it keeps their nets out of hold repair. Their shift-mode hold is mended by the ECO stage only where functional setup stays above 10 ps, taking a delay cell's delay at SS as twice the hold that it gains. Run 017's worst setup path (+3.1 ps) carried a 154 ps hold buffer that shift mode had asked for at FF for 3 to 5 ps of hold (run 019).
-- The ECO stage judges the routed block on its extraction and aims at 3 ps of hold, 2 ps of setup and 90% of the slew limit, which leaves room for the new routes of the nets that it changes.
+- A shift session cannot see functional setup. Each functional session therefore writes its endpoints within 40 ps of a setup failure at SS, and the shift session after it keeps their nets out of hold repair. Their shift-mode hold is mended by the ECO stage only where functional setup stays above 10 ps. The ECO stage's functional session writes every endpoint within 150 ps of a setup failure, more than the slowest delay cell, and its shift session takes a cell's cost as the late arrival that it adds at the pin (run 023 took it as twice the hold gained, 24 ps for a cell that cost 40 ps, and functional setup ended at -5.6 ps). Run 017's worst setup path (+3.1 ps) carried a 154 ps hold buffer that shift mode had asked for at FF for 3 to 5 ps of hold (run 019).
+- The ECO stage judges the routed block on its extraction and aims at 6 ps of hold, 6 ps of setup and 90% of the slew limit, which leaves room for the new routes of the nets that it changes and of the tree pads (run 023: a shift-mode port path that it had left at 3 ps or more read -2.6 ps at sign-off).
 
 Power grid and IR drop
 ----------------------

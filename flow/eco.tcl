@@ -448,7 +448,9 @@ extract_routed $build_dir/eco_$mode.spef
 # The targets leave room for the new routes of the touched nets. Hold is judged at every corner, setup
 # at SS; the slew target is the Liberty's limit less a tenth.
 set setup_target 6.0
-set hold_target 3.0
+# Run 023's sign-off read shift-mode hold at -2.6 ps on a port path into a padded aclk domain that this
+# stage had left at 3 ps or more: the pads' nets and the stage's own nets carry no wire when judged.
+set hold_target 6.0
 set setup_floor 10.0
 set slew_share 0.9
 
@@ -546,21 +548,39 @@ proc new_name {kind} {
   return eco_${::mode}_${kind}_[incr ::serial]
 }
 # In the shift session functional setup is not loaded. An endpoint that the functional session found
-# under the setup guard takes a delay cell only where its functional setup stays above the floor,
-# taking the cell's delay at SS as twice the hold it gains at the corner that asked for it.
+# within 150 ps of a setup failure, more than the slowest delay cell's delay at SS, takes a delay cell
+# only where its functional setup stays above the floor, less the late arrival that the cell adds at
+# the pin. The cell stands right before the pin, so it adds the same delay to every path there, in
+# either mode. Run 023 took that delay as twice the hold gained at the corner that asked for it, which
+# read 24 ps for a cell that cost 40 ps at SS, and functional setup ended at -5.6 ps.
 set guard {}
 if {$mode eq "shift"} {
   set guard [read_setup_guard $build_dir/eco_setup_guard.txt]
 }
+proc late_arrival {pin} {
+  set sta_pin [get_pins $pin]
+  set late {}
+  foreach edge {rise fall} {
+    set value [get_property $sta_pin arrival_max_$edge]
+    if {$value ne "" && [string is double -strict $value] && abs($value) < 1e6} {
+      lappend late $value
+    }
+  }
+  if {![llength $late]} {
+    error "eco: no late arrival at $pin"
+  }
+  return [tcl::mathfunc::max {*}$late]
+}
 proc setup_after {pin hold_before} {
   if {[dict exists $::guard $pin]} {
-    return [expr {[dict get $::guard $pin] - 2.0 * ([worst min $pin] - $hold_before)}]
+    return [expr {[dict get $::guard $pin] - ([late_arrival $pin] - $::arrival_before)}]
   }
   return [worst max $pin]
 }
 set skipped 0
 dict for {pin slack} $hold_misses {
   set hold_before [worst min $pin]
+  set arrival_before [late_arrival $pin]
   set setup_before [setup_after $pin $hold_before]
   set name [new_name hold]
   set inst [apply_edit [list delay $pin [lindex $delay_masters 0] $name]]
@@ -589,6 +609,7 @@ dict for {pin slack} $hold_misses {
 }
 puts "eco $mode: $skipped hold endpoints left for functional setup"
 if {$mode eq "func"} {
+  set setup_guard 150.0
   write_setup_guard $build_dir/eco_setup_guard.txt
 }
 
