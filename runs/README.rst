@@ -316,3 +316,13 @@ Each row is one run that decided something. Figures are from the run's own repor
      - 0 after the ECO stage's cleaning session (270 after its apply route); routing, DRC (68 of 338 windows) and LVS pass
      - 9,423 um2, 55,320 cells, 3.17% hold-fix
      - ``022-whole-run.rst``
+   * - 023
+     - 3a1c074, ``make signoff`` from an empty build folder
+     - whole sign-off run, SIGNOFF FAIL: slack open (2 paths); clocks and electrical pass but for their stale pending rows; project checks 10 of 13 (views, lane edge margin)
+     - -5.6 (lane FIFO read path, 1 endpoint)
+     - -5.6
+     - -2.6 (shift, SS, port path); functional hold met
+     - 0
+     - 0 after the ECO stage's apply route (303, 2, 2, 0); routing, DRC (68 of 338 windows) and LVS pass
+     - 9,431 um2, 55,326 cells, 3.27% hold-fix
+     - ``023-whole-run.rst``
