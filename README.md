@@ -43,15 +43,12 @@ The worst paths of run 017 are in `runs/017-worst-paths.txt`.
 
 ## Open
 
-- No whole `make signoff` has passed on the S1 fix and the new flow, so the figures above are run 017's. Run 022 (`runs/022-whole-run.rst`) is the first whole run of both, from an empty build folder at commit 5f594a1 with the ECO stage of commit 2d3f5f5: `SIGNOFF FAIL jtx_link: 24 passed; failed: crossings, slack, clocks, electrical`, and of the project's checks only the view check failed. Each miss stands in `signoff/pending` with its figure and cause:
-  - slack: the lane start flag misses its new 150 ps bound into the `wclk` synchronizers by 93.1 ps at SS and its shift-mode hold by 31.6 ps, behind two 114 ps hold buffers that shift-mode repair put on that short path, which the functional setup guard did not cover;
-  - clocks: one falling-edge flop of the lane edge detector, placed far from its tree's leaves, reads 87.5 ps of clock slew at TT against 60 ps;
-  - electrical: 29 to 51 scan-enable pins over the slew limit (0.364 ns against 0.32 ns at SS), on nets whose drivers are already the largest buffer and which the ECO stage does not split;
-  - the view check: the lane outputs' clock-to-output reads up to 10.0 ps early in the models, because their buffers come from synthesis and stay where placement put them;
-  - crossings: an entry that named no register, mended since and passed on run 022's database.
-- Run 022 met the rest of this session's targets: every domain's mean insertion at SS within 338.6 to 341.4 ps from its own run's aim, `lclk`, `dclk` and `aclk` within 2.6 ps, skew at most 64.1 ps, hold-fix 3.17%, SLVT 20.1%, static IR 2.27% against 2.5%, and one ECO stage of 1 h 7 min in place of four post-route stages.
-- The ECO stage's detailed route stopped once with DRT-1231 on a scan-enable pin beside a new cell in run 019's trial and in run 022, and routed again (about 20 minutes each time).
-- A reset of `lclk`, `dclk` and `aclk` together decides the lane edge again, and at a `wclk` phase on the detector's threshold the latency can then move by one cycle unless software restores the edge through `CONTROL.lane_edge`. No script measures the detector's margin on the routed database (`signoff/pending`, `lane_edge_margin`).
+- No whole `make signoff` has passed on the S1 fix and the new flow, so the figures above are run 017's. The latest whole run, run 023 (`runs/023-whole-run.rst`, commit 3a1c074, 2 h 25 min), gives `SIGNOFF FAIL jtx_link: 25 passed; failed: clocks, electrical; open: slack`. Clocks and electrical failed only because their pending rows had gone stale: the misses of run 022 in crossings, clocks and electrical are fixed. Slack misses by -5.6 ps (functional setup at SS, a lane FIFO read path behind shift-mode hold buffers) and -2.6 ps (shift hold at SS, a port path into a padded `aclk` domain); commit 3035427 fixes both causes, and run 024 is its whole run. Run 023 met every domain's mean insertion at SS (338.9 to 344.2 ps), spread 3.8 ps, skew at most 68.1 ps, hold-fix 3.27%, SLVT 19.7% and static IR 2.27% against 2.5%, with one ECO stage of 25 minutes.
+- Project checks failing in run 023, each in `signoff/pending` with figure and cause:
+  - the view check: clock-to-output up to 6.4 ps early in the models (3 ps allowed), at outputs driven by the ECO stage's hold cells and at the `obs_out` buffers from synthesis;
+  - the lane edge margin check (new): the detector's threshold lies up to 211 ps from the lane start flag's transition at SS against 150 ps, from the `dclk` falling edge reaching the frame flop about 48 ps after `lclk`, the falling `wclk` edge about 30 ps after the rising one, and about 50 ps of the check's own early-and-late pessimism on one leaf. The lane start's determinism at SS therefore rests on a margin that the check does not accept.
+- The ECO stage's detailed route stopped once with DRT-1231 on a scan-enable pin beside a new cell in run 019's trial and in run 022, and routed again (about 20 minutes each time); run 023 had no such stop.
+- A reset of `lclk`, `dclk` and `aclk` together decides the lane edge again, and at a `wclk` phase on the detector's threshold the latency can then move by one cycle unless software restores the edge through `CONTROL.lane_edge`.
 - The two falling-edge flops of the lane edge detector are not on a scan chain.
 - The lane FIFOs have no slip detection.
 - The SRAM has a typical view only, so SRAM paths at SS and FF and the SRAMs' power are estimates.
