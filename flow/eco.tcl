@@ -65,7 +65,25 @@ proc apply_edit {edit} {
       lassign $edit kind pin master name
       set inst [odb::dbInst_create $block [find_master $master] $name]
       set bterm [$block findBTerm $pin]
-      if {$bterm eq "NULL"} {
+      # An output port driven by a buffer alone takes the cell before that buffer, so that the buffer
+      # stays the port's driver: on run 023 a delay cell between buffer and pin read up to 6.4 ps early
+      # in the block's timing models.
+      set port_buffer ""
+      if {$bterm ne "NULL"} {
+        set port_iterms [[$bterm getNet] getITerms]
+        if {[llength $port_iterms] == 1 && [[lindex $port_iterms 0] isOutputSignal] &&
+            [string match BUF* [[[[lindex $port_iterms 0] getInst] getMaster] getName]]} {
+          set port_buffer [[lindex $port_iterms 0] getInst]
+        }
+      }
+      if {$port_buffer ne ""} {
+        set iterm [$port_buffer findITerm A]
+        set input [$iterm getNet]
+        set output [odb::dbNet_create $block ${name}_net]
+        $iterm disconnect
+        $iterm connect $output
+        lassign [$iterm getAvgXY] found x y
+      } elseif {$bterm eq "NULL"} {
         set iterm [db_iterm $pin]
         set input [$iterm getNet]
         set output [odb::dbNet_create $block ${name}_net]
@@ -558,12 +576,19 @@ if {$mode eq "shift"} {
   set guard [read_setup_guard $build_dir/eco_setup_guard.txt]
 }
 proc late_arrival {pin} {
-  set sta_pin [get_pins $pin]
   set late {}
-  foreach edge {rise fall} {
-    set value [get_property $sta_pin arrival_max_$edge]
-    if {$value ne "" && [string is double -strict $value] && abs($value) < 1e6} {
-      lappend late $value
+  set sta_pin [get_pins -quiet $pin]
+  if {$sta_pin ne ""} {
+    foreach edge {rise fall} {
+      set value [get_property $sta_pin arrival_max_$edge]
+      if {$value ne "" && [string is double -strict $value] && abs($value) < 1e6} {
+        lappend late $value
+      }
+    }
+  } else {
+    # a port: the arrival at the end of its worst late path
+    foreach path [find_timing_paths -path_delay max -to [get_ports $pin] -group_path_count 1] {
+      lappend late [get_property [lindex [get_property $path points] end] arrival]
     }
   }
   if {![llength $late]} {
