@@ -17,6 +17,8 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set moved 0
 set synthesis_buffers 0
+set resized 0
+set port_buffer [[ord::get_db] findMaster $port_buffer_cell]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] != 1} continue
@@ -31,6 +33,13 @@ foreach bterm [$block getBTerms] {
   incr moved
   if {![string match port_buffer_* [$inst getName]]} {
     incr synthesis_buffers
+    # A synthesis buffer takes the port buffers' cell. The models leave out the wire between an
+    # output's cell and its pin, and run 023's view check read obs_out and lane_data up to 4.0 ps early
+    # behind BUFx2 buffers over nets of up to 1.36 fF, where 3 ps are allowed.
+    if {[[$inst getMaster] getName] ne $port_buffer_cell} {
+      $inst swapMaster $port_buffer
+      incr resized
+    }
   }
 }
 set added 0
@@ -42,7 +51,7 @@ foreach inst [$block getInsts] {
 if {$moved - $synthesis_buffers != $added} {
   error "detail place: [expr {$moved - $synthesis_buffers}] of $added port buffers are alone on a port's net"
 }
-puts "detail place: $moved port buffers set in front of their pins ($synthesis_buffers from synthesis)"
+puts "detail place: $moved port buffers set in front of their pins ($synthesis_buffers from synthesis, $resized of them resized to $port_buffer_cell)"
 
 # ELECTRICAL REPAIR
 # The resizer leaves nets under case analysis alone, so scan_en and test_mode are freed while the slew
