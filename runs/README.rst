@@ -326,3 +326,13 @@ Each row is one run that decided something. Figures are from the run's own repor
      - 0 after the ECO stage's apply route (303, 2, 2, 0); routing, DRC (68 of 338 windows) and LVS pass
      - 9,431 um2, 55,326 cells, 3.27% hold-fix
      - ``023-whole-run.rst``
+   * - 025
+     - ECO stage of 3ed6756 and shift constraints of 3035427 on run 023's routed database
+     - ECO stage, GDS, views; ``signoff run --only slack,electrical,clocks`` and the view check
+     - +3.7
+     - 0
+     - +3.1 (all modes and corners)
+     - 0
+     - 0 after the ECO stage's apply route (334, 2, 1, 0)
+     - 69 ECO edits
+     - ``025-eco-trial.rst``
