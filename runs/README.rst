@@ -336,3 +336,13 @@ Each row is one run that decided something. Figures are from the run's own repor
      - 0 after the ECO stage's apply route (334, 2, 1, 0)
      - 69 ECO edits
      - ``025-eco-trial.rst``
+   * - 024
+     - c922602, ECO stage of 3ed6756; ``make signoff`` from an empty build folder
+     - whole sign-off run, SIGNOFF PASS (28 passed); project checks 11 of 13 (views, lane edge margin)
+     - +4.9
+     - 0
+     - +3.8 (shift, SS); functional +7.3 at FF
+     - 0
+     - 0 after the ECO stage's apply route (174, 8, 4, 0); routing, DRC (68 of 338 windows) and LVS pass
+     - 9,309 um2, 54,128 cells, 2.01% hold-fix
+     - ``024-whole-run.rst``
