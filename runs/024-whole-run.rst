@@ -1,7 +1,7 @@
 Run 024: ``make signoff`` whole, SIGNOFF PASS
 =============================================
 
-Run 024 is ``SIGNOFF_RECORD=1 make signoff`` from an empty build folder, started at 02:39 UTC on a fresh clone of commit c922602, at eight threads. At 03:52, while the detailed route ran, the clone was moved to commit 3ed6756, whose only flow change is ``flow/eco.tcl``: the trial of commit 3035427's ECO stage on run 023's routed database (run 025) had stopped in its functional session with ``STA-2200`` on an output port, and this run's stage would have met the same. ``make`` hashed the ECO stage's inputs at 03:53, after the route, so the ECO stage and every later step ran on the files of 3ed6756, and the stages before it had the same inputs at both commits. The flow ended at 04:29 and ``signoff run`` at 04:47.
+Run 024 is ``SIGNOFF_RECORD=1 make signoff`` from an empty build folder, started at 02:39 UTC on a fresh clone of commit c922602, at eight threads. At 03:52, while the detailed route ran, the clone was moved to commit 3ed6756, whose only flow change is ``flow/eco.tcl``: the trial of commit 3035427's ECO stage on run 023's routed database (run 025) had stopped in its functional session with ``STA-2200`` on an output port, in the code that this run's ECO stage would otherwise have run. ``make`` hashed the ECO stage's inputs at 03:53, after the route, so the ECO stage and every later step ran on the files of 3ed6756, and the stages before it had the same inputs at both commits. The flow ended at 04:29 and ``signoff run`` at 04:47.
 
 Commit c922602 changed, against run 023 (commit 3a1c074): no shift-mode hold check on the lane FIFO read registers' D pins from the entries, the ECO stage's delay cell costed by the late arrival that it adds over a 150 ps guard, its hold target raised to 6 ps, and the stale pending rows removed.
 
