@@ -8,7 +8,7 @@ The final database of run 024, supply wires hidden: the eight SRAM columns of ea
 
 ## State
 
-**Signed off: run 024** (`runs/024-whole-run.rst`). That run is `make signoff` from an empty build folder on a fresh clone of commit c922602 at eight threads, 2 h 40 min. While its detailed route ran, the clone was moved to commit 3ed6756, whose only flow change is the ECO stage (`flow/eco.tcl`); make reached that stage afterwards, so the ECO stage and everything after it ran on 3ed6756 and every stage before it had the same inputs at both commits. `signoff run` gave `SIGNOFF PASS jtx_link: 28 passed` against the locked limits (static IR 2.5% per rail in the block, outline 32,900 to 33,100 um2, 89 `lclk` per group). The project's own checks did not all pass (see Open).
+**Signed off: run 024** (`runs/024-whole-run.rst`). That run is `make signoff` from an empty build folder on a fresh clone of commit c922602 at eight threads, 2 h 22 min including the project's checks. While its detailed route ran, the clone was moved to commit 3ed6756, whose only flow change is the ECO stage (`flow/eco.tcl`); make reached that stage afterwards, so the ECO stage and everything after it ran on 3ed6756 and every stage before it had the same inputs at both commits. `signoff run` gave `SIGNOFF PASS jtx_link: 28 passed` against the locked limits (static IR 2.5% per rail in the block, outline 32,900 to 33,100 um2, 89 `lclk` per group). The project's own checks did not all pass (see Open).
 
 It includes the fix of review case S1 (commit 69a74e9): the lane start takes the `wclk` edge farther from the start flag's transition, and the choice survives a reset of any domain that leaves `lclk`, `dclk` or `aclk` running. The bench run `latency_phase`, which failed on the frozen RTL (run 018), passes on the RTL and under gate-level simulation in sign-off. The flow does its pre-route work before routing and closes the routed block in one ECO stage that routes only the nets it changes (25 minutes in run 024).
 
