@@ -408,6 +408,128 @@ foreach clock {lclk dclk aclk wclk} {
 }
 close $report
 
+# LANE START EDGE
+# The detector's threshold moves against the lane run flag's transition by the offset d that
+# scripts/check_lane_edge.tcl reads: the frame's arrival at its first stage less that stage's wclk edge,
+# less the flag's arrival at a synchronizer's first stage less that stage's wclk edge. Every buffer of
+# the kit passes a falling edge 9 to 14% slower than a rising one at SS, so on run 024's final
+# database the dclk falling edge reached lane_edge_choice.frame_reg about 38 ps after lclk reached
+# framer.lane_run_reg, and the falling wclk edge reached lane_run_falling_crossing.stage1_reg about
+# 30 ps after the rising edge reached lane_run_crossing.stage1_reg on the same leaf, through the pad
+# chain; d stood near 47 ps (rising) and 77 ps (falling) at its centre. Each of the two falling-edge
+# flops therefore takes the tap on its own tree path that brings its d nearest zero: its present net,
+# or a leaf buffer of its own beside it fed from a net higher on its path, up to the first pad buffer.
+# The frame's tap moves both offsets, so it is set first against the rising synchronizer, and the
+# falling synchronizer's tap then against the falling one. Both flops only launch or capture a
+# crossing into a synchronizer's first stage, which has a bound on its data delay and no hold check.
+proc mid_arrival {pin edges} {
+  set late {}
+  set early {}
+  foreach edge $edges {
+    lappend late [get_property [get_pins $pin] arrival_max_$edge]
+    lappend early [get_property [get_pins $pin] arrival_min_$edge]
+  }
+  foreach value [concat $late $early] {
+    if {$value eq "" || ![string is double -strict $value] || abs($value) > 1e6} {
+      error "lane edge: no arrival at $pin"
+    }
+  }
+  expr {([tcl::mathfunc::max {*}$late] + [tcl::mathfunc::min {*}$early]) / 2.0}
+}
+
+proc lane_edge_offset {sync edge} {
+  set lclk_period [get_property [get_clocks lclk] period]
+  set shift [expr {$edge eq "fall" ? [get_property [get_clocks wclk] period] / 2.0 : 0.0}]
+  set frame [expr {[mid_arrival lane_edge_choice.frame_crossing.stage1_reg/D {rise fall}] - 0.75 * $lclk_period \
+    - [mid_arrival lane_edge_choice.frame_crossing.stage1_reg/CLK rise]}]
+  set flag [expr {[mid_arrival $sync.stage1_reg/D {rise fall}] - ([mid_arrival $sync.stage1_reg/CLK $edge] - $shift)}]
+  expr {$frame - $flag}
+}
+
+# Nets on a clock pin's path from its own net up to the first net driven by anything but a tree buffer.
+proc tap_nets {iterm} {
+  set nets {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    lappend nets $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match *_pad_* [$inst getName]]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return $nets
+}
+
+# A buffer left driving nothing on the clock tree goes, with its net.
+proc drop_empty_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    odb::dbInst_destroy [$driver getInst]
+  }
+  odb::dbNet_destroy $net
+}
+
+proc place_tap {iterm suffix sync edge report} {
+  global block dbu clock_root_buffer
+  set original [$iterm getNet]
+  set name [[$iterm getInst] getName]
+  lassign [$iterm getAvgXY] found x y
+  estimate_parasitics -placement
+  set best_offset [lane_edge_offset $sync $edge]
+  set best ""
+  puts $report [format "%-40s present tap %-44s d %6.1f ps" $name [$original getName] $best_offset]
+  set count 0
+  foreach net [lrange [tap_nets $iterm] 1 end] {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_tap_${suffix}_$count]
+    set leaf [odb::dbNet_create $block clknet_tap_${suffix}_$count]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    $buffer setLocation [expr {$x - 2 * $dbu}] $y
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $leaf
+    estimate_parasitics -placement
+    set offset [lane_edge_offset $sync $edge]
+    puts $report [format "%-40s tap on %-49s d %6.1f ps" $name [$net getName] $offset]
+    $iterm disconnect
+    $iterm connect $original
+    if {abs($offset) < abs($best_offset) - 1.0} {
+      if {$best ne ""} {
+        odb::dbInst_destroy [lindex $best 0]
+        odb::dbNet_destroy [lindex $best 1]
+      }
+      set best [list $buffer $leaf]
+      set best_offset $offset
+    } else {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $leaf
+    }
+    incr count
+  }
+  if {$best ne ""} {
+    $iterm disconnect
+    $iterm connect [lindex $best 1]
+    drop_empty_leaf $original
+    puts $report [format "%-40s clocked by %s, d %6.1f ps" $name [[lindex $best 0] getName] $best_offset]
+  } else {
+    puts $report [format "%-40s stays on %s, d %6.1f ps" $name [$original getName] $best_offset]
+  }
+  estimate_parasitics -placement
+}
+
+set report [open $build_dir/reports/lane_edge_taps.txt w]
+place_tap [[$block findInst lane_edge_choice.frame_reg] findITerm CLK] frame lane_run_crossing rise $report
+place_tap [[$block findInst lane_run_falling_crossing.stage1_reg] findITerm CLK] falling lane_run_falling_crossing fall $report
+foreach {sync edge} {lane_run_crossing rise lane_run_falling_crossing fall} {
+  puts $report [format "%-40s d %6.1f ps" $sync [lane_edge_offset $sync $edge]]
+}
+close $report
+
 # SCAN CHAIN ORDER
 # The chains were stitched along placement stripes before the tree existed, so most neighbours sat on
 # different leaves, and the unshared part of their clock paths cost a hold buffer on most scan inputs.

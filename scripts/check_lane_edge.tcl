@@ -15,7 +15,12 @@
 # flops (design review, S1b). The design plan (Clocks) keeps the edge's margin while |d| stays within
 # 150 ps, which leaves at least 72.2 ps of the quarter period for the first stage's setup and hold
 # window and for wclk jitter. Each arrival is read late and early under the functional constraints with
-# their derates, and d is taken at its two extremes.
+# their derates, and d is taken at its two extremes, with one exception: the two first stages of each
+# comparison hang on one wclk tree, and their clock path up to its last common pin is one chain of
+# buffers and wires, which cannot be slow for one stage and fast for the other. That part is read at one
+# derate, late or early, whichever gives the wider d, as the removal of clock reconvergence pessimism
+# does in timing sign-off. The launching clocks, lclk and dclk, enter by ports of their own and keep
+# their extremes.
 #
 # Prints one "LANE EDGE" line for each synchronizer and a verdict line "LANE EDGE PASS CORNER" or
 # "LANE EDGE FAIL CORNER". An arrival that cannot be read is an error, and the caller then sees no
@@ -64,6 +69,36 @@ proc arrival {pin kind {edges {rise fall}}} {
   return [tcl::mathfunc::min {*}$values]
 }
 
+# Clock pins on the path from a register clock pin up to the first cell that is not a buffer, that
+# cell's output included, leaf end first.
+proc clock_path_pins {pin} {
+  set block [ord::get_db_block]
+  lassign [split $pin /] inst_name term
+  set iterm [[$block findInst $inst_name] findITerm $term]
+  set pins {}
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    lappend pins [$inst getName]/[[$driver getMTerm] getName]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    set iterm [$inst findITerm A]
+  }
+  return $pins
+}
+
+proc common_pin {a b} {
+  set others [clock_path_pins $b]
+  foreach pin [clock_path_pins $a] {
+    if {$pin in $others} {
+      return $pin
+    }
+  }
+  error "lane edge: $a and $b share no clock pin"
+}
+
 # The frame's transitions lie 0.75 lclk periods after a common edge; its launch edge is a dclk falling
 # edge, whose time the arrival includes.
 set frame_offset [expr {0.75 * $lclk_period}]
@@ -82,6 +117,15 @@ foreach {name edge shift} [list lane_run_crossing rise 0.0 lane_run_falling_cros
   set clock_early [expr {[arrival $name.stage1_reg/CLK min $edge] - $shift}]
   set high [expr {($frame_late - $frame_clock_early) - ($flag_early - $clock_late)}]
   set low [expr {($frame_early - $frame_clock_late) - ($flag_late - $clock_early)}]
+  # The common part of the two wclk paths at one derate: its edge for this synchronizer against the
+  # rising edge of the frame's stage, both late or both early.
+  set common [common_pin lane_edge_choice.frame_crossing.stage1_reg/CLK $name.stage1_reg/CLK]
+  set common_late [expr {[arrival $common max $edge] - $shift - [arrival $common max rise]}]
+  set common_early [expr {[arrival $common min $edge] - $shift - [arrival $common min rise]}]
+  set high_credit [expr {[arrival $common max $edge] - $shift - [arrival $common min rise] - max($common_late, $common_early)}]
+  set low_credit [expr {min($common_late, $common_early) - ([arrival $common min $edge] - $shift - [arrival $common max rise])}]
+  set high [expr {$high - $high_credit}]
+  set low [expr {$low + $low_credit}]
   set worst [expr {max(abs($high), abs($low))}]
   set margin [expr {$quarter - $worst}]
   if {$worst <= $bound} {
@@ -90,8 +134,8 @@ foreach {name edge shift} [list lane_run_crossing rise 0.0 lane_run_falling_cros
     set verdict over
     set pass 0
   }
-  puts [format "LANE EDGE %s %s: flag %.1f to %.1f ps, wclk %.1f to %.1f ps, d from %.1f to %.1f ps, |d| at most %.1f ps against %.1f (%s), edge margin %.1f ps of %.1f" \
-    $corner $name $flag_early $flag_late $clock_early $clock_late $low $high $worst $bound $verdict $margin $quarter]
+  puts [format "LANE EDGE %s %s: flag %.1f to %.1f ps, wclk %.1f to %.1f ps, common wclk pin %s (%.1f and %.1f ps of pessimism removed), d from %.1f to %.1f ps, |d| at most %.1f ps against %.1f (%s), edge margin %.1f ps of %.1f" \
+    $corner $name $flag_early $flag_late $clock_early $clock_late [string map {\\ ""} $common] $low_credit $high_credit $low $high $worst $bound $verdict $margin $quarter]
 }
 if {$pass} {
   puts "LANE EDGE PASS $corner"
