@@ -346,3 +346,23 @@ Each row is one run that decided something. Figures are from the run's own repor
      - 0 after the ECO stage's apply route (174, 8, 4, 0); routing, DRC (68 of 338 windows) and LVS pass
      - 9,309 um2, 54,128 cells, 2.01% hold-fix
      - ``024-whole-run.rst``
+   * - 026
+     - 46557e4, ``make signoff`` from an empty build folder
+     - whole sign-off run, SIGNOFF FAIL: electrical (slew at 30 to 37 scan-enable pins, 0.354 ns at SS, 0.377 at FF); project checks 11 of 13 (lane edge margin; sign-off)
+     - +2.7
+     - 0
+     - +3.9
+     - 0
+     - 0 after the ECO stage's apply route (252, 0); routing, DRC (68 of 338 windows) and LVS pass
+     - 9,314 um2
+     - ``026-whole-run.rst``
+   * - 027
+     - de49387, ``make signoff`` from an empty build folder
+     - whole sign-off run, SIGNOFF FAIL: electrical (slew at 7 scan-enable pins at TT, 32 at FF, 0.337 ns); project checks 11 of 13 (views by 0.27 ps at one lane pin; sign-off); lane edge margin passes at every corner
+     - +6.1
+     - 0
+     - +6.1 (functional and shift, FF)
+     - 0
+     - 0 after the ECO stage's cleaning session (apply route stalled at 63); routing, DRC (68 of 338 windows) and LVS pass
+     - 9,322 um2, 54,044 cells, 1.91% hold-fix
+     - ``027-whole-run.rst``
