@@ -162,6 +162,7 @@ Every repair judges setup at SS and hold at SS, TT and FF, in functional and shi
 - On the final global routes the design repair runs again with a fifth of the slew limit in hand, with ``scan_en`` and ``test_mode`` freed from their case analysis as before the trees, since the resizer leaves nets under case analysis alone (run 022 read up to 51 SE pins over the limit, at 0.364 ns at SS). Hold is then repaired again, to 10 ps. We measured the margin on run 019: of the endpoints within 15 ps of the target on global routes, 99% read at most 10.3 ps (functional) or 10.4 ps (shift) less once extracted after detailed routing. With 10 ps about 20 to 30 endpoints a mode are left under 0 ps, against 30 and 48 with run 019's 5 ps.
 - A shift session cannot see functional setup. Each functional session therefore writes its endpoints within 40 ps of a setup failure at SS, and the shift session after it keeps their nets out of hold repair. Their shift-mode hold is mended by the ECO stage only where functional setup stays above 10 ps. The ECO stage's functional session writes every endpoint within 150 ps of a setup failure, more than the slowest delay cell, and its shift session takes a cell's cost as the late arrival that it adds at the pin (run 023 took it as twice the hold gained, 24 ps for a cell that cost 40 ps, and functional setup ended at -5.6 ps). Run 017's worst setup path (+3.1 ps) carried a 154 ps hold buffer that shift mode had asked for at FF for 3 to 5 ps of hold (run 019).
 - The ECO stage judges the routed block on its extraction and aims at 6 ps of hold, 6 ps of setup and 90% of the slew limit, which leaves room for the new routes of the nets that it changes and of the tree pads (run 023: a shift-mode port path that it had left at 3 ps or more read -2.6 ps at sign-off).
+- A slew miss on a net with one load gets buffers along the straight course to it, and one on a net of several loads a larger driver. Where the driver is a buffer of the largest size already, the farther half of its loads, by distance from it, takes a second buffer of the same cell at their centre, fed from the net. Runs 026 and 027 failed sign-off on the scan-enable pins of a net of 91 loads within 13 by 7 um behind a ``BUFx24`` of the design repair (up to 0.377 ns against 0.32 ns), which the stage had seen and could not mend.
 
 Power grid and IR drop
 ----------------------

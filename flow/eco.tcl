@@ -16,6 +16,7 @@ source [file dirname [info script]]/route_retry.tcl
 #   delay PIN MASTER NAME       a delay cell in front of an endpoint pin or output port
 #   split PIN MASTER X Y NAME   a buffer at X Y (um) in front of one load pin or output port
 #   size INST MASTER            a driver of another drive strength
+#   group MASTER X Y NAME PIN.. a buffer at X Y (um), fed from the loads' net, in front of those loads
 set phase $::env(PHASE)
 set edit_file $build_dir/eco_edits.txt
 read_db $build_dir/[expr {$phase eq "clean" ? "13_eco.odb" : "12_route.odb"}]
@@ -125,6 +126,27 @@ proc apply_edit {edit} {
         set output [odb::dbNet_create $block ${name}_net]
         set iterm [db_iterm $pin]
         set net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $output
+      place_new $inst [expr {$x * $dbu}] [expr {$y * $dbu}]
+      lappend ::touched [$net getName] [$output getName]
+      return $inst
+    }
+    group {
+      set pins [lassign $edit kind master x y name]
+      set inst [odb::dbInst_create $block [find_master $master] $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      set net ""
+      foreach pin $pins {
+        set iterm [db_iterm $pin]
+        if {$net eq ""} {
+          set net [$iterm getNet]
+        } elseif {[$iterm getNet] ne $net} {
+          error "eco: $pin is not on [$net getName]"
+        }
         $iterm disconnect
         $iterm connect $output
       }
@@ -706,6 +728,8 @@ set slew_buffer BUFx4_ASAP7_75t_L
 set buffer_reach 120.0
 set splits 0
 set sizes 0
+set groups 0
+set group_min_loads 8
 # A net that an edit has changed keeps the parasitics of its old route until it is routed again, so
 # it is not judged again in this session.
 set seen [lsort -unique $touched]
@@ -788,6 +812,36 @@ foreach pin [slew_violators] {
     lappend seen [$net getName]
     set inst [$driver getInst]
     set larger [next_size [$inst getMaster]]
+    if {$larger eq "" && [llength $loads] >= $group_min_loads && [string match BUF* [[$inst getMaster] getName]]} {
+      # A buffer of the largest size: the farther half of its loads, by distance from it, takes a buffer
+      # of the same cell at their centre, fed from the net. On run 026 and run 027 a BUFx24 of the
+      # design repair drove 91 scan-enable pins of lane 0's FIFO inside 13 by 7 um, and its far pins
+      # read up to 354 ps of slew at sign-off against 320, from the resistance of the routed tree.
+      lassign [$driver getAvgXY] found x0 y0
+      set ranked [lsort -real -decreasing -index 0 [lmap load $loads {
+        lassign [$load getAvgXY] found x y
+        list [expr {abs($x - $x0) + abs($y - $y0)}] $load
+      }]]
+      set far [lmap entry [lrange $ranked 0 [expr {[llength $loads] / 2 - 1}]] {lindex $entry 1}]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $far {
+        lassign [$load getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set name [new_name slew]
+      set edit [list group [[$inst getMaster] getName] [format %.3f [expr {$sum_x / [llength $far] / $dbu}]] \
+        [format %.3f [expr {$sum_y / [llength $far] / $dbu}]] $name \
+        {*}[lmap load $far {string cat [[$load getInst] getName] / [[$load getMTerm] getName]}]]
+      apply_edit $edit
+      lappend edits $edit
+      # The new net has no route yet and is judged after the route, like every net an edit changes.
+      lappend seen ${name}_net
+      incr groups
+      puts "eco $mode: [$inst getName] ([[$inst getMaster] getName]) keeps [expr {[llength $loads] - [llength $far]}] of its [llength $loads] loads, $name takes the rest"
+      continue
+    }
     if {$larger eq ""} {
       puts "eco $mode: no larger cell for [$inst getName] ([[$inst getMaster] getName]) at $pin"
       continue
@@ -799,7 +853,7 @@ foreach pin [slew_violators] {
   }
   # A driver whose net reaches an output port is mended at the port.
 }
-puts "eco $mode: $splits nets split and $sizes drivers resized for slew"
+puts "eco $mode: $splits nets split, $groups nets shared with a second driver and $sizes drivers resized for slew"
 
 set still_setup [failing max 0]
 set still_hold [failing min 0]
