@@ -366,3 +366,13 @@ Each row is one run that decided something. Figures are from the run's own repor
      - 0 after the ECO stage's cleaning session (apply route stalled at 63); routing, DRC (68 of 338 windows) and LVS pass
      - 9,322 um2, 54,044 cells, 1.91% hold-fix
      - ``027-whole-run.rst``
+   * - 028
+     - ECO stage of 749e841 on run 027's routed database
+     - ECO stage, GDS, views; ``signoff run --only electrical,slack,clocks,routing`` and ``--only frozen``, the view and lane edge checks
+     - +6.1
+     - 0
+     - +6.1
+     - 0
+     - 0 after the cleaning session (apply route stalled at 84, one DRT-1231 stop); routing passes
+     - 75 ECO edits, 4 scan-enable nets shared
+     - ``028-eco-trial.rst``

@@ -8,11 +8,16 @@ The final database of run 024, supply wires hidden: the eight SRAM columns of ea
 
 ## State
 
-**Signed off: run 024** (`runs/024-whole-run.rst`). That run is `make signoff` from an empty build folder on a fresh clone of commit c922602 at eight threads, 2 h 22 min including the project's checks. While its detailed route ran, the clone was moved to commit 3ed6756, whose only flow change is the ECO stage (`flow/eco.tcl`); make reached that stage afterwards, so the ECO stage and everything after it ran on 3ed6756 and every stage before it had the same inputs at both commits. `signoff run` gave `SIGNOFF PASS jtx_link: 28 passed` against the locked limits (static IR 2.5% per rail in the block, outline 32,900 to 33,100 um2, 89 `lclk` per group). The project's own checks did not all pass (see Open).
+**Last signed off: run 024** (`runs/024-whole-run.rst`), `make signoff` from an empty build folder on a fresh clone of commit c922602 at eight threads; while its detailed route ran the clone was moved to commit 3ed6756, whose only flow change is the ECO stage, so the ECO stage and everything after it ran on 3ed6756. `signoff run` gave `SIGNOFF PASS jtx_link: 28 passed` against the locked limits (static IR 2.5% per rail in the block, outline 32,900 to 33,100 um2, 89 `lclk` per group). The table of targets below gives its figures.
 
-It includes the fix of review case S1 (commit 69a74e9): the lane start takes the `wclk` edge farther from the start flag's transition, and the choice survives a reset of any domain that leaves `lclk`, `dclk` or `aclk` running. The bench run `latency_phase`, which failed on the frozen RTL (run 018), passes on the RTL and under gate-level simulation in sign-off. The flow does its pre-route work before routing and closes the routed block in one ECO stage that routes only the nets it changes (25 minutes in run 024).
+**The head is not signed off.** The two whole runs since, each from an empty build folder on a fresh clone of one commit and not moved, gave `SIGNOFF FAIL` on one check, electrical, and passed the other 27:
 
-The current head adds one untried flow change after 3ed6756: the synthesis buffers alone on ports take the port buffers' `BUFx4` in detailed placement (commit bf49547), for the view check. No whole run has used it.
+- Run 026 (`runs/026-whole-run.rst`, commit 46557e4): 30 scan-enable pins of lane 0's FIFO over the 0.32 ns slew limit (0.354 ns at SS, 0.377 at FF). Setup +2.7 ps, hold +3.9 ps. The view check passed at every corner; the lane edge margin check failed at SS and TT.
+- Run 027 (`runs/027-whole-run.rst`, commit de49387, the current flow and RTL): the same net's pins at TT (7 over, 0.3208 ns) and FF (32 over, 0.337 ns); SS passed. Setup +6.1 ps, hold +6.1 ps, clocks, IR (2.27%), crossings, gate-level simulation, DRC, LVS and the rest pass. The lane edge margin check passed at every corner (|d| at most 93.2 ps at SS against 150); the view check failed by 0.27 ps at one lane pin.
+
+The slew misses sit on one net of 91 scan-enable loads behind a `BUFx24` of the design repair, which the ECO stage could not mend because it mended a net of several loads only with a larger driver. Commit 749e841 gives the ECO stage a second driver for the farther half of such a net's loads. Its trial on run 027's routed database, run 028 (`runs/028-eco-trial.rst`), passed electrical (worst slew 0.298 ns), slack (+6.1 ps setup, +6.1 ps hold), clocks, routing and frozen; no whole run has used it, and release 1.0 is not made.
+
+It includes the fix of review case S1 (commit 69a74e9): the lane start takes the `wclk` edge farther from the start flag's transition, and the choice survives a reset of any domain that leaves `lclk`, `dclk` or `aclk` running. The bench run `latency_phase`, which failed on the frozen RTL (run 018), passes on the RTL and under gate-level simulation in sign-off. The flow does its pre-route work before routing and closes the routed block in one ECO stage that routes only the nets it changes.
 
 ## Targets
 
@@ -41,10 +46,10 @@ The worst paths of run 024 are in `runs/024-worst-paths.txt`.
 
 ## Open
 
-- Two of the project's own checks failed in run 024, each in `signoff/pending` with figure and cause:
-  - the lane edge margin check: at SS the detector's threshold lies up to 204.8 ps from the lane start flag's transition against the design's 150 ps, leaving 17.4 ps of the quarter period at the falling-edge synchronizer (50.2 ps at the rising one); TT and FF pass. The `dclk` falling edge reaches the frame flop about 48 ps after `lclk` reaches the flag's flop, the falling `wclk` edge reaches its synchronizer about 30 ps after the rising one, and the check's early-and-late extremes on two flops of one leaf add about 50 ps. The lane start's determinism at SS therefore rests on a margin that the check does not accept;
-  - the view check: `obs_out` and `lane_data` clock-to-output read up to 4.5 ps early in the SS model (3.1 ps at TT), against 3 ps, behind `BUFx2` buffers from synthesis. Commit bf49547 gives them `BUFx4`; no whole run has used it.
-- Release 1.0 is not made: `signoff help` gives `--release` as the release bars with nothing open, and the two rows above are open; `--release` was not run. Run 024's clone was also moved to 3ed6756 before its ECO stage, so no single commit has had a whole run from a clean checkout.
+- Sign-off of the head: runs 026 and 027 fail electrical on scan-enable slew (above); `signoff/pending` lists it with figures and cause. The ECO stage's mend (run 028) has not had a whole run.
+- The view check: in run 027 `lane_data[13]` reads 3.27 ps early in the SS model against the 3 ps tolerance, behind a `BUFx4` 6.5 um from its pin over 1.56 fF of output net; run 026 passed at every corner. In `signoff/pending`.
+- Release 1.0 is not made: no whole run of one commit has passed both `signoff run` and the project's checks, and `--release` was not run.
+- The lane edge margin check reads the `wclk` path shared by the two compared first stages at one derate (as clock reconvergence pessimism removal does); read at the extremes, as before commit de49387, run 027's |d| at SS would be 125.0 and 133.0 ps, still within 150.
 - The shift constraints give no hold check at the D pins of the lane start synchronizers' first stages and of the lane FIFO read registers from their entries. Their proof is that chain flops store their scan input while `scan_en` is high; the gate-level shift test compares every chain's output with its input, which a chain flop that stored D would break. A capture cycle can race there, and the integration notes ask the test program to mask those flops.
 - The ECO stage's detailed route stopped once with DRT-1231 on a scan-enable pin beside a new cell in run 019's trial and in run 022, and routed again (about 20 minutes each time); runs 023 and 024 had no such stop.
 - A reset of `lclk`, `dclk` and `aclk` together decides the lane edge again, and at a `wclk` phase on the detector's threshold the latency can then move by one cycle unless software restores the edge through `CONTROL.lane_edge`.
@@ -55,7 +60,7 @@ The worst paths of run 024 are in `runs/024-worst-paths.txt`.
 - No flat timing of two copies has run, since there is no top (integration notes, flat timing).
 - `STATUS.overflow` cannot be reached at six lanes and is tested at four lanes only, and mutant 107 survives because the value it changes is never read (run 003).
 - The synthesis repeats only because the script sorts the design twice, and the step that reorders it was not found (runs 015c and 016).
-- The ECO stage's detailed route still walks the whole block in its first passes; on run 019's database it ended at 18 violations, which the cleaning session cleared (run 019).
+- The ECO stage's detailed route still walks the whole block in its first passes; on run 019's database it ended at 18 violations, and in run 027 it stayed at 63 for 16 minutes of passes, which the cleaning session cleared each time (run 027's ECO stage took 58 minutes).
 
 ## Building
 
