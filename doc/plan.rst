@@ -156,7 +156,7 @@ The outline is a rectangle twice as wide as tall at 50% utilization (standard ce
 Timing repair and margins
 -------------------------
 
-Every repair judges setup at SS and hold at SS, TT and FF, in functional and shift mode, each mode in a session of its own. Port buffers and one tie cell per tied pin go in before placement, and the design repair before the trees breaks nets longer than 100 um. Every buffer that is alone on a port's net, the flow's and the ones that synthesis left, is set in front of its pin before that repair and takes the port buffers' cell (``BUFx4``), so that the wire that the views leave out stays short and costs little (run 022 read the lane outputs up to 10 ps early in the models while synthesis buffers stood away from their pins).
+Every repair judges setup at SS and hold at SS, TT and FF, in functional and shift mode, each mode in a session of its own. Port buffers and one tie cell per tied pin go in before placement, and the design repair before the trees breaks nets longer than 100 um. Every buffer that is alone on a port's net, the flow's and the ones that synthesis left, is set in front of its pin before that repair and takes the port buffers' cell (``BUFx4`` on inputs, ``BUFx8`` on outputs, whose lower drive resistance makes the output wire cost half as much), so that the wire that the views leave out stays short and costs little (run 022 read the lane outputs up to 10 ps early in the models while synthesis buffers stood away from their pins).
 
 - After the trees the block is routed globally, and setup and hold are repaired on those routes, with a hold target of 5 ps. Hold buffers must keep 10 ps of setup.
 - On the final global routes the design repair runs again with a fifth of the slew limit in hand, with ``scan_en`` and ``test_mode`` freed from their case analysis as before the trees, since the resizer leaves nets under case analysis alone (run 022 read up to 51 SE pins over the limit, at 0.364 ns at SS). Hold is then repaired again, to 10 ps. We measured the margin on run 019: of the endpoints within 15 ps of the target on global routes, 99% read at most 10.3 ps (functional) or 10.4 ps (shift) less once extracted after detailed routing. With 10 ps about 20 to 30 endpoints a mode are left under 0 ps, against 30 and 48 with run 019's 5 ps.

@@ -114,6 +114,11 @@ set east_units {framer g_lane obs_east}
 
 # PINS
 set port_buffer_cell BUFx4_ASAP7_75t_L
+# Outputs take a stronger buffer. The block's models leave out the wire between an output's cell and
+# its pin, which reads about 2.1 ps early per fF behind BUFx4 at SS: run 027's view check read
+# lane_data[13] 3.27 ps early over 1.56 fF, against the 3 ps tolerance. BUFx8 has about half BUFx4's
+# drive resistance.
+set output_port_buffer_cell BUFx8_ASAP7_75t_L
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set obs_pin_layer M6

@@ -19,6 +19,7 @@ set moved 0
 set synthesis_buffers 0
 set resized 0
 set port_buffer [[ord::get_db] findMaster $port_buffer_cell]
+set output_port_buffer [[ord::get_db] findMaster $output_port_buffer_cell]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] != 1} continue
@@ -33,11 +34,12 @@ foreach bterm [$block getBTerms] {
   incr moved
   if {![string match port_buffer_* [$inst getName]]} {
     incr synthesis_buffers
-    # A synthesis buffer takes the port buffers' cell. The models leave out the wire between an
-    # output's cell and its pin, and run 023's view check read obs_out and lane_data up to 4.0 ps early
-    # behind BUFx2 buffers over nets of up to 1.36 fF, where 3 ps are allowed.
-    if {[[$inst getMaster] getName] ne $port_buffer_cell} {
-      $inst swapMaster $port_buffer
+    # A synthesis buffer takes the port buffers' cell, the outputs' on an output. The models leave out
+    # the wire between an output's cell and its pin, and run 023's view check read obs_out and lane_data
+    # up to 4.0 ps early behind BUFx2 buffers over nets of up to 1.36 fF, where 3 ps are allowed.
+    set master [expr {[$bterm getIoType] eq "INPUT" ? $port_buffer : $output_port_buffer}]
+    if {[[$inst getMaster] getName] ne [$master getName]} {
+      $inst swapMaster $master
       incr resized
     }
   }
@@ -51,7 +53,7 @@ foreach inst [$block getInsts] {
 if {$moved - $synthesis_buffers != $added} {
   error "detail place: [expr {$moved - $synthesis_buffers}] of $added port buffers are alone on a port's net"
 }
-puts "detail place: $moved port buffers set in front of their pins ($synthesis_buffers from synthesis, $resized of them resized to $port_buffer_cell)"
+puts "detail place: $moved port buffers set in front of their pins ($synthesis_buffers from synthesis, $resized of them resized to $port_buffer_cell or, on outputs, $output_port_buffer_cell)"
 
 # ELECTRICAL REPAIR
 # The resizer leaves nets under case analysis alone, so scan_en and test_mode are freed while the slew

@@ -17,6 +17,7 @@ check_supply_pins
 # chains are stitched.
 set block [ord::get_db_block]
 set port_buffer [[ord::get_db] findMaster $port_buffer_cell]
+set output_port_buffer [[ord::get_db] findMaster $output_port_buffer_cell]
 set buffered 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -39,7 +40,8 @@ foreach bterm [$block getBTerms] {
         && [string match BUF* [[[[lindex $drivers 0] getInst] getMaster] getName]]} continue
   }
   set name port_buffer_$buffered
-  set inst [odb::dbInst_create $block $port_buffer $name]
+  set master [expr {[$bterm getIoType] eq "INPUT" ? $port_buffer : $output_port_buffer}]
+  set inst [odb::dbInst_create $block $master $name]
   set inner [odb::dbNet_create $block ${name}_net]
   if {[$bterm getIoType] eq "INPUT"} {
     foreach iterm $inputs {
