@@ -150,10 +150,24 @@ proc apply_edit {edit} {
         $iterm disconnect
         $iterm connect $output
       }
-      [$inst findITerm A] connect $net
+      # A buffer is fed from the net; an inverter from the net that feeds the net's own inverter, so
+      # that the loads keep their polarity.
+      set source $net
+      if {[string match *INV* $master]} {
+        set source ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set source [[[$other getInst] findITerm A] getNet]
+          }
+        }
+        if {$source eq "" || $source eq "NULL"} {
+          error "eco: no inverter input behind [$net getName] for $name"
+        }
+      }
+      [$inst findITerm A] connect $source
       [$inst findITerm Y] connect $output
       place_new $inst [expr {$x * $dbu}] [expr {$y * $dbu}]
-      lappend ::touched [$net getName] [$output getName]
+      lappend ::touched [$net getName] [$source getName] [$output getName]
       return $inst
     }
     size {
@@ -812,11 +826,15 @@ foreach pin [slew_violators] {
     lappend seen [$net getName]
     set inst [$driver getInst]
     set larger [next_size [$inst getMaster]]
-    if {$larger eq "" && [llength $loads] >= $group_min_loads && [string match BUF* [[$inst getMaster] getName]]} {
-      # A buffer of the largest size: the farther half of its loads, by distance from it, takes a buffer
-      # of the same cell at their centre, fed from the net. On run 026 and run 027 a BUFx24 of the
-      # design repair drove 91 scan-enable pins of lane 0's FIFO inside 13 by 7 um, and its far pins
-      # read up to 354 ps of slew at sign-off against 320, from the resistance of the routed tree.
+    set cell [[$inst getMaster] getName]
+    if {[llength $loads] >= $group_min_loads && [regexp {^(BUF|INV|CKINV)} $cell]} {
+      # A net of many loads behind a buffer or an inverter: the farther half of its loads, by distance
+      # from the driver, takes a second cell of the driver's kind at their centre, fed from the net (a
+      # buffer) or from the driver's input (an inverter). A larger driver does not mend the resistance of
+      # the routed tree: on run 026 and run 027 a BUFx24 of the design repair drove 91 scan-enable pins
+      # of lane 0's FIFO inside 13 by 7 um, and its far pins read up to 354 ps of slew at sign-off
+      # against 320; on run 030 the stage resized the CKINVDCx16 before 92 read-select pins of lane 2's
+      # FIFO to CKINVDCx20, and its far pins read 342 ps after the route against 326 before.
       lassign [$driver getAvgXY] found x0 y0
       set ranked [lsort -real -decreasing -index 0 [lmap load $loads {
         lassign [$load getAvgXY] found x y
@@ -836,8 +854,9 @@ foreach pin [slew_violators] {
         {*}[lmap load $far {string cat [[$load getInst] getName] / [[$load getMTerm] getName]}]]
       apply_edit $edit
       lappend edits $edit
-      # The new net has no route yet and is judged after the route, like every net an edit changes.
-      lappend seen ${name}_net
+      # The new net has no route yet and is judged after the route, like every net an edit changes, and
+      # so is an inverter's input net, which has one more load.
+      set seen [lsort -unique [concat $seen $::touched]]
       incr groups
       puts "eco $mode: [$inst getName] ([[$inst getMaster] getName]) keeps [expr {[llength $loads] - [llength $far]}] of its [llength $loads] loads, $name takes the rest"
       continue
