@@ -422,6 +422,35 @@ close $report
 # The frame's tap moves both offsets, so it is set first against the rising synchronizer, and the
 # falling synchronizer's tap then against the falling one. Both flops only launch or capture a
 # crossing into a synchronizer's first stage, which has a bound on its data delay and no hold check.
+# A tap is taken only where the flop's clock stays inside the domain's skew target, less a margin,
+# from the latest other register of its domain: on run 030 the frame's tap on the root net of dclk
+# (d 12.0 ps, against 39.7 one level lower) clocked it at 280.0 ps at this stage and 274.6 ps at SS on
+# the extracted routes, and dclk's skew read 82.5 ps against the 80 ps target. The margin covers the
+# change of the flop's lead from this stage's placement estimate to the extracted routes.
+set lane_edge_skew_margin 15.0
+proc clock_arrival {pin} {
+  set early [get_property [get_pins $pin] arrival_min_rise]
+  set late [get_property [get_pins $pin] arrival_max_rise]
+  if {$early eq "" || $late eq "" || abs($early) > 1e6 || abs($late) > 1e6} {
+    error "lane edge: no clock arrival at $pin"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# The earliest and latest clock arrival of the domain's registers other than one.
+proc domain_span {clock skip} {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $cell] || [string match fakeram* $cell] || [get_full_name $pin] eq $skip} continue
+    lappend arrivals [clock_arrival [get_full_name $pin]]
+  }
+  if {![llength $arrivals]} {
+    error "lane edge: $clock reaches no other register"
+  }
+  list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+}
+
 proc mid_arrival {pin edges} {
   set late {}
   set early {}
@@ -473,15 +502,21 @@ proc drop_empty_leaf {net} {
   odb::dbNet_destroy $net
 }
 
-proc place_tap {iterm suffix sync edge report} {
+proc place_tap {iterm clock suffix sync edge report} {
   global block dbu clock_root_buffer
   set original [$iterm getNet]
   set name [[$iterm getInst] getName]
+  set pin $name/[[$iterm getMTerm] getName]
   lassign [$iterm getAvgXY] found x y
   estimate_parasitics -placement
   set best_offset [lane_edge_offset $sync $edge]
   set best ""
-  puts $report [format "%-40s present tap %-44s d %6.1f ps" $name [$original getName] $best_offset]
+  lassign [domain_span $clock $pin] earliest latest
+  set floor [expr {$latest - ($::clock_skew_max - $::lane_edge_skew_margin)}]
+  puts $report [format "%-40s %s registers other than this one %6.1f to %6.1f ps, taps from %6.1f ps" \
+    $name $clock $earliest $latest $floor]
+  puts $report [format "%-40s present tap %-44s d %6.1f ps, clock %6.1f ps" $name [$original getName] $best_offset \
+    [clock_arrival $pin]]
   set count 0
   foreach net [lrange [tap_nets $iterm] 1 end] {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_tap_${suffix}_$count]
@@ -495,10 +530,13 @@ proc place_tap {iterm suffix sync edge report} {
     $iterm connect $leaf
     estimate_parasitics -placement
     set offset [lane_edge_offset $sync $edge]
-    puts $report [format "%-40s tap on %-49s d %6.1f ps" $name [$net getName] $offset]
+    set arrival [clock_arrival $pin]
+    set early [expr {$arrival < $floor}]
+    puts $report [format "%-40s tap on %-49s d %6.1f ps, clock %6.1f ps%s" $name [$net getName] $offset $arrival \
+      [expr {$early ? ", outside the skew target" : ""}]]
     $iterm disconnect
     $iterm connect $original
-    if {abs($offset) < abs($best_offset) - 1.0} {
+    if {!$early && abs($offset) < abs($best_offset) - 1.0} {
       if {$best ne ""} {
         odb::dbInst_destroy [lindex $best 0]
         odb::dbNet_destroy [lindex $best 1]
@@ -523,8 +561,8 @@ proc place_tap {iterm suffix sync edge report} {
 }
 
 set report [open $build_dir/reports/lane_edge_taps.txt w]
-place_tap [[$block findInst lane_edge_choice.frame_reg] findITerm CLK] frame lane_run_crossing rise $report
-place_tap [[$block findInst lane_run_falling_crossing.stage1_reg] findITerm CLK] falling lane_run_falling_crossing fall $report
+place_tap [[$block findInst lane_edge_choice.frame_reg] findITerm CLK] dclk frame lane_run_crossing rise $report
+place_tap [[$block findInst lane_run_falling_crossing.stage1_reg] findITerm CLK] wclk falling lane_run_falling_crossing fall $report
 foreach {sync edge} {lane_run_crossing rise lane_run_falling_crossing fall} {
   puts $report [format "%-40s d %6.1f ps" $sync [lane_edge_offset $sync $edge]]
 }
