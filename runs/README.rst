@@ -376,3 +376,43 @@ Each row is one run that decided something. Figures are from the run's own repor
      - 0 after the cleaning session (apply route stalled at 84, one DRT-1231 stop); routing passes
      - 75 ECO edits, 4 scan-enable nets shared
      - ``028-eco-trial.rst``
+   * - 029
+     - 50f5832, ``make signoff`` from an empty build folder
+     - whole sign-off run, SIGNOFF FAIL on the pending slew row alone (every electrical item passes); project checks 11 of 13 (views by 0.27 ps; sign-off); ``--release`` on its build at ddba610 passes
+     - +6.1
+     - 0
+     - +6.1 (functional and shift, FF)
+     - 0
+     - 0 after the ECO stage's cleaning session (apply route stalled at 90, one DRT-1231 stop); routing, DRC and LVS pass
+     - 9,324 um2, 54,048 cells, 1.91% hold-fix
+     - ``029-whole-run.rst``
+   * - 030
+     - c236a3e, ``make signoff`` from an empty build folder
+     - whole sign-off run, SIGNOFF FAIL: slack (-0.11 ps, frame reference path), electrical (0.342 ns at SS on a 92-load inverter net); project checks 11 of 13 (clocks: dclk skew 82.5 ps; sign-off); the view check passes
+     - -0.11
+     - -0.11
+     - +0.3 (shift, SS)
+     - 0
+     - 0 after the ECO stage's apply route (419, 18, 5, 0); routing, DRC and LVS pass
+     - 9,394 um2, 54,130 cells
+     - ``030-whole-run.rst``
+   * - 031
+     - ECO stage of d2a8697 on run 030's routed database
+     - ECO stage, GDS, views; ``signoff run --only electrical,slack,clocks,routing,frozen``
+     - -0.12
+     - -0.12
+     - +0.7 (shift, SS)
+     - 0
+     - 0 after the apply route (403, 49, 5, 0); routing passes
+     - 68 ECO edits, 4 nets shared
+     - ``031-eco-trial.rst``
+   * - 033
+     - 7d9d9b8 on run 030's ``7_dpl.odb``; a placement change on its ``6_stitch.odb``
+     - detailed placement and clock stage
+     -
+     -
+     -
+     -
+     - not routed
+     - lane start taps at d 39.7 and -5.0 ps (kept); 130.8 and 86.1 ps with the flop moved (not kept)
+     - ``033-clock-stage-trials.rst``
