@@ -32,3 +32,8 @@ Results
    PASS  frozen       7 of 7 items passed
 
 The slew miss of run 030 is mended. The frame reference path keeps run 030's miss, since the stage mends setup only by flavour swaps and the path is SLVT already.
+
+A second trial, not kept
+------------------------
+
+A setup step that gives the logic cells of a path still under zero the next size, one at a time, where the endpoint gains and hold holds, was tried in the same clone on the same routed database (judging session only, 13:59 to 14:02 UTC). It resized nothing: ``eco func: 0 cells resized for setup``. The path has two logic cells, a ``BUFx10`` before 28.6 fF of wire and an ``INVx3`` at the synchronizer, and neither next size gained at the endpoint on the extracted routes. The change was dropped and the stage was stopped before its apply session.
