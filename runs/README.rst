@@ -416,3 +416,13 @@ Each row is one run that decided something. Figures are from the run's own repor
      - not routed
      - lane start taps at d 39.7 and -5.0 ps (kept); 130.8 and 86.1 ps with the flop moved (not kept)
      - ``033-clock-stage-trials.rst``
+   * - 032
+     - ddba610 (release 1.0), ``make signoff`` from an empty build folder, then ``signoff run --release``
+     - whole sign-off run, SIGNOFF PASS (28 passed); ``--release`` SIGNOFF PASS (30 passed, lock compared); project checks 12 of 13 (views by 0.27 ps at one lane pin)
+     - +6.1
+     - 0
+     - +6.1 (functional and shift, FF)
+     - 0
+     - 0 after the ECO stage's cleaning session (apply route stalled at 90, one DRT-1231 stop); routing, DRC (68 of 338 windows) and LVS pass
+     - 9,324 um2, 54,048 cells, 1.91% hold-fix
+     - ``032-release.rst``
