@@ -58,8 +58,9 @@ set_input_delay {*}$outside -min 60 $resets
 # chains shift. The gate-level shift test (make check-scan) shifts random patterns through every chain
 # and compares each scan_out with its scan_in the chain's length earlier: a chain flop that stored D
 # would break that comparison. Their D paths come from lclk and dclk registers, whose trees reach sclk
-# about 180 ps before the wclk tree does (run 022), and hold buffers put in for that skew stay in the
-# functional mode, where these paths are bounded at 150 ps (run 022: two 114 ps buffers, 93 ps over).
+# 86 to 113 ps before the wclk tree does (run 034, extracted), and hold buffers put in for that skew stay
+# in the functional mode, where these paths are bounded at 150 ps (run 022: two 114 ps buffers, 93 ps
+# over). A balanced sclk distribution moved the misses to the ports and the sample buffer (run 036).
 # So these two D pins get no hold check in this mode; their setup check stays. A capture cycle on
 # sclk can race here, and the integration notes ask the test program to mask both flops in capture.
 set lane_start_d [get_pins {lane_run_crossing.stage1_reg/D lane_edge_choice.frame_crossing.stage1_reg/D}]
@@ -69,7 +70,7 @@ set_false_path -hold -to $lane_start_d
 # The lane FIFO entries (lclk) into the wclk read registers: the crossing that the functional mode
 # bounds at one wclk period with no hold check. The read registers are chain flops as above, so their
 # D is not stored while the chains shift, and the same proof holds. Run 023 put three 110 ps hold
-# buffers on such D paths for the 180 ps of sclk skew between the two trees, and they lay on the
+# buffers on such D paths for the sclk skew between the two trees, and they lay on the
 # functional read path from the read pointer as well: its setup at SS came to -5.6 ps once the ECO
 # stage added a fourth cell there. The paths from the read pointer (wclk) keep their hold check.
 set lane_entries [get_cells {g_lane*.fifo.entry*_reg}]

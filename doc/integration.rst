@@ -295,7 +295,7 @@ Test
 
 A chain inverts where it holds an odd number of flops, because the ASAP7 scan flop has only an inverted output. The eight flops of the reset synchronizers are on no chain. The project's scan shift simulation shifted all 16 chains of run 032's final netlist. In run 032 chains 0 to 7 hold 1,011 flops each, chain 8 1,010, chains 9 to 12 318, chain 13 315, chain 14 747 and chain 15 285 (the clock stage's log; the flow also writes them to its scan chain report).
 
-Shift is the only test mode that the block times. Capture (``test_mode`` high, ``scan_en`` low) is not timed, and ``test_mode`` and ``scan_en`` are held constant in both modes, so neither is timed as a changing signal. ``scan_en`` reaches every scan flop and every clock gate's test enable, and its delay was not measured. In shift mode the D pins of ``lane_run_crossing.stage1_reg`` and ``lane_edge_choice.frame_crossing.stage1_reg`` have no hold check: both are chain flops that store their scan input while ``scan_en`` is high, and their D paths come from ``lclk`` and ``dclk`` registers whose trees reach ``sclk`` well before the ``wclk`` tree (about 180 ps at SS in run 022). A capture cycle on ``sclk`` can race at those two flops, so a test program that captures must mask both, as for any synchronizer's first stage.
+Shift is the only test mode that the block times. Capture (``test_mode`` high, ``scan_en`` low) is not timed, and ``test_mode`` and ``scan_en`` are held constant in both modes, so neither is timed as a changing signal. ``scan_en`` reaches every scan flop and every clock gate's test enable, and its delay was not measured. In shift mode the D pins of ``lane_run_crossing.stage1_reg`` and ``lane_edge_choice.frame_crossing.stage1_reg`` have no hold check: both are chain flops that store their scan input while ``scan_en`` is high, and their D paths come from ``lclk`` and ``dclk`` registers whose trees reach ``sclk`` well before the ``wclk`` tree (86 to 113 ps at SS in run 034). A balanced ``sclk`` distribution was tried and not kept, because it moved the hold misses to the ports and the sample buffer (run 036). A capture cycle on ``sclk`` can race at those two flops, so a test program that captures must mask both, as for any synchronizer's first stage.
 
 Flat timing through the ports
 -----------------------------
