@@ -23,7 +23,7 @@ if {$mode eq "shift"} {
   report_worst_slack -min
   global_route -start_incremental
   unset_dont_use [get_lib_cells $hold_delay_cells]
-  set guarded [guard_nets $reports/setup_guard_groute.txt]
+  set guarded [guard_nets $reports/setup_guard_groute.txt $hold_margin_routed $mode]
   repair_timing -hold -hold_margin $hold_margin_routed -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
   if {[llength $guarded]} {
     unset_dont_touch $guarded
@@ -102,7 +102,12 @@ if {$mode eq "shift"} {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   unset_dont_use [get_lib_cells $hold_delay_cells]
+  write_setup_guard $reports/setup_guard_groute.txt
+  set guarded [guard_nets $reports/setup_guard_groute.txt $hold_margin_routed $mode]
   repair_timing -hold -hold_margin $hold_margin_routed -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+  if {[llength $guarded]} {
+    unset_dont_touch $guarded
+  }
   set_dont_use [get_lib_cells $hold_delay_cells]
   global_route -start_incremental
   detailed_placement

@@ -41,22 +41,41 @@ proc extract_routed {spef} {
 }
 
 # SETUP GUARD
-# A shift session repairs hold without functional setup in view, and a hold buffer on a functional
-# path with little setup slack costs the slow corner its setup: on run 017 a 154 ps buffer that shift
-# mode asked for at FF sat on the worst functional setup path at SS (+3.1 ps). Each functional session
-# therefore writes its endpoints under the guard at SS, and the shift session after it keeps their nets
-# untouched, so that their hold is left to the ECO stage, which judges it against functional setup.
-set setup_guard 40.0
+# Hold repair buffers the first net of a failing path that it may, most often the launching register's
+# own, and a cell put there for the endpoints short of hold delays every endpoint behind the same gate.
+# On run 034 the global-route stage's functional session put HB4xp67 cells of about 140 ps at SS on the
+# launching nets of the sample buffer, for endpoints under the 10 ps target at FF, and the worst setup
+# path on its global routes (+5.1 ps) ran through one to an endpoint that read 26 ps of hold at FF
+# without it. A shift session cannot see that cost at all (run 017). Each functional session therefore
+# writes the pins, endpoints and cell inputs alike, whose setup slack at SS is under the guard, and each
+# hold repair keeps untouched the nets that feed such a pin while it is short of hold, so that the cell
+# goes on a later net, right before the endpoints that need it. A functional session leaves a cell
+# right before an endpoint to its own setup check; a shift session keeps that net as well, and the ECO
+# stage judges its hold against functional setup. The guard is the setup margin and the slowest delay
+# cell at SS (186 ps on run 034's repair database), rounded up.
+set setup_guard 200.0
 proc write_setup_guard {file} {
-  set out [open $file w]
+  set guarded {}
   foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 \
       -sort_by_slack -slack_max $::setup_guard] {
-    puts $out "[get_full_name [get_property $path endpoint]] [get_property $path slack]"
+    dict set guarded [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  foreach pin [get_pins -filter "direction == input" */*] {
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack >= $::setup_guard} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set guarded [get_full_name $pin] $slack
+    }
+  }
+  set out [open $file w]
+  dict for {name slack} $guarded {
+    puts $out [list $name $slack]
   }
   close $out
 }
 
-# Reads a guard file: a dict of endpoint and functional setup slack.
+# Reads a guard file: a dict of pin or port and functional setup slack.
 proc read_setup_guard {file} {
   if {![file exists $file]} {
     error "no setup guard $file from the functional session"
@@ -74,19 +93,34 @@ proc read_setup_guard {file} {
   return $guard
 }
 
-proc guard_nets {file} {
+proc guard_nets {file hold_margin mode} {
   set nets {}
-  dict for {pin slack} [read_setup_guard $file] {
-    set sta_pin [get_pins -quiet $pin]
-    if {$sta_pin eq ""} continue
-    set net [get_nets -quiet -of_objects $sta_pin]
+  set missing 0
+  dict for {name slack} [read_setup_guard $file] {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+      set endpoint [expr {[$master isSequential] || [$master isBlock]}]
+    } else {
+      set pin [get_ports -quiet $name]
+      set endpoint 1
+    }
+    if {$pin eq ""} {
+      incr missing
+      continue
+    }
+    if {$endpoint && $mode eq "func"} continue
+    set hold [get_property $pin slack_min]
+    if {![string is double -strict $hold] || $hold >= $hold_margin} continue
+    set net [get_nets -quiet -of_objects $pin]
     if {$net ne ""} {
       lappend nets $net
     }
   }
+  set nets [lsort -unique $nets]
   if {[llength $nets]} {
     set_dont_touch $nets
   }
-  puts "setup guard: [llength $nets] nets kept from hold repair"
+  puts "setup guard: [llength $nets] nets kept from hold repair, $missing guarded names not found"
   return $nets
 }

@@ -42,11 +42,10 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells $hold_delay_cells]
 if {$mode eq "func"} {
   write_setup_guard $reports/setup_guard_repair.txt
-} else {
-  set guarded [guard_nets $reports/setup_guard_repair.txt]
 }
+set guarded [guard_nets $reports/setup_guard_repair.txt $hold_margin $mode]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
-if {$mode eq "shift" && [llength $guarded]} {
+if {[llength $guarded]} {
   unset_dont_touch $guarded
 }
 set_dont_use [get_lib_cells $hold_delay_cells]
