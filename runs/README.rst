@@ -426,3 +426,43 @@ Each row is one run that decided something. Figures are from the run's own repor
      - 0 after the ECO stage's cleaning session (apply route stalled at 90, one DRT-1231 stop); routing, DRC (68 of 338 windows) and LVS pass
      - 9,324 um2, 54,048 cells, 1.91% hold-fix
      - ``032-release.rst``
+   * - 034
+     - 73e3800, ``make signoff`` from an empty build folder, stopped in the view sessions
+     - through the ECO stage and GDS; the ECO judge left the frame reference path at -1.0 ps
+     - -1.0 (ECO judge, extracted)
+     -
+     -
+     -
+     - 0 after the cleaning session (apply route stalled at 194, one DRT-1231 stop)
+     - 53 ECO edits
+     - ``034-head-baseline.rst``
+   * - 035
+     - c4da949 on run 034's ``6_stitch.odb``, four threads
+     - detailed placement to global route
+     - +56.1 and +47.1 on the two 150 ps paths (global route)
+     -
+     -
+     -
+     - not routed
+     - lane start cluster of 20 cells; d +15.6 and -1.5 ps
+     - ``035-lane-start-cluster.rst``
+   * - 036
+     - a balanced ``sclk`` distribution on run 034's ``8_cts.odb``, four threads
+     - clock stage to global route
+     - -23.0 (global route)
+     -
+     -
+     -
+     - not routed
+     - shift spread 34.8 ps (run 034: 124.5); 558 shift hold buffers at the repair stage (103); not kept
+     - ``036-sclk-distribution.rst``
+   * - 037
+     - 61f9235's setup guard on run 034's ``8_cts.odb``, four threads
+     - repair and global route stages
+     - +6.74 (global route, run 034: +5.13)
+     -
+     - +6.04 (functional, FF)
+     -
+     - not routed
+     - hold delay cells 1.91% of cell area (1.82%)
+     - ``037-hold-guard.rst``
