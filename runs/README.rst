@@ -466,3 +466,13 @@ Each row is one run that decided something. Figures are from the run's own repor
      - not routed
      - hold delay cells 1.91% of cell area (1.82%)
      - ``037-hold-guard.rst``
+   * - 038
+     - 8d6e61c, ``make signoff`` from an empty build folder, then ``signoff run --release``
+     - whole sign-off run, SIGNOFF FAIL: slack (-0.16 ps at SS, one sample buffer endpoint through two hold cells); every other check passes; project checks 12 of 13 (sign-off); the lane edge margin keeps 45.1 ps at SS
+     - -0.16
+     - -0.16
+     - +5.2 (shift, SS)
+     - 0
+     - 0 after the ECO stage's apply route (321, 23, 7, 0; one DRT-1231 stop); routing, DRC and LVS pass
+     - 9,413 um2, 54,306 cells, 2.05% hold-fix
+     - ``038-whole-run.rst``
