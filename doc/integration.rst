@@ -235,7 +235,7 @@ Insertion at SS, pin to register clock pins, from the clock check on run 032's f
    * - ``sclk``
      - south, M5
      - 100 MHz
-     - not measured
+     - 354.1 (``lclk`` registers), 350.2 (``dclk``), 377.1 (``aclk``), 463.2 ps (``wclk``), run 034
      -
      -
 

@@ -17,7 +17,7 @@ Sign-off
    figures: ... cell_area_um2=9323.9 wire_length_um=6.8252e+05 power_mw=160.7 setup_slack_ns=0.006137 hold_slack_ns=0.006085
    SIGNOFF FAIL jtx_link (not signed off): 27 passed; failed: electrical
 
-Every electrical item passed (slew, capacitance and fanout in both modes at SS, TT and FF). The one failure is the pending row for the scan-enable slew, which signoff asks to remove once nothing fails under it. Commit ddba610 (branch ``release-1.0``) removes the row and nothing else; run 032 is its whole run.
+Every electrical item passed (slew, capacitance and fanout in both modes at SS, TT and FF). The one failure is the pending row for the scan-enable slew, which signoff asks to remove once nothing fails under it. Commit ddba610 (release 1.0) removes the row and nothing else; run 032 is its whole run.
 
 ``signoff run signoff/jtx_link.toml --release`` on this build folder with the clone checked out at ddba610, as a trial of what the release adds (13:33 to 13:48 UTC, output of its own): ``SIGNOFF PASS jtx_link: 29 passed``, the record check comparing the figures with ``runs/signoff.csv`` (19 of 19). Lock was not applicable there, since the clone has no locked limits beside it.
 

@@ -1,7 +1,7 @@
 Run 032: release 1.0, ``make signoff`` whole at ddba610 and ``signoff run --release``
 =====================================================================================
 
-Run 032 is ``SIGNOFF_RECORD=1 make signoff`` from an empty build folder on a fresh clone of commit ddba610 (branch ``release-1.0``, tag ``v1.0``), at eight threads, started at 13:25 UTC and not moved. For its first half it shared the machine with the trials of runs 031 and 033 and with CI.
+Run 032 is ``SIGNOFF_RECORD=1 make signoff`` from an empty build folder on a fresh clone of commit ddba610 (release 1.0), at eight threads, started at 13:25 UTC and not moved. For its first half it shared the machine with the trials of runs 031 and 033 and with CI.
 
 Commit ddba610 is 50f5832 with the pending scan-enable slew row removed, so every stage had run 029's inputs. The databases equal run 029's: the same detailed route (20,742, 3,390, 2,475, 64, 5, 3, 0 violations by iteration, written at 14:35), the same 75 ECO edits, and the same sign-off figures.
 
