@@ -80,4 +80,4 @@ ECO stage
 
 29.5 minutes (run 034: 43). ``eco apply: 50 edits, 40 cells placed, 77 nets routed again``. The apply route stopped once with DRT-1231 at ``pingpong.g_half[0].g_row[3].held[91]_reg/SE`` (``net10420``, touched by no edit) and started again; a probe of the apply placement found no new or resized cell within 3 um of that flop, as in run 034. The second attempt went 321, 23, 7, 0, and the cleaning session had nothing to route.
 
-``signoff run --release`` on this build, from a checkout of 8d6e61c, is recorded in the runs table; it cannot pass while setup fails, since nothing may be open at a release.
+``signoff run signoff/jtx_link.toml --release`` on this build, from a checkout of 8d6e61c beside the locked limits, gave ``SIGNOFF FAIL jtx_link (not signed off): 29 passed; failed: slack`` (44 of 45 slack items), with the lock compared and passed. No release was made from it.

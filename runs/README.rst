@@ -468,7 +468,7 @@ Each row is one run that decided something. Figures are from the run's own repor
      - ``037-hold-guard.rst``
    * - 038
      - 8d6e61c, ``make signoff`` from an empty build folder, then ``signoff run --release``
-     - whole sign-off run, SIGNOFF FAIL: slack (-0.16 ps at SS, one sample buffer endpoint through two hold cells); every other check passes; project checks 12 of 13 (sign-off); the lane edge margin keeps 45.1 ps at SS
+     - whole sign-off run, SIGNOFF FAIL: slack (-0.16 ps at SS, one sample buffer endpoint through two hold cells); every other check passes; ``--release`` SIGNOFF FAIL on slack alone (29 passed, lock compared); project checks 12 of 13 (sign-off); the lane edge margin keeps 45.1 ps at SS
      - -0.16
      - -0.16
      - +5.2 (shift, SS)

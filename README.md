@@ -10,7 +10,7 @@ The final database of run 038 (commit 8d6e61c), supply wires hidden: the eight S
 
 **Release 1.0 (commit ddba610) is the signed-off release.** Run 032, `SIGNOFF_RECORD=1 make signoff` from an empty build folder on a fresh clone of ddba610, gave `SIGNOFF PASS jtx_link: 28 passed`, and `signoff run signoff/jtx_link.toml --release` on its build gave `SIGNOFF PASS jtx_link: 30 passed` with the locked limits compared (`runs/032-release.rst`). The project's own checks passed 12 of 13 there, the view check missing by 0.27 ps at one lane pin.
 
-**The head is not signed off, and release 1.1 has not been made.** Run 038, the same command on a fresh clone of 8d6e61c (`runs/038-whole-run.rst`), passed every check of `signoff run` except setup, which misses by 0.16 ps at SS on one sample buffer endpoint, `samples.entry[762]_reg`. The path runs through two hold cells, one of which the endpoint does not need on the final routes, and the ECO stage's aim then made its launching clock 22.6 ps later. The project's checks passed 12 of 13, sign-off being the one that failed. `signoff run --release` cannot pass on that build, since a release allows nothing open. The miss is in `signoff/pending`. CI passed on 8d6e61c.
+**The head is not signed off, and release 1.1 has not been made.** Run 038, the same command on a fresh clone of 8d6e61c (`runs/038-whole-run.rst`), passed every check of `signoff run` except setup, which misses by 0.16 ps at SS on one sample buffer endpoint, `samples.entry[762]_reg`. The path runs through two hold cells, one of which the endpoint does not need on the final routes, and the ECO stage's aim then made its launching clock 22.6 ps later. The project's checks passed 12 of 13, sign-off being the one that failed. `signoff run --release` on that build failed on slack alone (29 passed, lock compared). The miss is in `signoff/pending`. CI passed on 8d6e61c.
 
 Against release 1.0, run 038 closes the items that were open after it:
 
@@ -24,7 +24,7 @@ Against release 1.0, run 038 closes the items that were open after it:
 | Release | Commit | Run | Verdict | Open in the release |
 | --- | --- | --- | --- | --- |
 | 1.0 | ddba610 | 032, then `--release` on its build | `SIGNOFF PASS` (28 passed; `--release` 30 passed, lock compared); project checks 12 of 13 | the view check at `lane_data[13]` (3.27 ps early at SS against 3 ps) |
-| 1.1 | not made | 038 at 8d6e61c | `SIGNOFF FAIL`, setup -0.16 ps at SS | setup at `samples.entry[762]_reg`, in `signoff/pending` |
+| 1.1 | not made | 038 at 8d6e61c, then `--release` on its build | `SIGNOFF FAIL` on setup alone (-0.16 ps at SS; `--release` 29 passed, lock compared); project checks 12 of 13 | setup at `samples.entry[762]_reg`, in `signoff/pending` |
 
 A release is rebuilt and judged from its commit with an empty build folder:
 
