@@ -584,6 +584,49 @@ if {$mode eq "func"} {
 }
 puts "eco $mode: $swapped cells swapped to SLVT for setup"
 
+# DELAY CELLS ON SETUP PATHS
+# The earlier stages' hold repair judged hold on global routes and before this stage aimed the trees,
+# and run 038 missed setup at SS by 0.16 ps on samples.entry[762]_reg through an HB4xp67 that the
+# global route stage had put before it, where every endpoint behind the cell read at least 35 ps of
+# hold at FF without it. A delay cell on a path under the window takes the smallest delay cell
+# with which every endpoint behind it keeps the hold target and hold_resize_margin more, for the new
+# route; shift-mode hold is judged again in the shift session. The window is twice the setup floor,
+# since the aimed trees' pads carry no wire while they are judged.
+set hold_resize_margin 10.0
+set delay_trim_window 20.0
+set resized_delays 0
+if {$mode eq "func"} {
+  dict for {pin slack} [failing max $delay_trim_window] {
+    foreach cell [path_cells $pin] {
+      lassign $cell inst output
+      set old [$inst getMaster]
+      if {![regexp {^HB([2-4])xp67(_ASAP7_75t_\w+)$} [$old getName] -> size flavour]} continue
+      set ends [get_fanout -from [get_pins [$inst getName]/$output] -endpoints_only]
+      set before [worst max $pin]
+      for {set smaller 1} {$smaller < $size} {incr smaller} {
+        set name HB${smaller}xp67$flavour
+        $inst swapMaster [find_master $name]
+        set kept 1
+        foreach end $ends {
+          if {[worst min [get_full_name $end]] < $hold_target + $hold_resize_margin} {
+            set kept 0
+            break
+          }
+        }
+        if {$kept && [worst max $pin] > $before} {
+          lappend edits [list size [$inst getName] $name]
+          puts [format "eco %s: %s %s to %s, setup at %s %.1f to %.1f ps" $mode [$inst getName] [$old getName] \
+            $name $pin $before [worst max $pin]]
+          incr resized_delays
+          break
+        }
+        $inst swapMaster $old
+      }
+    }
+  }
+}
+puts "eco $mode: $resized_delays delay cells on setup paths made smaller"
+
 # HOLD
 # Each endpoint under the target gets a delay cell on its own pin, the smallest that meets the target
 # and leaves setup above its floor. An endpoint that no size serves keeps the smallest cell only where

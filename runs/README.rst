@@ -476,3 +476,13 @@ Each row is one run that decided something. Figures are from the run's own repor
      - 0 after the ECO stage's apply route (321, 23, 7, 0; one DRT-1231 stop); routing, DRC and LVS pass
      - 9,413 um2, 54,306 cells, 2.05% hold-fix
      - ``038-whole-run.rst``
+   * - 039
+     - the ECO stage's delay cell sizing on run 038's routed database
+     - ECO stage, GDS, views; ``signoff run --only electrical,slack,clocks,routing,frozen`` (5 passed)
+     - +11.3
+     - 0
+     - +5.0 (shift, SS)
+     - 0
+     - 0 after the apply route (353, 22, 7, 0; one DRT-1231 stop); routing passes
+     - 90 ECO edits, 40 delay cells made smaller
+     - ``039-eco-delay-sizing.rst``
