@@ -1,7 +1,7 @@
 Run 039: the ECO stage sizes delay cells down on setup paths, on run 038's routed database
 =========================================================================================
 
-The ECO stage of the working copy after 06cf223 (the change committed with this record) ran by hand at eight threads in a clone whose build folder held run 038's ``12_route.odb``, followed by the GDS, the views and ``signoff run --only electrical,slack,clocks,routing,frozen``. The earlier stages were not run again.
+The ECO stage of commit 447104e ran by hand at eight threads in a clone whose build folder held run 038's ``12_route.odb``, followed by the GDS, the views and ``signoff run --only electrical,slack,clocks,routing,frozen``. The earlier stages were not run again.
 
 The change
 ----------
