@@ -10,7 +10,7 @@ The final database of run 038 (commit 8d6e61c), supply wires hidden: the eight S
 
 **Release 1.0 (commit ddba610) is the signed-off release.** Run 032, `SIGNOFF_RECORD=1 make signoff` from an empty build folder on a fresh clone of ddba610, gave `SIGNOFF PASS jtx_link: 28 passed`, and `signoff run signoff/jtx_link.toml --release` on its build gave `SIGNOFF PASS jtx_link: 30 passed` with the locked limits compared (`runs/032-release.rst`). The project's own checks passed 12 of 13 there, the view check missing by 0.27 ps at one lane pin.
 
-**The head is not signed off, and release 1.1 has not been made.** Run 038, the same command on a fresh clone of 8d6e61c (`runs/038-whole-run.rst`), passed every check of `signoff run` except setup, which misses by 0.16 ps at SS on one sample buffer endpoint, `samples.entry[762]_reg`. The path runs through two hold cells, one of which the endpoint does not need on the final routes, and the ECO stage's aim then made its launching clock 22.6 ps later. The project's checks passed 12 of 13, sign-off being the one that failed. `signoff run --release` on that build failed on slack alone (29 passed, lock compared). The miss is in `signoff/pending`. CI passed on 8d6e61c. The head adds one ECO step after 8d6e61c (commit 447104e), which cleared the miss on run 038's routed database (run 039) and has had no whole run.
+**The head is not signed off, and release 1.1 has not been made.** Run 038, the same command on a fresh clone of 8d6e61c (`runs/038-whole-run.rst`), passed every check of `signoff run` except setup, which misses by 0.16 ps at SS on one sample buffer endpoint, `samples.entry[762]_reg`. The path runs through two hold cells, one of which the endpoint does not need on the final routes, and the ECO stage's aim then made its launching clock 22.6 ps later. The project's checks passed 12 of 13, sign-off being the one that failed. `signoff run --release` on that build failed on slack alone (29 passed, lock compared). CI passed on 8d6e61c. The head adds one ECO step after 8d6e61c (commit 447104e), which cleared the miss on run 038's routed database (run 039) and has had no whole run; `signoff/pending` is empty for that whole run, since `signoff` fails a row under which nothing fails.
 
 Against release 1.0, run 038 closes the items that were open after it:
 
@@ -62,7 +62,7 @@ The worst paths are in `runs/038-worst-paths.txt` and `runs/032-worst-paths.txt`
 
 ## Open
 
-- Setup at SS in run 038: -0.16 ps at `samples.entry[762]_reg` (above, and `signoff/pending`). The ECO stage now sizes delay cells down on paths under 20 ps of setup where every endpoint behind them keeps its hold (commit 447104e). On run 038's routed database (run 039) it took setup at SS to +11.3 ps with hold at +5.0 ps, and electrical, slack, clocks, routing and frozen passed; no whole run has used it, so release 1.1 waits for one.
+- Setup at SS in run 038: -0.16 ps at `samples.entry[762]_reg` (above). The ECO stage now sizes delay cells down on paths under 20 ps of setup where every endpoint behind them keeps its hold (commit 447104e). On run 038's routed database (run 039) it took setup at SS to +11.3 ps with hold at +5.0 ps, and electrical, slack, clocks, routing and frozen passed; no whole run has used it, so release 1.1 waits for one.
 - The view check in release 1.0: `lane_data[13]` reads 3.27 ps early in the SS model against the 3 ps tolerance (runs 027, 029 and 032). The head's `BUFx8` output buffers pass it (run 038).
 - The lane edge margin check reads the `wclk` path shared by the two compared first stages at one derate (as clock reconvergence pessimism removal does). Read at the extremes, run 038's |d| at SS would be 155.2 and 143.0 ps, the first over the 150 ps bound. Its offset centred near +37 ps on the extracted routes, against +2.6 ps at the clock stage, and the cause of that shift was not examined.
 - The shift constraints give no hold check at the D pins of the lane start synchronizers' first stages and of the lane FIFO read registers from their entries. Their proof is that chain flops store their scan input while `scan_en` is high; the gate-level shift test compares every chain's output with its input, which a chain flop that stored D would break. A capture cycle can race there, and the integration notes ask the test program to mask those flops. `sclk` reaches the `wclk` registers 86 to 113 ps after the others at SS (run 034). A balanced `sclk` distribution brought the spread to 35 ps at global route but moved the shift hold misses to the ports and the sample buffer, and was not kept (run 036).
