@@ -486,3 +486,13 @@ Each row is one run that decided something. Figures are from the run's own repor
      - 0 after the apply route (353, 22, 7, 0; one DRT-1231 stop); routing passes
      - 90 ECO edits, 40 delay cells made smaller
      - ``039-eco-delay-sizing.rst``
+   * - 041
+     - ``scripts/probe_lane_edge.tcl`` on run 038's clock stage, routed and final databases
+     - diagnostic, no stage run
+     -
+     -
+     -
+     -
+     -
+     - lane start offset d +5.4, +6.7 and +37.1 ps; the ECO stage's aim of ``dclk`` (+30.4 ps at the frame flop) makes the shift
+     - ``041-lane-edge-offset.rst``

@@ -64,7 +64,7 @@ The worst paths are in `runs/038-worst-paths.txt` and `runs/032-worst-paths.txt`
 
 - Setup at SS in run 038: -0.16 ps at `samples.entry[762]_reg` (above). The ECO stage now sizes delay cells down on paths under 20 ps of setup where every endpoint behind them keeps its hold (commit 447104e). On run 038's routed database (run 039) it took setup at SS to +11.3 ps with hold at +5.0 ps, and electrical, slack, clocks, routing and frozen passed; no whole run has used it, so release 1.1 waits for one.
 - The view check in release 1.0: `lane_data[13]` reads 3.27 ps early in the SS model against the 3 ps tolerance (runs 027, 029 and 032). The head's `BUFx8` output buffers pass it (run 038).
-- The lane edge margin check reads the `wclk` path shared by the two compared first stages at one derate (as clock reconvergence pessimism removal does). Read at the extremes, run 038's |d| at SS would be 155.2 and 143.0 ps, the first over the 150 ps bound. Its offset centred near +37 ps on the extracted routes, against +2.6 ps at the clock stage, and the cause of that shift was not examined.
+- The lane edge margin check reads the `wclk` path shared by the two compared first stages at one derate (as clock reconvergence pessimism removal does). Read at the extremes, run 038's |d| at SS would be 155.2 and 143.0 ps, the first over the 150 ps bound. Its offset centred near +37 ps on the extracted routes, against +2.6 ps at the clock stage. Run 041 traced the shift to the ECO stage's aim, which pads `dclk` (+30.4 ps at the frame flop) and not `lclk`, after the clock stage has chosen the lane start taps with `lclk` 24 ps later than the other domains; no fix was tried.
 - The shift constraints give no hold check at the D pins of the lane start synchronizers' first stages and of the lane FIFO read registers from their entries. Their proof is that chain flops store their scan input while `scan_en` is high; the gate-level shift test compares every chain's output with its input, which a chain flop that stored D would break. A capture cycle can race there, and the integration notes ask the test program to mask those flops. `sclk` reaches the `wclk` registers 86 to 113 ps after the others at SS (run 034). A balanced `sclk` distribution brought the spread to 35 ps at global route but moved the shift hold misses to the ports and the sample buffer, and was not kept (run 036).
 - The ECO stage's detailed route stops with DRT-1231 on a scan-enable pin of a net that no edit touched and routes again (runs 019 to 038). In runs 034 and 038 no new or resized cell lay within 3 um of the pin, and the router's pin access had given every pin an access point, so the stop does not come from where the new cells are placed; its cause inside the router was not found. In run 034 the apply route then stalled at 194 violations for 61 passes (30 minutes) before the cleaning session cleared them; in run 038 it went 321, 23, 7, 0 and the stage took 29.5 minutes.
 - A reset of `lclk`, `dclk` and `aclk` together decides the lane edge again, and at a `wclk` phase on the detector's threshold the latency can then move by one cycle unless software restores the edge through `CONTROL.lane_edge`.
