@@ -129,6 +129,10 @@ set scan_chains {lclk 9 dclk 5 aclk 1 wclk 1}
 set scan_out_buffer BUFx4_ASAP7_75t_L
 set west_scan_clocks {dclk aclk}
 set sync_first_stage_pattern *stage1*
+# No chain ends on the lane run flag's launching flop either: the end drives the scan_out buffer at the
+# die edge, and on a trial of the lane start taps (run 042) that load (8.7 fF against 2.5) took 28 ps
+# of the flag path's 150 ps bound at SS.
+set chain_end_excluded {framer.lane_run_reg}
 set chain_stripe 5.4
 
 # ROUTING

@@ -467,12 +467,13 @@ proc mid_arrival {pin edges} {
 }
 
 proc lane_edge_offset {sync edge} {
+  global lane_edge_aim_shift
   set lclk_period [get_property [get_clocks lclk] period]
   set shift [expr {$edge eq "fall" ? [get_property [get_clocks wclk] period] / 2.0 : 0.0}]
   set frame [expr {[mid_arrival lane_edge_choice.frame_crossing.stage1_reg/D {rise fall}] - 0.75 * $lclk_period \
     - [mid_arrival lane_edge_choice.frame_crossing.stage1_reg/CLK rise]}]
   set flag [expr {[mid_arrival $sync.stage1_reg/D {rise fall}] - ([mid_arrival $sync.stage1_reg/CLK $edge] - $shift)}]
-  expr {$frame - $flag}
+  expr {$frame - $flag + $lane_edge_aim_shift}
 }
 
 # Nets on a clock pin's path from its own net up to the first net driven by anything but a tree buffer.
@@ -531,9 +532,14 @@ proc place_tap {iterm clock suffix sync edge report} {
     estimate_parasitics -placement
     set offset [lane_edge_offset $sync $edge]
     set arrival [clock_arrival $pin]
-    set early [expr {$arrival < $floor}]
-    puts $report [format "%-40s tap on %-49s d %6.1f ps, clock %6.1f ps%s" $name [$net getName] $offset $arrival \
-      [expr {$early ? ", outside the skew target" : ""}]]
+    # The tap's wire loads the net it hangs on, so the floor is taken again from the domain as it now is:
+    # on run 038's placement the dclk net one level under the root had its driver 150 um from the frame
+    # flop, and a tap there made the domain's latest registers 21.5 ps later (run 042).
+    lassign [domain_span $clock $pin] tap_earliest tap_latest
+    set tap_floor [expr {max($floor, $tap_latest - ($::clock_skew_max - $::lane_edge_skew_margin))}]
+    set early [expr {$arrival < $tap_floor}]
+    puts $report [format "%-40s tap on %-49s d %6.1f ps, clock %6.1f ps, latest other %6.1f ps%s" $name [$net getName] \
+      $offset $arrival $tap_latest [expr {$early ? ", outside the skew target" : ""}]]
     $iterm disconnect
     $iterm connect $original
     if {!$early && abs($offset) < abs($best_offset) - 1.0} {
@@ -560,8 +566,60 @@ proc place_tap {iterm clock suffix sync edge report} {
   estimate_parasitics -placement
 }
 
+# The flag flop can only be made later: pad buffers between its leaf and its clock pin, one at a time,
+# while d comes nearer zero and the flop stays inside the domain's skew target, less the same margin as a
+# tap, from the earliest other register of its domain. Its own paths in lclk have over 600 ps of setup and its D input 84 ps
+# of hold at SS on run 038's global routes.
+proc delay_tap {iterm clock sync edge report} {
+  global block dbu clock_pad_buffer
+  set name [[$iterm getInst] getName]
+  set pin $name/[[$iterm getMTerm] getName]
+  lassign [$iterm getAvgXY] found x y
+  lassign [domain_span $clock $pin] earliest latest
+  set ceiling [expr {$earliest + ($::clock_skew_max - $::lane_edge_skew_margin)}]
+  set best_offset [lane_edge_offset $sync $edge]
+  puts $report [format "%-40s %s registers other than this one %6.1f to %6.1f ps, delays up to %6.1f ps; d %6.1f ps, clock %6.1f ps" \
+    $name $clock $earliest $latest $ceiling $best_offset [clock_arrival $pin]]
+  for {set count 0} {1} {incr count} {
+    set parent [$iterm getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_pad_buffer] clkbuf_delay_${clock}_$count]
+    set net [odb::dbNet_create $block clknet_delay_${clock}_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$x - (2 + $count) * $dbu}] $y
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $net
+    estimate_parasitics -placement
+    set offset [lane_edge_offset $sync $edge]
+    set arrival [clock_arrival $pin]
+    puts $report [format "%-40s %d delay buffers: d %6.1f ps, clock %6.1f ps" $name [expr {$count + 1}] $offset $arrival]
+    if {$arrival > $ceiling || abs($offset) >= abs($best_offset) - 1.0} {
+      $iterm disconnect
+      $iterm connect $parent
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      break
+    }
+    set best_offset $offset
+  }
+  puts $report [format "%-40s takes %d delay buffers, d %6.1f ps" $name $count $best_offset]
+  estimate_parasitics -placement
+}
+
+# The ECO stage's aim later brings every domain's mean insertion on the extracted routes to the middle
+# of its window, with pads ahead of the trees and so below none of the taps. Both capturing first stages
+# are wclk registers, so the aim moves d by the change of dclk against lclk: the difference of the two
+# domains' means here. On run 038 lclk stood at 367.3 ps and dclk at 342.9 ps at this stage, the aim
+# padded dclk and not lclk, and d went from +5.4 ps here to +37.1 ps on the final routes, the frame
+# flop's clock 30.4 ps later (run 041). Every offset below is therefore the one expected after the aim.
 set report [open $build_dir/reports/lane_edge_taps.txt w]
+set lane_edge_aim_shift [expr {[mean_insertion [register_arrivals lclk]] - [mean_insertion [register_arrivals dclk]]}]
+puts $report [format "%-40s %6.1f ps added to d: lclk's mean insertion less dclk's, which the ECO stage's aim evens out" \
+  "aim" $lane_edge_aim_shift]
 place_tap [[$block findInst lane_edge_choice.frame_reg] findITerm CLK] dclk frame lane_run_crossing rise $report
+delay_tap [[$block findInst framer.lane_run_reg] findITerm CLK] lclk lane_run_crossing rise $report
 place_tap [[$block findInst lane_run_falling_crossing.stage1_reg] findITerm CLK] wclk falling lane_run_falling_crossing fall $report
 foreach {sync edge} {lane_run_crossing rise lane_run_falling_crossing fall} {
   puts $report [format "%-40s d %6.1f ps" $sync [lane_edge_offset $sync $edge]]
@@ -727,14 +785,14 @@ foreach {clock count} $scan_chains {
     }
 
     # The chain ends on its flop nearest the scan_out pin, so that the last hop is short, and never
-    # on a synchronizer's first stage.
+    # on a synchronizer's first stage or on a flop of chain_end_excluded.
     set port [$block findBTerm "scan_out\[$chain\]"]
     lassign [$port getFirstPinLocation] found px py
     set index -1
     set best_distance Inf
     for {set k 0} {$k < [llength $members]} {incr k} {
       set flop [lindex $members $k]
-      if {[string match $sync_first_stage_pattern [$flop getName]]} continue
+      if {[string match $sync_first_stage_pattern [$flop getName]] || [$flop getName] in $chain_end_excluded} continue
       lassign [$flop getLocation] fx fy
       set distance [expr {abs($fx - $px) + abs($fy - $py)}]
       if {$distance < $best_distance} {

@@ -496,3 +496,13 @@ Each row is one run that decided something. Figures are from the run's own repor
      -
      - lane start offset d +5.4, +6.7 and +37.1 ps; the ECO stage's aim of ``dclk`` (+30.4 ps at the frame flop) makes the shift
      - ``041-lane-edge-offset.rst``
+   * - 042
+     - lane start taps against the ECO stage's aim, flag flop delay, no chain end on it; on run 038's ``7_dpl.odb``, four threads
+     - clock, repair and global route stages
+     - +9.91 (global route, run 038: +10.04)
+     - 0
+     - +1.68 (functional)
+     -
+     - not routed
+     - lane start d -16.2 ps at global route before the aim (run 038: +5.3); flag path +52.5 ps of 150
+     - ``042-lane-start-taps.rst``
