@@ -486,6 +486,16 @@ Each row is one run that decided something. Figures are from the run's own repor
      - 0 after the apply route (353, 22, 7, 0; one DRT-1231 stop); routing passes
      - 90 ECO edits, 40 delay cells made smaller
      - ``039-eco-delay-sizing.rst``
+   * - 040
+     - bf6b618, ``make signoff`` from an empty build folder, then ``signoff run --release``
+     - whole sign-off run, SIGNOFF PASS (28 passed); ``--release`` SIGNOFF PASS (30 passed, lock compared); project checks 13 of 13; release 1.1
+     - +11.3
+     - 0
+     - +5.0 (shift, SS)
+     - 0
+     - 0 after the ECO stage's apply route (353, 22, 7, 0; one DRT-1231 stop); routing, DRC and LVS pass
+     - 9,412 um2, 54,306 cells, 2.04% hold-fix
+     - ``040-whole-run.rst``, ``040-release.rst``
    * - 041
      - ``scripts/probe_lane_edge.tcl`` on run 038's clock stage, routed and final databases
      - diagnostic, no stage run
