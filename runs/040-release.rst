@@ -39,4 +39,4 @@ Run 040: release 1.1, ``signoff run --release`` on run 040's build
    PASS  record       19 of 19 items passed
    SIGNOFF PASS jtx_link: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Release 1.1 is commit bf6b618. CI on bf6b618 is recorded in the README's table of releases.
+Release 1.1 is commit bf6b618. CI on a fresh clone of bf6b618 with an empty home (``bash .ci/run``) gave ``7 passed, 0 failed``.

@@ -8,7 +8,7 @@ The final database of run 040 (release 1.1, commit bf6b618), supply wires hidden
 
 ## State
 
-**Release 1.1 (commit bf6b618) is the signed-off release.** Run 040, `SIGNOFF_RECORD=1 make signoff` from an empty build folder on a fresh clone of bf6b618 (`runs/040-whole-run.rst`), gave `SIGNOFF PASS jtx_link: 28 passed` and passed all 13 of the project's checks, and `signoff run signoff/jtx_link.toml --release` on its build gave `SIGNOFF PASS jtx_link: 30 passed` with the locked limits compared (`runs/040-release.rst`). Setup at SS is +11.3 ps and hold +5.0 ps (shift mode, SS). `signoff/pending` is empty.
+**Release 1.1 (commit bf6b618) is the signed-off release.** Run 040, `SIGNOFF_RECORD=1 make signoff` from an empty build folder on a fresh clone of bf6b618 (`runs/040-whole-run.rst`), gave `SIGNOFF PASS jtx_link: 28 passed` and passed all 13 of the project's checks, and `signoff run signoff/jtx_link.toml --release` on its build gave `SIGNOFF PASS jtx_link: 30 passed` with the locked limits compared (`runs/040-release.rst`). CI passed on bf6b618 (`bash .ci/run` from an empty home: 7 passed, 0 failed). Setup at SS is +11.3 ps and hold +5.0 ps (shift mode, SS). `signoff/pending` is empty.
 
 Release 1.0 (commit ddba610, run 032) stays buildable from its commit; it signed off with the view check missing by 0.27 ps at one lane pin.
 
@@ -26,7 +26,7 @@ Against release 1.0, release 1.1 closes the items that were open after it:
 | Release | Commit | Run | Verdict | Open in the release |
 | --- | --- | --- | --- | --- |
 | 1.0 | ddba610 | 032, then `--release` on its build | `SIGNOFF PASS` (28 passed; `--release` 30 passed, lock compared); project checks 12 of 13 | the view check at `lane_data[13]` (3.27 ps early at SS against 3 ps) |
-| 1.1 | bf6b618 | 040, then `--release` on its build | `SIGNOFF PASS` (28 passed; `--release` 30 passed, lock compared); project checks 13 of 13 | nothing in `signoff/pending`; the weaknesses under Open below |
+| 1.1 | bf6b618 | 040, then `--release` on its build | `SIGNOFF PASS` (28 passed; `--release` 30 passed, lock compared); project checks 13 of 13; CI passed on bf6b618 (7 passed, 0 failed) | nothing in `signoff/pending`; the weaknesses under Open below |
 
 A release is rebuilt and judged from its commit with an empty build folder:
 
