@@ -516,3 +516,13 @@ Each row is one run that decided something. Figures are from the run's own repor
      - not routed
      - lane start d -16.2 ps at global route before the aim (run 038: +5.3); flag path +52.5 ps of 150
      - ``042-lane-start-taps.rst``
+   * - 043
+     - e0f776b, ``make signoff`` from an empty build folder, then ``signoff run --release``
+     - whole sign-off run, SIGNOFF PASS (28 passed); ``--release`` SIGNOFF PASS (30 passed, lock compared); project checks 13 of 13; lane edge margin 63.4 ps at SS
+     - +14.8
+     - 0
+     - +1.6 (shift, SS)
+     - 0
+     - 0 after the cleaning session (apply route stalled at 166; clean 957, 28, 4, 1, 1, 0; one DRT-1231 stop); routing, DRC and LVS pass
+     - 9,413 um2, 54,321 cells, 2.07% hold-fix
+     - ``043-whole-run.rst``

@@ -19,7 +19,14 @@ Against release 1.0, release 1.1 closes the items that were open after it:
 - The ECO stage shares heavily loaded inverter nets, and no pin exceeds the slew limit (0.298 ns worst).
 - Hold repair no longer puts cells on launching nets with little setup slack (run 037), and the ECO stage sizes delay cells down on paths under 20 ps of setup where every endpoint behind them keeps its hold (run 039). The worst setup path of release 1.1 lies inside `lclk` and carries no hold cell.
 
-**The head is ahead of release 1.1 by one flow change that no whole run has judged yet.** Commit e0f776b makes the clock stage choose the lane start taps against the shift that the ECO stage's aim brings later (run 041), and delays the lane run flag's flop by one pad buffer inside `lclk`'s skew target. At global route on run 038's placement (run 042, four threads) it moved the lane start offset from +5.3 to -16.2 ps before the aim, with setup, hold, skew and the 150 ps paths unchanged or better. Run 043, the whole run of that change, is recorded in `runs/` when it ends.
+**The head (e0f776b and later records) passes sign-off too, but is not named a release.** Commit e0f776b makes the clock stage choose the lane start taps against the shift that the ECO stage's aim brings later (run 041). It also delays the lane run flag's flop by one pad buffer inside `lclk`'s skew target (run 042). Run 043, the whole run of e0f776b (`runs/043-whole-run.rst`), gave `SIGNOFF PASS jtx_link: 28 passed` and 13 of 13 project checks, and `--release` on its build gave `SIGNOFF PASS jtx_link: 30 passed` with the lock compared. Its figures against release 1.1:
+
+- The lane edge margin keeps 63.4 ps of its 150 ps bound at SS, against 45.1 ps. Without the common-path credit, |d| reads at most 137.0 ps, under the bound.
+- Setup at SS is +14.8 ps, against +11.3 ps.
+- Hold is +1.6 ps (shift, SS), against +5.0 ps.
+- Its worst setup path passes two hold cells that no endpoint behind them needs on the final routes (Open).
+
+The integration notes keep release 1.1's figures.
 
 ## Releases
 
@@ -64,9 +71,10 @@ The worst paths are in `runs/040-worst-paths.txt` and `runs/032-worst-paths.txt`
 
 ## Open
 
-- The lane edge margin check reads the `wclk` path shared by the two compared first stages at one derate (as clock reconvergence pessimism removal does). Read at the extremes, release 1.1's |d| at SS would be 155.2 and 143.0 ps (runs 038 and 040), the first over the 150 ps bound. Its offset centred near +37 ps on the extracted routes, against +2.6 ps at the clock stage. Run 041 traced the shift to the ECO stage's aim, which pads `dclk` (+30.4 ps at the frame flop) and not `lclk`, after the clock stage has chosen the lane start taps with `lclk` 24 ps later than the other domains. The head's clock stage allows for that shift (run 042); its whole run is run 043.
+- The lane edge margin check reads the `wclk` path shared by the two compared first stages at one derate (as clock reconvergence pessimism removal does). Read at the extremes, release 1.1's |d| at SS would be 155.2 and 143.0 ps (runs 038 and 040), the first over the 150 ps bound. Run 041 traced the offset's shift from the clock stage to the final routes to the ECO stage's aim, which pads `dclk` (+30.4 ps at the frame flop) and not `lclk`. The head's clock stage allows for it (run 042), and in run 043 |d| read at the extremes is at most 137.0 ps.
+- Run 043's worst setup path at SS (+14.8 ps, `samples.hold_data[146]_reg` to `samples.entry[914]_reg`) passes `hold11081` and `hold12338` (`HB4xp67`). No endpoint behind them needs them on the final routes: the worst hold slack behind them is +46.1 and +80.9 ps at FF, against their 35.8 and 45.9 ps of delay. The ECO stage's judge did not size them, and it logs no path that it left. Release 1.1's worst path carries no hold cell.
 - The shift constraints give no hold check at the D pins of the lane start synchronizers' first stages and of the lane FIFO read registers from their entries. Their proof is that chain flops store their scan input while `scan_en` is high; the gate-level shift test compares every chain's output with its input, which a chain flop that stored D would break. A capture cycle can race there, and the integration notes ask the test program to mask those flops. `sclk` reaches the `wclk` registers 86 to 113 ps after the others at SS (run 034). A balanced `sclk` distribution brought the spread to 35 ps at global route but moved the shift hold misses to the ports and the sample buffer, and was not kept (run 036).
-- The ECO stage's detailed route stops with DRT-1231 on a scan-enable pin of a net that no edit touched and routes again (runs 019 to 040). In runs 034 and 038 no new or resized cell lay within 3 um of the pin, and the router's pin access had given every pin an access point, so the stop does not come from where the new cells are placed; its cause inside the router was not found. In run 034 the apply route then stalled at 194 violations for 61 passes (30 minutes) before the cleaning session cleared them; in run 038 it went 321, 23, 7, 0 and the stage took 29.5 minutes, and in run 040 353, 22, 7, 0 in 28.6 minutes.
+- The ECO stage's detailed route stops with DRT-1231 on a scan-enable pin of a net that no edit touched and routes again (runs 019 to 043). In runs 034 and 038 no new or resized cell lay within 3 um of the pin, and the router's pin access had given every pin an access point, so the stop does not come from where the new cells are placed; its cause inside the router was not found. In run 034 the apply route then stalled at 194 violations for 61 passes (30 minutes) before the cleaning session cleared them; in run 038 it went 321, 23, 7, 0 and the stage took 29.5 minutes, in run 040 353, 22, 7, 0 in 28.6 minutes, and in run 043 it stayed at 166 for most passes, and the stage took 48 minutes.
 - A reset of `lclk`, `dclk` and `aclk` together decides the lane edge again, and at a `wclk` phase on the detector's threshold the latency can then move by one cycle unless software restores the edge through `CONTROL.lane_edge`.
 - The two falling-edge flops of the lane edge detector are not on a scan chain.
 - The lane FIFOs have no slip detection.
