@@ -1,12 +1,12 @@
 Run 043: the lane start taps against the ECO stage's aim, whole
 ===============================================================
 
-``SIGNOFF_RECORD=1 make signoff`` on a fresh clone of e0f776b with an empty build folder at eight threads, from 05:17 to 07:57 UTC (2 h 40 min; for its first 20 minutes it shared the machine with the end of run 040 and its release judge). e0f776b is release 1.1 (bf6b618) with the clock stage's lane start change of run 042 and records. Its clock, repair and global route stages gave the same figures as run 042's four-thread trial (871 and 146 hold buffers at the repair stage, +9.91 ps at global route).
+``SIGNOFF_RECORD=1 make signoff`` on a fresh clone of e0f776b with an empty build folder at eight threads, from 05:17 to 07:57 UTC (2 h 40 min; for its first 30 minutes it shared the machine with the end of run 040 and its release judge). e0f776b is release 1.1 (bf6b618) with the clock stage's lane start change of run 042 and records. Its clock, repair and global route stages gave the same figures as run 042's four-thread trial (871 and 146 hold buffers at the repair stage, +9.91 ps at global route).
 
 Verdict
 -------
 
-``SIGNOFF PASS jtx_link: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record``. The project's checks passed 13 of 13. ``signoff run signoff/jtx_link.toml --release`` on this build, from a worktree of e0f776b with the locked limits and an empty ``signoff/pending``, 07:55 to 08:05 UTC, gave ``SIGNOFF PASS jtx_link: 30 passed; not applicable: antenna, rebuilt, levels, faults``, with the lock compared. CI on a fresh clone of e0f776b is in the README. No release was named from it.
+``SIGNOFF PASS jtx_link: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record``. The project's checks passed 13 of 13. ``signoff run signoff/jtx_link.toml --release`` on this build, from a worktree of e0f776b with the locked limits and an empty ``signoff/pending``, 07:55 to 08:05 UTC, gave ``SIGNOFF PASS jtx_link: 30 passed; not applicable: antenna, rebuilt, levels, faults``, with the lock compared. CI on a fresh clone of e0f776b with an empty home gave ``7 passed, 0 failed``. No release was named from it.
 
 .. list-table::
    :header-rows: 1

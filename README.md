@@ -19,7 +19,7 @@ Against release 1.0, release 1.1 closes the items that were open after it:
 - The ECO stage shares heavily loaded inverter nets, and no pin exceeds the slew limit (0.298 ns worst).
 - Hold repair no longer puts cells on launching nets with little setup slack (run 037), and the ECO stage sizes delay cells down on paths under 20 ps of setup where every endpoint behind them keeps its hold (run 039). The worst setup path of release 1.1 lies inside `lclk` and carries no hold cell.
 
-**The head (e0f776b and later records) passes sign-off too, but is not named a release.** Commit e0f776b makes the clock stage choose the lane start taps against the shift that the ECO stage's aim brings later (run 041). It also delays the lane run flag's flop by one pad buffer inside `lclk`'s skew target (run 042). Run 043, the whole run of e0f776b (`runs/043-whole-run.rst`), gave `SIGNOFF PASS jtx_link: 28 passed` and 13 of 13 project checks, and `--release` on its build gave `SIGNOFF PASS jtx_link: 30 passed` with the lock compared. Its figures against release 1.1:
+**The head (e0f776b and later records) passes sign-off too, but is not named a release.** Commit e0f776b makes the clock stage choose the lane start taps against the shift that the ECO stage's aim brings later (run 041). It also delays the lane run flag's flop by one pad buffer inside `lclk`'s skew target (run 042). Run 043, the whole run of e0f776b (`runs/043-whole-run.rst`), gave `SIGNOFF PASS jtx_link: 28 passed` and 13 of 13 project checks, and `--release` on its build gave `SIGNOFF PASS jtx_link: 30 passed` with the lock compared. CI passed on e0f776b (7 passed, 0 failed). Its figures against release 1.1:
 
 - The lane edge margin keeps 63.4 ps of its 150 ps bound at SS, against 45.1 ps. Without the common-path credit, |d| reads at most 137.0 ps, under the bound.
 - Setup at SS is +14.8 ps, against +11.3 ps.
