@@ -226,7 +226,7 @@ CHECK_DIR := build/checks
 SCAN_DB ?= $(BUILD)/7_dpl.odb
 SCAN_REPORT ?= $(BUILD)/reports/scan_chains.txt
 
-.PHONY: check-scan check-scan-fault check-x check-x-fault check-views check-views-fault check-lane-edge check-lane-edge-fault
+.PHONY: check-scan check-scan-fault check-x check-x-fault check-regs-reset check-regs-reset-fault check-views check-views-fault check-lane-edge check-lane-edge-fault
 
 check-scan: $(SCAN_DB)
 	scripts/scan_shift.sh $(SCAN_DB) $(SCAN_REPORT) $(CHECK_DIR)/scan
@@ -251,6 +251,20 @@ check-x-fault:
 	patch -s -p1 -d $(CHECK_DIR)/xprop_fault_source < tests/cases/xprop_no_reset.patch
 	! LANES=$(LANES) scripts/xprop.sh $(CHECK_DIR)/xprop_fault_source $(CHECK_DIR)/xprop_fault > $(CHECK_DIR)/xprop_fault.log 2>&1
 	grep -F -m 1 'axi_bvalid is unknown' $(CHECK_DIR)/xprop_fault.log
+
+check-regs-reset:
+	LANES=$(LANES) scripts/regs_reset.sh . $(CHECK_DIR)/regs_reset
+
+# The check must fail on the RTL in which an aclk reset just before a slot_load cycle lets the lclk
+# side take the reset values of the pending copy.
+check-regs-reset-fault:
+	rm -rf $(CHECK_DIR)/regs_reset_fault_source
+	mkdir -p $(CHECK_DIR)/regs_reset_fault_source
+	cp -r rtl $(CHECK_DIR)/regs_reset_fault_source/
+	cp $(DESIGN_JSON) $(CHECK_DIR)/regs_reset_fault_source/design.json
+	patch -s -p1 -d $(CHECK_DIR)/regs_reset_fault_source < tests/cases/regs_reset_race.patch
+	! LANES=$(LANES) scripts/regs_reset.sh $(CHECK_DIR)/regs_reset_fault_source $(CHECK_DIR)/regs_reset_fault > $(CHECK_DIR)/regs_reset_fault.log 2>&1
+	grep -F -m 1 'settings in force are not one committed set: link_enable reset' $(CHECK_DIR)/regs_reset_fault.log
 
 # The views against the RTL ports, the plan's pin sides and layers, and the block's own timing of its ports
 # at every corner.

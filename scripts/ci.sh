@@ -53,6 +53,8 @@ step signoff-early signoff run signoff/jtx_link.toml --early build/flow/6_stitch
 # PROJECT CHECKS
 step xprop make check-x
 step xprop-fault make check-x-fault
+step regs-reset make check-regs-reset
+step regs-reset-fault make check-regs-reset-fault
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
