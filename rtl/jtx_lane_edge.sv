@@ -59,11 +59,14 @@ module jtx_lane_edge (
   // Two of three wclk edges in a row see the frame high when the wclk edge lies within a quarter
   // period of the lclk edge, and one sees it otherwise. None or three means that lclk or dclk is
   // stopped. The result counts only after sixteen valid windows in a row, so that the frame's
-  // first cycles after a restart cannot decide.
+  // first cycles after a restart cannot decide. A window also counts only when the last five
+  // samples repeat with the frame's period of three, because a frame that stops leaves one window
+  // that looks valid but reads as the rising edge.
   logic       frame_seen;
-  logic [1:0] frame_history;
+  logic [3:0] frame_history;
   logic [1:0] ones;
   logic       window_valid;
+  logic       periodic;
   logic [3:0] settle;
   logic       detect_valid;
   logic       detect_falling;
@@ -76,11 +79,12 @@ module jtx_lane_edge (
   );
 
   always_ff @(posedge wclk) begin
-    frame_history <= {frame_history[0], frame_seen};
+    frame_history <= {frame_history[2:0], frame_seen};
   end
 
   assign ones = 2'(frame_seen) + 2'(frame_history[0]) + 2'(frame_history[1]);
   assign window_valid = ones == 2'd1 || ones == 2'd2;
+  assign periodic = frame_seen == frame_history[2] && frame_history[0] == frame_history[3];
 
   always_ff @(posedge wclk) begin
     if (wclk_reset || !window_valid) begin
@@ -95,16 +99,19 @@ module jtx_lane_edge (
       detect_valid <= 1'b0;
       detect_falling <= 1'b0;
     end else begin
-      detect_valid <= window_valid && settle == SETTLED;
+      detect_valid <= window_valid && periodic && settle == SETTLED;
       detect_falling <= ones == 2'd2;
     end
   end
 
   // DECISION ON LCLK
-  // Valid must be seen in two cycles, so the result bit has passed its own synchronizer too.
+  // Valid must be seen in two cycles, so the result bit has passed its own synchronizer too. After
+  // an lclk reset a result counts only once valid has been seen low. The reset stops the frame, so
+  // valid always falls, and a result still on its way from before the reset is never taken.
   logic valid_seen;
   logic falling_seen;
   logic valid_last;
+  logic detect_armed;
   logic decision_ready;
   logic [1:0] detected;
 
@@ -121,12 +128,21 @@ module jtx_lane_edge (
     valid_last <= valid_seen;
   end
 
-  assign decision_ready = valid_seen & valid_last;
+  always_ff @(posedge lclk) begin
+    if (lclk_reset) begin
+      detect_armed <= 1'b0;
+    end else if (!valid_seen) begin
+      detect_armed <= 1'b1;
+    end
+  end
+
+  assign decision_ready = detect_armed & valid_seen & valid_last;
   assign detected = falling_seen ? FALLING : RISING;
 
   // HELD CHOICE
   // Copies on lclk, dclk and aclk reach each other over timed paths. Each is cleared by its own
-  // reset only. The lclk copy reloads from the others after its reset, and takes the detector's
+  // reset only, and a cleared copy reloads from whichever other copy holds a choice. The dclk and
+  // aclk copies follow the lclk copy while it holds one. The lclk copy takes the detector's
   // decision only when no copy holds a choice or when software asks for a new one.
   logic [1:0] choice;
   logic [1:0] dclk_choice;
@@ -135,6 +151,8 @@ module jtx_lane_edge (
   logic [1:0] aclk_choice_seen;
   logic [1:0] choice_seen_dclk;
   logic [1:0] choice_seen_aclk;
+  logic [1:0] aclk_choice_seen_dclk;
+  logic [1:0] dclk_choice_seen_aclk;
   logic       decide_waiting;
 
   always_ff @(posedge lclk) begin
@@ -174,6 +192,7 @@ module jtx_lane_edge (
 
   always_ff @(posedge dclk) begin
     choice_seen_dclk <= choice;
+    aclk_choice_seen_dclk <= aclk_choice;
   end
 
   always_ff @(posedge dclk) begin
@@ -181,11 +200,14 @@ module jtx_lane_edge (
       dclk_choice <= NONE;
     end else if (held(choice_seen_dclk)) begin
       dclk_choice <= choice_seen_dclk;
+    end else if (!held(dclk_choice) && held(aclk_choice_seen_dclk)) begin
+      dclk_choice <= aclk_choice_seen_dclk;
     end
   end
 
   always_ff @(posedge aclk) begin
     choice_seen_aclk <= choice;
+    dclk_choice_seen_aclk <= dclk_choice;
   end
 
   always_ff @(posedge aclk) begin
@@ -193,6 +215,8 @@ module jtx_lane_edge (
       aclk_choice <= NONE;
     end else if (held(choice_seen_aclk)) begin
       aclk_choice <= choice_seen_aclk;
+    end else if (!held(aclk_choice) && held(dclk_choice_seen_aclk)) begin
+      aclk_choice <= dclk_choice_seen_aclk;
     end
   end
 
@@ -237,7 +261,7 @@ module jtx_lane_edge (
 
   // CHECKS
   // A held lclk copy changes only by a forced edge, a requested decision or its own reset, and
-  // the dclk and aclk copies only to the lclk copy's value or by their own resets.
+  // a held dclk or aclk copy only to the lclk copy's value or by its own reset.
   assert property (@(posedge lclk) held($past(choice)) && choice != $past(choice) && !$past(lclk_reset)
                    |-> held($past(lane_edge)) || $past(decide_waiting));
   assert property (@(posedge dclk) held($past(dclk_choice)) && dclk_choice != $past(dclk_choice)

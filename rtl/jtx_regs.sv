@@ -94,29 +94,63 @@ module jtx_regs #(
   endfunction
 
   // AXI WRITE CHANNEL
-  logic write_ready;
-  logic write_take;
+  // Each channel's handshake is held until the other one arrives, since AXI lets the address come
+  // before, with or after its data. The write is taken in the cycle that completes the pair.
+  logic        write_ready;
+  logic        address_held;
+  logic        data_held;
+  logic [11:0] held_address;
+  logic [31:0] held_data;
+  logic [3:0]  held_strobe;
+  logic        address_taken;
+  logic        data_taken;
+  logic        write_take;
+  logic [11:0] write_address;
+  logic [31:0] write_data;
+  logic [3:0]  write_strobe;
 
-  assign write_take = axi_awvalid & axi_wvalid & write_ready;
+  assign axi_awready = write_ready & ~address_held;
+  assign axi_wready = write_ready & ~data_held;
+  assign axi_bresp = 2'b00;
+  assign address_taken = axi_awvalid & axi_awready;
+  assign data_taken = axi_wvalid & axi_wready;
+  assign write_take = (address_held | address_taken) & (data_held | data_taken);
+  assign write_address = address_held ? held_address : axi_awaddr;
+  assign write_data = data_held ? held_data : axi_wdata;
+  assign write_strobe = data_held ? held_strobe : axi_wstrb;
 
   always_ff @(posedge aclk) begin
     if (aclk_reset) begin
       write_ready <= 1'b0;
       axi_bvalid <= 1'b0;
+      address_held <= 1'b0;
+      data_held <= 1'b0;
     end else if (write_take) begin
       write_ready <= 1'b0;
       axi_bvalid <= 1'b1;
-    end else if (axi_bvalid) begin
-      axi_bvalid <= ~axi_bready;
-      write_ready <= axi_bready;
+      address_held <= 1'b0;
+      data_held <= 1'b0;
     end else begin
-      write_ready <= 1'b1;
+      address_held <= address_held | address_taken;
+      data_held <= data_held | data_taken;
+      if (axi_bvalid) begin
+        axi_bvalid <= ~axi_bready;
+        write_ready <= axi_bready;
+      end else begin
+        write_ready <= 1'b1;
+      end
     end
   end
 
-  assign axi_awready = write_ready;
-  assign axi_wready = write_ready;
-  assign axi_bresp = 2'b00;
+  always_ff @(posedge aclk) begin
+    if (address_taken) begin
+      held_address <= axi_awaddr;
+    end
+    if (data_taken) begin
+      held_data <= axi_wdata;
+      held_strobe <= axi_wstrb;
+    end
+  end
 
   // STAGED COPY
   // One clock gate per implemented byte applies the write strobes.
@@ -136,7 +170,7 @@ module jtx_regs #(
 
         jtx_clock_gate byte_gate (
           .clk         (aclk),
-          .enable      ((write_take & (axi_awaddr == ADDRESS) & axi_wstrb[b]) | aclk_reset),
+          .enable      ((write_take & (write_address == ADDRESS) & write_strobe[b]) | aclk_reset),
           .test_enable (test_enable),
           .gated_clk   (byte_clk)
         );
@@ -145,7 +179,7 @@ module jtx_regs #(
           if (aclk_reset) begin
             value <= RESET_VALUE[8*b +: 8];
           end else begin
-            value <= axi_wdata[8*b +: 8] & MASK[8*b +: 8];
+            value <= write_data[8*b +: 8] & MASK[8*b +: 8];
           end
         end
 
@@ -153,6 +187,20 @@ module jtx_regs #(
       end
     end
   end
+
+  // LATE RESET
+  // The request and the pending copy are read on lclk, so an aclk reset clears them two aclk cycles
+  // after it is first seen here. By then the lclk side has taken the reset through its synchronizer,
+  // since the reset pin reaches every endpoint within one aclk period, and never takes reset values
+  // as a commit. The late reset ends with the reset, so a commit just after it is kept.
+  logic [1:0] reset_delay;
+  logic       late_reset;
+
+  always_ff @(posedge aclk) begin
+    reset_delay <= {reset_delay[0], aclk_reset};
+  end
+
+  assign late_reset = aclk_reset & reset_delay[1];
 
   // COMMIT AND PENDING COPY
   // The request toggles once per commit; pending reads 1 until lclk returns the same value on
@@ -167,24 +215,30 @@ module jtx_regs #(
   logic                   sysref_clear;
 
   assign pending = request != acknowledge_seen;
-  assign commit = write_take & (axi_awaddr == COMMIT_ADDRESS) & axi_wdata[0] & ~pending;
-  assign status_write = write_take & (axi_awaddr == STATUS_ADDRESS);
+  assign commit = write_take & (write_address == COMMIT_ADDRESS) & write_data[0] & ~pending;
+  assign status_write = write_take & (write_address == STATUS_ADDRESS);
+
+  always_ff @(posedge aclk) begin
+    if (late_reset) begin
+      request <= 1'b0;
+    end else begin
+      request <= request ^ commit;
+    end
+  end
 
   always_ff @(posedge aclk) begin
     if (aclk_reset) begin
-      request <= 1'b0;
       sysref_clear <= 1'b0;
       overflow_clear <= 1'b0;
     end else begin
-      request <= request ^ commit;
-      sysref_clear <= status_write & axi_wdata[2];
-      overflow_clear <= status_write & axi_wdata[3];
+      sysref_clear <= status_write & write_data[2];
+      overflow_clear <= status_write & write_data[3];
     end
   end
 
   jtx_clock_gate pending_gate (
     .clk         (aclk),
-    .enable      (commit | aclk_reset),
+    .enable      (commit | late_reset),
     .test_enable (test_enable),
     .gated_clk   (pending_clk)
   );
@@ -193,7 +247,7 @@ module jtx_regs #(
     localparam logic [31:0] RESET_VALUE = word_reset(w);
 
     always_ff @(posedge pending_clk) begin
-      if (aclk_reset) begin
+      if (late_reset) begin
         pending_copy[w] <= RESET_VALUE;
       end else begin
         pending_copy[w] <= staged[w];
@@ -293,9 +347,15 @@ module jtx_regs #(
 
   always_ff @(posedge lclk) begin
     request_seen <= request;
-    aclk_reset_seen <= aclk_reset;
     sysref_clear_seen <= sysref_clear;
   end
+
+  jtx_sync aclk_reset_crossing (
+    .clk   (lclk),
+    .reset (1'b0),
+    .d     (aclk_reset),
+    .q     (aclk_reset_seen)
+  );
 
   assign take = lclk_reset | ((request_seen != acknowledge) & ~waiting_read & ~aclk_reset_seen & (slot_load | ~aligned));
   assign load_read = waiting_read & ((read_load & read_armed) | ~aligned);

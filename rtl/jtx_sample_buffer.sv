@@ -93,16 +93,32 @@ module jtx_sample_buffer (
     clear_seen <= overflow_clear;
   end
 
+  // The write pointer is read on lclk, so a dclk reset clears it two dclk cycles after it is first
+  // seen here. By then the lclk side has taken the reset through its synchronizer and flushes the
+  // mapper, since the reset pin reaches every endpoint within one dclk period.
+  logic [1:0] reset_delay;
+  logic       late_reset;
+
+  always_ff @(posedge dclk) begin
+    reset_delay <= {reset_delay[0], dclk_reset};
+  end
+
+  assign late_reset = dclk_reset & reset_delay[1];
+
+  always_ff @(posedge dclk) begin
+    if (late_reset) begin
+      write_pointer <= '0;
+    end else if (write) begin
+      write_pointer <= next_pointer(write_pointer);
+    end
+  end
+
   always_ff @(posedge dclk) begin
     if (dclk_reset) begin
-      write_pointer <= '0;
       drop_count <= '0;
       overflow <= 1'b0;
       clear_delayed <= 1'b0;
     end else begin
-      if (write) begin
-        write_pointer <= next_pointer(write_pointer);
-      end
       if (drop) begin
         drop_count <= drop_count + 32'd1;
       end
@@ -123,8 +139,14 @@ module jtx_sample_buffer (
 
   always_ff @(posedge lclk) begin
     write_pointer_seen <= write_pointer;
-    dclk_reset_seen <= dclk_reset;
   end
+
+  jtx_sync dclk_reset_crossing (
+    .clk   (lclk),
+    .reset (1'b0),
+    .d     (dclk_reset),
+    .q     (dclk_reset_seen)
+  );
 
   assign write_index = write_pointer_seen[2:0];
   assign capture = occupancy(write_pointer_seen, read_pointer) != 3'(DEPTH);
