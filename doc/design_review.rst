@@ -80,8 +80,8 @@ Findings R1 to R9 come from the first review of the plan, and S1 to S6 from a se
    * - S1d
      - A frame one ``dclk`` cycle off after an ``lclk`` restart inverts the detector's count, and a decision would still be legal.
      - medium
-     - The detector counts only after sixteen valid windows in a row, and a stopped ``lclk`` or ``dclk`` gives no valid window. The ``lclk`` copy reloads rather than decides whenever a copy holds a choice.
-     - ``latency_phase`` (release orders, ``dclk`` reset after ``lclk``)
+     - The detector counts only after sixteen valid windows in a row, and only windows whose last five samples repeat with the frame's period, so a stopping ``lclk`` or ``dclk`` gives no valid window. After an ``lclk`` reset a result counts only once valid has been seen low. The ``lclk`` copy reloads rather than decides whenever a copy holds a choice.
+     - ``latency_phase`` (release orders, ``dclk`` reset after ``lclk``), ``reset_lclk`` (short resets of all three)
    * - S1e
      - The lane start waits for ``dclk`` after a reset of ``lclk`` and ``wclk``, against the reset table, and the note's eight-in-a-row rule had no time bound near a threshold.
      - medium

@@ -1,7 +1,7 @@
 Terrace-JTX interface specification
 ===================================
 
-The link takes a stream of 16-bit samples on ``dclk``, packs them into 10-bit symbols, encodes each block of 514 symbols as a systematic RS(528,514) codeword over GF(2^10), and sends groups of four codewords interleaved over ``LANES`` 40-bit lanes on ``wclk``. Each group is preceded by one marker word on every lane. A 512-bit observation bus passes through the block in two registered stages. The design has six lanes (``LANES`` = 6). The RTL also elaborates at four. Where a rule depends on the lane count, a row holds ``S = 4 * LANES`` symbols (24), a codeword takes ``R = 528 / S`` rows (22), and a slot takes ``4 R + 1`` cycles (89). The figures below are for six lanes.
+The link takes a stream of 16-bit samples on ``dclk``, packs them into 10-bit symbols, encodes each block of 514 symbols as a systematic RS(528,514) codeword over GF(2^10), and sends groups of four codewords interleaved over ``LANES`` 40-bit lanes on ``wclk``. Each group is preceded by one marker word on every lane. A 512-bit observation bus passes through the block in two registered stages. The design has six lanes (``LANES`` = 6). The RTL also elaborates at four. Where a rule depends on the lane count, a row holds ``S = 4 * LANES`` symbols (24), a codeword takes ``R = 528 / S`` rows (22), and a slot takes ``SLOT = 4 R + 1`` cycles (89). The figures below are for six lanes.
 
 This document is the reference for the testbench and the reference model. Times are counted in ``lclk`` cycles unless stated otherwise.
 
@@ -160,9 +160,9 @@ PRBS31 is the sequence b(n) = b(n-31) xor b(n-28), started with b(0) to b(30) al
 Multiblock timing and SYSREF
 ----------------------------
 
-Everything on ``lclk`` runs in slots of 89 cycles. ``sysref`` is registered on ``lclk``. Let ``E`` be the first cycle in which the register reads 1 after reading 0. After reset the link is unaligned, and the first rising edge of ``sysref`` aligns it: write slot 0 starts in cycle ``B0 = E + 1``, and write slot ``g`` starts in cycle ``Bg = B0 + 89 g``. The ``sysref`` period must be a multiple of 534 cycles (six slots, so that every edge meets ``dclk`` and ``aclk`` in the same phase).
+Everything on ``lclk`` runs in slots of 89 cycles. ``sysref`` is registered on ``lclk``. Let ``E`` be the first cycle in which the register reads 1 after reading 0. After reset the link is unaligned, and the first rising edge of ``sysref`` aligns it: write slot 0 starts in cycle ``B0 = E + 1``, and write slot ``g`` starts in cycle ``Bg = B0 + 89 g``. The ``sysref`` period must be a multiple of six slots (534 cycles), so that every edge meets ``dclk`` and ``aclk`` in the same phase.
 
-While aligned, each later rising edge is checked. An edge is on time when ``E + 1`` is a write-slot start. An edge that is not on time sets the sticky bit ``STATUS.sysref_error``. If ``CONTROL.realign`` is 0, nothing else changes. If it is 1, the link restarts on that edge exactly as after reset: it is unaligned in cycle ``E``, write slot 0 starts in ``E + 1``, and the group count starts again at 0. The sample FIFO is emptied, so beats taken up to time ``E + 1`` never reach a group. The framer register holds the old words up to cycle ``E`` and zeros from ``E + 1`` until the marker of the new group 0.
+While aligned, each later rising edge is checked. An edge is on time when ``E + 1`` is a write-slot start. An edge that is not on time sets the sticky bit ``STATUS.sysref_error``. If ``CONTROL.realign`` is 0, nothing else changes. If it is 1, the link restarts on that edge exactly as after reset: it is unaligned in cycle ``E``, write slot 0 starts in ``E + 1``, and the group count starts again at 0. The sample FIFO is emptied, so beats taken up to time ``E + 1`` never reach a group. The framer register holds the old words up to cycle ``E`` and zeros from ``E + 1`` until the marker of the new group 0. A change still waiting for its write-slot start is taken in cycle ``E`` and applies from the new group 0. A read side still waiting for the marker of an abandoned group applies from cycle ``E + 1``. An edge is judged by the ``realign`` value in force in cycle ``E``, including a change that applies at a write-slot start in that cycle.
 
 Pipeline timing
 ---------------
@@ -175,16 +175,16 @@ The timing below is exact. The reference model follows it, so the model and the 
 
 *Mapping.* Write position ``p`` of a group (``p`` from 0 to 88) is cycle ``Bg + p``. Position ``p = 22c + j`` with ``c`` from 0 to 3 takes the chunk of codeword ``c`` for encoder step ``j``: 10 payload symbols for ``j = 0`` (behind 14 zero symbols, as a shortened code) and 24 for ``j`` from 1 to 21. Position 88 takes nothing. For each position the mapper needs the samples that overlap the chunk and were not taken before. It takes as many of them as are available in that cycle, in stream order, and uses the fill code for the rest. Samples that are not needed stay in the FIFO for the next position. When a group is not sent, the mapper still takes every available sample, and those samples are discarded.
 
-*Lane words.* The lane words of group ``g`` leave the framer register in these ``lclk`` cycles: the marker in ``Bg + 93`` and data word ``r`` in ``Bg + 94 + r``. The lane FIFOs then carry every word to ``wclk`` with a delay that is the same on every lane and depends on the lane start edge (next section). Let ``P`` be the time from an ``lclk`` rising edge to the next ``wclk`` rising edge, in ``lclk`` periods (0 to 1). The word that leaves the framer register at an ``lclk`` edge appears on ``lane_data`` at the ``wclk`` edge ``3 + P`` periods later, or ``2 + P`` periods later where ``P`` is above 0.75 and the falling edge is chosen. Over every phase the delay therefore lies between 2.75 and 3.75 periods.
+*Lane words.* The lane words of group ``g`` leave the framer register in these ``lclk`` cycles: the marker in ``Bg + SLOT + 4`` (93) and data word ``r`` in ``Bg + SLOT + 5 + r``. The lane FIFOs then carry every word to ``wclk`` with a delay that is the same on every lane and depends on the lane start edge (next section). Let ``P`` be the time from an ``lclk`` rising edge to the next ``wclk`` rising edge, in ``lclk`` periods (0 to 1). The word that leaves the framer register at an ``lclk`` edge appears on ``lane_data`` at the ``wclk`` edge ``3 + P`` periods later, or ``2 + P`` periods later where ``P`` is above 0.75 and the falling edge is chosen. Over every phase the delay therefore lies between 2.75 and 3.75 periods.
 
 *Latency.* The latency of a group is counted from the ``dclk`` edge at which the input register takes the beat holding the group's position 0 to the ``wclk`` edge at which lane 0 shows data word 0 of that group, in ``lclk`` periods rounded up. It is defined only for groups whose position 0 is a real sample. For a source that starts at a fixed ``dclk`` offset from ``sysref`` and a fixed ``wclk`` phase, the sequence of latencies is the same after every reset. The requirement is at most 156 cycles.
 
 Lane start edge
 ---------------
 
-The lane FIFO readers start when the run flag of the lane FIFOs, an ``lclk`` level, is seen on ``wclk``. Where a ``wclk`` edge lies close to an ``lclk`` edge, a synchronizer could take the flag one cycle apart from one restart to the next. The link therefore takes the flag on one of the two ``wclk`` edges, the lane start edge, chosen so that it lies at least a quarter period from the ``lclk`` edge: the falling edge where ``P`` is below 0.25 or above 0.75, and the rising edge elsewhere. Near ``P`` = 0.25 and ``P`` = 0.75 either edge is safe and either may be chosen. Both edges give the same lane delay at ``P`` = 0.25. At ``P`` = 0.75 the falling edge gives one cycle less.
+The lane FIFO readers start when the run flag of the lane FIFOs, an ``lclk`` level, is seen on ``wclk``. Where a ``wclk`` edge lies close to an ``lclk`` edge, a synchronizer could take the flag one cycle apart from one restart to the next. The link therefore takes the flag on one of the two ``wclk`` edges, the lane start edge, chosen so that it lies at least a quarter period from the ``lclk`` edge: the falling edge where ``P`` is below 0.25 or above 0.75, and the rising edge elsewhere. Near ``P`` = 0.25 and ``P`` = 0.75 either edge is safe and either may be chosen. Near means within 150 ps of the threshold, the detector's offset budget in the plan. Both edges give the same lane delay at ``P`` = 0.25. At ``P`` = 0.75 the falling edge gives one cycle less.
 
-A phase detector compares ``wclk`` with a reference taken from the falling edges of ``dclk``, which lie a quarter ``lclk`` period away from the ``lclk`` edges. It needs ``lclk``, ``dclk`` and ``wclk`` running and out of reset, and gives a result about 40 ``lclk`` cycles after all three are running. The choice, once made, is held in three copies, on ``lclk``, ``dclk`` and ``aclk``. Each copy is cleared by its own domain's reset only, and a cleared ``lclk`` copy reloads from the others. The detector's result is taken only when no copy holds a choice, or when software asks for a new decision, so the edge and the lane delay stay the same across every reset that leaves one of ``lclk``, ``dclk`` and ``aclk`` running. A ``wclk`` reset never changes the choice.
+A phase detector compares ``wclk`` with a reference taken from the falling edges of ``dclk``, which lie a quarter ``lclk`` period away from the ``lclk`` edges. It needs ``lclk``, ``dclk`` and ``wclk`` running and out of reset, and gives a result about 40 (at most 100) ``lclk`` cycles after all three are running. A result from before an ``lclk`` reset, or from samples in which the reference stopped, is never used. The choice, once made, is held in three copies, on ``lclk``, ``dclk`` and ``aclk``. Each copy is cleared by its own domain's reset only, and a cleared copy reloads from any other copy that holds a choice. The detector's result is taken only when no copy holds a choice, or when software asks for a new decision, so the edge and the lane delay stay the same across every reset that leaves one of ``lclk``, ``dclk`` and ``aclk`` running. A ``wclk`` reset never changes the choice.
 
 ``CONTROL.lane_edge`` is a write-side field. It acts when its commit is taken:
 
@@ -198,11 +198,13 @@ A phase detector compares ``wclk`` with a reference taken from the falling edges
    * - 1 (rising), 2 (falling)
      - The choice is this edge while the value is in force, whether or not the detector runs. It stays held when the field returns to 0.
    * - 3 (decide)
-     - The detector's next result replaces the choice. Each commit taken with this value asks again, so software writes 0 before its next commit.
+     - The detector's next result replaces the choice. The request is served within eight cycles of the commit's take while the detector has a result, and otherwise by its first result. Each commit taken with this value asks again, so software writes 0 before its next commit.
+
+An edge forced within a quarter period of the ``lclk`` edge may give a lane delay one cycle off the rule, and the delay may change from one restart to the next.
 
 A change of the choice restarts the lane FIFOs on the new edge: the lanes stop within four cycles, the new edge takes effect after eight cycles with the lanes stopped, and the lanes start eight cycles later. Lane words that are in the FIFOs or leave the framer register in that time are lost, which costs the read slot in progress. A commit that leaves the choice as it is restarts nothing. ``STATUS.lane_edge`` shows the ``aclk`` copy: 0 while no choice is held, 1 for the rising edge and 2 for the falling edge.
 
-After a reset of ``lclk``, ``dclk`` and ``aclk`` together (a reset of every domain, for example) no copy is left, and the lanes start on the detector's new result. Where ``P`` lies near 0.75 that result can differ from the one before, and the latency then moves by one cycle. Software that must keep the latency across such a reset reads ``STATUS.lane_edge`` once the link runs, and after the reset writes that value into ``CONTROL.lane_edge`` and commits it before the first ``sysref`` edge. Software also asks for a new decision (value 3) after anything that may move the ``wclk`` phase, such as a relock of the serializer's clock.
+After a reset of ``lclk``, ``dclk`` and ``aclk`` together (a reset of every domain, for example) no copy is left, and the lanes start on the detector's new result. Where ``P`` lies near 0.75 that result can differ from the one before, and the latency then moves by one cycle. Software that must keep the latency across such a reset reads ``STATUS.lane_edge`` once the link runs, and after the reset writes that value into ``CONTROL.lane_edge`` and commits it before the first ``sysref`` edge. After anything that may stop ``wclk`` or move its phase, such as a relock of the serializer's clock, software resets ``wclk`` (``wclk_rst_n``), which restarts the lane FIFOs, and then asks for a new decision (value 3).
 
 Registers
 ---------
@@ -223,7 +225,7 @@ Registers are 32 bits wide at 4-byte aligned addresses. Bits not listed read 0 a
    * - 0x004
      - ``CONTROL``
      - RW, committed
-     - [0] ``link_enable`` (1), [1] ``realign`` (0), [13:8] ``lane_enable``, one bit per lane (0x3F), [17:16] ``lane_edge`` (0)
+     - [0] ``link_enable`` (1), [1] ``realign`` (0), [LANES+7:8] ``lane_enable``, one bit per lane, all ones at reset (0x3F), [17:16] ``lane_edge`` (0)
    * - 0x008
      - ``FILL_CODE``
      - RW, committed
@@ -261,28 +263,28 @@ Registers are 32 bits wide at 4-byte aligned addresses. Bits not listed read 0 a
      - RW, committed
      - [7:0] bits 39:32 of lane ``l``'s test word (0)
 
-Write strobes apply to every RW register byte by byte and are ignored for ``COMMIT`` and ``STATUS``. The address is decoded in full, so an address that is not a multiple of four reads 0. A read of a committed register returns the staged value, which may differ from the value in force.
+Write strobes apply to every RW register byte by byte and are ignored for ``COMMIT`` and ``STATUS``. The address is decoded in full, so an address that is not a multiple of four reads 0. A read of a committed register returns the staged value, which may differ from the value in force. ``STATUS`` and ``DROP_COUNT`` show an event within four ``aclk`` cycles.
 
 Committing changes
 ------------------
 
 Committed registers have three copies: the staged copy that AXI writes, the pending copy that a commit fills, and the copy in force on ``lclk``. A write to ``COMMIT`` with bit 0 set copies every staged register into the pending copy and sets ``STATUS.pending``. A commit written while ``pending`` is 1 is ignored.
 
-While the link is aligned, a pending change is taken at the first write-slot start ``Bg`` that comes at least eight ``lclk`` cycles after the ``COMMIT`` write is taken on AXI. A commit taken in the eight cycles before ``Bg`` applies at ``Bg`` or at the next write-slot start, and the order is free. The write-side fields (``link_enable``, ``realign``, ``lane_edge`` and ``FILL_CODE``) apply from group ``g`` on. The read-side fields (``lane_enable``, ``MARKER``, ``LANE_NUMBER``, ``TEST_SELECT`` and the test words) apply from the marker of group ``g`` on, so every group is sent with one complete set of settings. ``pending`` reads 1 until the read-side fields are in force. While the link is unaligned, a pending change is taken within eight ``lclk`` cycles, both sides at once.
+While the link is aligned, a pending change is taken at the first write-slot start ``Bg`` that comes at least eight ``lclk`` cycles after the ``COMMIT`` write is taken on AXI. A commit taken in the eight cycles before ``Bg`` applies at ``Bg`` or at the next write-slot start, and the order is free. The write-side fields (``link_enable``, ``realign``, ``lane_edge`` and ``FILL_CODE``) apply from group ``g`` on. The read-side fields (``lane_enable``, ``MARKER``, ``LANE_NUMBER``, ``TEST_SELECT`` and the test words) apply from the marker of group ``g`` on, so every group is sent with one complete set of settings. ``pending`` reads 1 until the read-side fields are in force. While the link is unaligned, a pending change is taken within eight ``lclk`` cycles, both sides at once. A commit taken in the eight cycles before the ``sysref`` edge that aligns the link applies from group 0 or group 1, and which is free.
 
 A write to ``STATUS`` clears each sticky bit whose written bit is 1. The clear reaches the bit's own domain within four ``aclk`` cycles, so a read in those cycles may still show it. An event in the cycle of the clear leaves the bit set.
 
 AXI4-Lite behaviour
 -------------------
 
-The slave takes a write when ``axi_awvalid`` and ``axi_wvalid`` are both high while ``axi_awready`` and ``axi_wready`` are high, and answers with ``axi_bvalid`` in the next cycle. It takes a read when ``axi_arvalid`` and ``axi_arready`` are high, and answers with ``axi_rvalid`` in the next cycle. Each channel has at most one transaction outstanding: a ready output is low while its response waits for ``axi_bready`` or ``axi_rready``. The ready outputs are low during ``aclk`` reset and rise within two cycles after it.
+The address and the data of a write may arrive in either order or together. A channel's handshake takes place in a cycle in which its valid and ready are both high. The slave holds a handshake on one channel, with that channel's ready low, until the other channel's handshake arrives, takes the write in that cycle and answers with ``axi_bvalid`` in the next cycle. It takes a read when ``axi_arvalid`` and ``axi_arready`` are high, and answers with ``axi_rvalid`` in the next cycle. Each channel has at most one transaction outstanding: a ready output is low while its response waits for ``axi_bready`` or ``axi_rready``. The ready outputs are low during ``aclk`` reset and rise within two cycles after it.
 
 A read and a write to the same register taken in one cycle do not interact: the read returns the value before the write. A read of ``STATUS`` in the cycle of a commit returns ``pending`` before the commit. Reads have no side effects.
 
 Resets
 ------
 
-Each domain has its own reset input, synchronized inside the block. Assertion takes effect within three cycles of the domain's clock and release within three. No port accepts a transfer while the logic behind it is in reset. The table gives what a reset of one domain alone does.
+Each domain has its own reset input, synchronized inside the block. Assertion takes effect within three cycles of the domain's clock and release within three. No port accepts a transfer while the logic behind it is in reset. Until a reset, or a stop of the lanes for a new edge, takes effect, a lane may show any of the last few words written, and the read slot in progress is lost. The table gives what a reset of one domain alone does.
 
 .. list-table::
    :header-rows: 1
@@ -290,15 +292,15 @@ Each domain has its own reset input, synchronized inside the block. Assertion ta
    * - Reset
      - Effect
    * - ``lclk_rst_n``
-     - The link becomes unaligned and waits for the next ``sysref`` edge. The sample FIFO and the lane FIFOs restart, the lane FIFOs on the lane start edge kept in the ``dclk`` and ``aclk`` copies, about 20 cycles after the release. The settings in force are loaded from the pending copy, which holds the last commit (or the reset values), and ``pending`` clears. A request for a new lane edge decision that was not yet served is dropped. The lanes send zeros. The PRBS generators restart. ``STATUS.sysref_error`` clears.
+     - The link becomes unaligned and waits for the next ``sysref`` edge. The sample FIFO and the lane FIFOs restart, the lane FIFOs on the lane start edge kept in the ``dclk`` and ``aclk`` copies, about 20 cycles (at most 40) after the release. The settings in force are loaded from the pending copy, which holds the last commit (or the reset values), and ``pending`` clears. A request for a new lane edge decision that was not yet served is dropped. The lanes send zeros. The PRBS generators restart. ``STATUS.sysref_error`` clears.
    * - ``dclk_rst_n``
      - The sample FIFO restarts. Beats are dropped during the reset and are not counted, and ``DROP_COUNT`` and ``STATUS.overflow`` clear. The group in progress is completed with fill samples. Acceptance starts again at the next write-slot start of a group that is sent. The phase detector stops, and the lane start edge is kept. The observation bus is not affected.
    * - ``aclk_rst_n``
-     - The staged and pending copies return to their reset values, ``pending`` clears, and no change is requested. The settings in force stay as they are, ``CONTROL.lane_edge`` included, and the link keeps running. The ``aclk`` copy of the lane start edge is reloaded within four cycles.
+     - The staged and pending copies return to their reset values, ``pending`` clears, and no change is requested. A write of which only the address or the data has been taken is dropped without a response. The settings in force stay as they are, ``CONTROL.lane_edge`` included, and the link keeps running. The ``aclk`` copy of the lane start edge is reloaded within four cycles.
    * - ``wclk_rst_n``
      - The lane FIFOs restart on the same lane start edge, and ``lane_data`` is zero until they do. The rest of the link keeps running.
 
-Resets of several domains add up in the same way. The lane start edge and the lane delay are kept by every combination that leaves ``lclk``, ``dclk`` or ``aclk`` running, in any order of release. A reset of all three clears the edge, and the lanes wait for the detector as described in the section on the lane start edge, so they start only once ``dclk`` and ``wclk`` run too, unless ``CONTROL.lane_edge`` forces an edge.
+Resets of several domains add up in the same way. A reset asserted within eight ``lclk`` cycles of another domain's release counts as overlapping it. The lane start edge and the lane delay are kept by every combination that leaves ``lclk``, ``dclk`` or ``aclk`` running, in any order of release. A reset of all three clears the edge, and the lanes wait for the detector as described in the section on the lane start edge, so they start only once ``dclk`` and ``wclk`` run too, unless ``CONTROL.lane_edge`` forces an edge.
 
 A two-clock FIFO restarts as one unit: a reset on either side clears both its pointers. The lane FIFOs restart together, so their lanes stay aligned.
 
