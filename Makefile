@@ -255,8 +255,8 @@ check-x-fault:
 check-regs-reset:
 	LANES=$(LANES) scripts/regs_reset.sh . $(CHECK_DIR)/regs_reset
 
-# The check must fail on the RTL in which an aclk reset just before a slot_load cycle lets the lclk
-# side take the reset values of the pending copy.
+# The check must fail on the RTL with the request and the pending copy cleared by the aclk reset at
+# once, before the lclk side has seen the reset.
 check-regs-reset-fault:
 	rm -rf $(CHECK_DIR)/regs_reset_fault_source
 	mkdir -p $(CHECK_DIR)/regs_reset_fault_source
