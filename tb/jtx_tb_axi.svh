@@ -13,12 +13,17 @@
   // which keeps the protocol code in one place.
   logic        request_write;
   logic        request_read;
+  logic        request_split;
+  logic        request_from_idle;
+  int          request_address_cycle;
+  int          request_data_cycle;
   logic [11:0] request_write_address;
   logic [31:0] request_data;
   logic [3:0]  request_strobe;
   logic [11:0] request_read_address;
   logic [31:0] reply_data;
   longint      reply_taken;
+  logic        reply_answered;
   logic        request_stage;
   settings_t   request_target;
   logic        request_check;
@@ -36,8 +41,10 @@
     request_strobe = strobe;
     request_read = do_read;
     request_read_address = read_address;
+    request_split = 1'b0;
     request_stage = 1'b0;
     request_check = 1'b0;
+    request_what = "";
     request_number++;
     wait (reply_number == request_number);
     read_data = reply_data;
@@ -83,7 +90,7 @@
     reply_taken = 2 * (k + 1);
     reply_data = axi_rdata;
     if (request_read && request_read_address == ADDR_STATUS) begin
-      check_lane_edge(reply_data[STATUS_LANE_EDGE +: 2]);
+      check_lane_edge(reply_data[STATUS_LANE_EDGE +: 2], request_what);
       reply_data[STATUS_LANE_EDGE +: 2] = 2'b00;
     end
     if (request_write) begin
@@ -105,6 +112,82 @@
       end else if (axi_rresp !== 2'b00) begin
         fail($sformatf("read response %0d from 0x%03h", axi_rresp, request_read_address));
       end
+    end
+  endtask
+
+  // The address and the data are offered from their own aclk cycles and each valid stays high until
+  // its own handshake. The response is due in the cycle after the later one. Cycles count from the
+  // request, or with request_from_idle from the first cycle in which both ready outputs are high.
+  task automatic serve_split_write();
+    logic address_done;
+    logic data_done;
+    logic address_now;
+    logic data_now;
+    int   waited;
+    if (longint'($time) % ACLK_PS < SETTLE_PS) begin
+      wait_until(longint'($time) / ACLK_PS * ACLK_PS + SETTLE_PS);
+    end
+    axi_awaddr = request_write_address;
+    axi_wdata = request_data;
+    axi_wstrb = request_strobe;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    reply_answered = 1'b0;
+    waited = 0;
+    #(1);
+    while (request_from_idle && !(axi_awready === 1'b1 && axi_wready === 1'b1) && waited <= 64) begin
+      at_aclk(aclk_now() + 1);
+      waited++;
+    end
+    if (waited > 64) begin
+      fail($sformatf("split write to 0x%03h: write channel not ready for 64 aclk cycles", request_write_address));
+      return;
+    end
+    for (int c = 0; !(address_done && data_done); c++) begin
+      axi_awvalid = !address_done && c >= request_address_cycle;
+      axi_wvalid = !data_done && c >= request_data_cycle;
+      #(1);
+      address_now = axi_awvalid && axi_awready === 1'b1;
+      data_now = axi_wvalid && axi_wready === 1'b1;
+      at_aclk(aclk_now() + 1);
+      address_done = address_done || address_now;
+      data_done = data_done || data_now;
+      if (c > 64 + request_address_cycle + request_data_cycle) begin
+        fail($sformatf("split write to 0x%03h: no handshake for 64 aclk cycles (address %b, data %b)",
+                       request_write_address, address_done, data_done));
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        return;
+      end
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    reply_taken = 2 * aclk_now();
+
+    // RESPONSE
+    waited = 0;
+    while (axi_bvalid !== 1'b1 && waited < 16) begin
+      at_aclk(aclk_now() + 1);
+      waited++;
+    end
+    if (axi_bvalid !== 1'b1) begin
+      fail($sformatf("split write to 0x%03h (address in cycle %0d, data in cycle %0d): no write response within 16 aclk cycles of the second handshake",
+                     request_write_address, request_address_cycle, request_data_cycle));
+      return;
+    end
+    if (waited > 0) begin
+      fail($sformatf("split write to 0x%03h: write response %0d aclk cycles after the cycle after the second handshake",
+                     request_write_address, waited));
+    end
+    if (axi_bresp !== 2'b00) begin
+      fail($sformatf("write response %0d to 0x%03h", axi_bresp, request_write_address));
+    end
+    reply_answered = 1'b1;
+    if (committed_address(request_write_address)) begin
+      staged = write_register(staged, request_write_address, request_data, request_strobe);
+    end
+    if (request_write_address == ADDR_COMMIT && request_data[0]) begin
+      schedule_commit(reply_taken);
     end
   endtask
 
@@ -133,6 +216,8 @@
       wait (request_number != reply_number);
       if (request_stage) begin
         serve_stage();
+      end else if (request_split) begin
+        serve_split_write();
       end else begin
         serve_transfer();
         if (request_check && reply_data !== request_expected) begin
@@ -172,6 +257,7 @@
     request_write = 1'b0;
     request_read = 1'b1;
     request_read_address = address;
+    request_split = 1'b0;
     request_stage = 1'b0;
     request_check = 1'b1;
     request_expected = expected;
@@ -180,7 +266,27 @@
     wait (reply_number == request_number);
   endtask
 
+  // Answered is low where the slave gave no response.
+  task automatic axi_write_split(input logic [11:0] address, input logic [31:0] data, input int address_cycle,
+                                 input int data_cycle, input logic from_idle, output logic answered);
+    request_write = 1'b1;
+    request_read = 1'b0;
+    request_write_address = address;
+    request_data = data;
+    request_strobe = 4'hF;
+    request_address_cycle = address_cycle;
+    request_data_cycle = data_cycle;
+    request_from_idle = from_idle;
+    request_split = 1'b1;
+    request_stage = 1'b0;
+    request_check = 1'b0;
+    request_number++;
+    wait (reply_number == request_number);
+    answered = reply_answered;
+  endtask
+
   task automatic axi_stage(input settings_t target);
+    request_split = 1'b0;
     request_stage = 1'b1;
     request_target = target;
     request_number++;
@@ -204,8 +310,15 @@
 
   // PROTOCOL MONITOR
   // Sampled 50 ps before each aclk edge, so it sees the settled values of the cycle that ends there.
+  // A write is taken in the cycle of the later of its address and data handshakes.
   logic expect_bvalid;
   logic expect_rvalid;
+  logic address_held;            // address handshake done, data not yet
+  logic data_held;
+  logic address_now;
+  logic data_now;
+  logic write_taken;
+  logic held_ready_seen;         // reported once a write
 
   initial begin
     axi_awaddr = '0;
@@ -221,6 +334,9 @@
     axi_in_reset = 1'b0;
     expect_bvalid = 1'b0;
     expect_rvalid = 1'b0;
+    address_held = 1'b0;
+    data_held = 1'b0;
+    held_ready_seen = 1'b0;
     for (longint k = 1; ; k++) begin
       wait_until(k * ACLK_PS - 50);
       if (axi_in_reset) begin
@@ -241,9 +357,21 @@
         if (axi_rvalid === 1'b1 && axi_arready !== 1'b0) begin
           fail("read channel ready while a read response waits");
         end
+        if (!held_ready_seen && ((address_held && axi_awready !== 1'b0) || (data_held && axi_wready !== 1'b0))) begin
+          fail($sformatf("axi_%0sready is high again while the slave holds the %0s of a write", address_held ? "aw" : "w",
+                         address_held ? "address" : "data"));
+          held_ready_seen = 1'b1;
+        end
       end
-      expect_bvalid = (axi_bvalid === 1'b1 && axi_bready !== 1'b1) ||
-                      (axi_awvalid && axi_wvalid && axi_awready === 1'b1 && axi_wready === 1'b1);
+      address_now = axi_awvalid && axi_awready === 1'b1;
+      data_now = axi_wvalid && axi_wready === 1'b1;
+      write_taken = (address_now || data_now) && (address_now || address_held) && (data_now || data_held);
+      expect_bvalid = (axi_bvalid === 1'b1 && axi_bready !== 1'b1) || write_taken;
+      address_held = (address_held || address_now) && !write_taken && aclk_rst_n;
+      data_held = (data_held || data_now) && !write_taken && aclk_rst_n;
+      if (write_taken) begin
+        held_ready_seen = 1'b0;
+      end
       expect_rvalid = (axi_rvalid === 1'b1 && axi_rready !== 1'b1) ||
                       (axi_arvalid && axi_arready === 1'b1);
     end

@@ -19,20 +19,22 @@
     return EDGE_NONE;
   endfunction
 
-  function automatic void check_lane_edge(input logic [1:0] field);
+  function automatic void check_lane_edge(input logic [1:0] field, input string what);
+    string where;
+    where = (what == "") ? "" : {" (", what, ")"};
     if (field == EDGE_NONE) begin
       if (!edge_maybe_none) begin
-        fail("STATUS.lane_edge shows no choice where one is held");
+        fail({"STATUS.lane_edge shows no choice where one is held", where});
       end
     end else if (field == EDGE_DECIDE) begin
-      fail("STATUS.lane_edge reads 3");
+      fail({"STATUS.lane_edge reads 3", where});
     end else begin
       edge_maybe_none = 1'b0;
       if (edge_expected == EDGE_NONE) begin
         edge_expected = field;
         $display("lane edge %0d (1 rising, 2 falling), first seen at a wclk phase of %0d ps", field, wclk_phase_ps);
       end else if (field != edge_expected) begin
-        fail($sformatf("STATUS.lane_edge is %0d, expected %0d", field, edge_expected));
+        fail($sformatf("STATUS.lane_edge is %0d, expected %0d%s", field, edge_expected, where));
       end
     end
   endfunction
@@ -79,14 +81,23 @@
     end
   endtask
 
-  task automatic release_resets();
+  task automatic release_domains(input logic lclk_domain, input logic dclk_domain, input logic aclk_domain,
+                                 input logic wclk_domain);
     logic aclk_released;
-    aclk_released = !aclk_rst_n;
-    lclk_rst_n = 1'b1;
-    dclk_rst_n = 1'b1;
-    aclk_rst_n = 1'b1;
-    wclk_rst_n = 1'b1;
-    axi_in_reset = 1'b0;
+    aclk_released = aclk_domain && !aclk_rst_n;
+    if (lclk_domain) begin
+      lclk_rst_n = 1'b1;
+    end
+    if (dclk_domain) begin
+      dclk_rst_n = 1'b1;
+    end
+    if (wclk_domain) begin
+      wclk_rst_n = 1'b1;
+    end
+    if (aclk_domain) begin
+      aclk_rst_n = 1'b1;
+      axi_in_reset = 1'b0;
+    end
     if (aclk_released) begin
       fork
         begin
@@ -95,6 +106,10 @@
         end
       join_none
     end
+  endtask
+
+  task automatic release_resets();
+    release_domains(1'b1, 1'b1, 1'b1, 1'b1);
   endtask
 
   task automatic bring_up();

@@ -1,14 +1,18 @@
   // PSEUDO-RANDOM NUMBERS
   logic [31:0] random_state;
 
-  function automatic logic [31:0] next_random();
+  function automatic logic [31:0] xorshift(input logic [31:0] state);
     logic [31:0] x;
-    x = random_state;
+    x = state;
     x = x ^ (x << 13);
     x = x ^ (x >> 17);
     x = x ^ (x << 5);
-    random_state = x;
     return x;
+  endfunction
+
+  function automatic logic [31:0] next_random();
+    random_state = xorshift(random_state);
+    return random_state;
   endfunction
 
   // SAMPLE SOURCE

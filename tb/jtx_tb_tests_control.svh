@@ -16,6 +16,17 @@
     return n + (n % 2);
   endfunction
 
+  // Writes one register with its address and data offered in the cycles given, then reads it back.
+  // With from_idle the cycles count from an idle slave, so they are the handshake cycles.
+  task automatic split_write_check(input logic [11:0] address, input logic [31:0] data, input int address_cycle,
+                                   input int data_cycle, input logic from_idle, inout logic all_answered);
+    logic answered;
+    axi_write_split(address, data, address_cycle, data_cycle, from_idle, answered);
+    axi_expect(address, data, $sformatf("register after a write with the address in cycle %0d and the data in cycle %0d",
+                                        address_cycle, data_cycle));
+    all_answered = all_answered && answered;
+  endtask
+
   // REGISTERS
   task automatic test_registers();
     logic [31:0] value;
@@ -26,6 +37,8 @@
     int          epoch;
     settings_t   change;
     settings_t   first_change;
+    logic        split_answered;
+    logic        answered;
 
     // IDENTITY AND RESET VALUES
     axi_expect(ADDR_ID, {16'h4A54, 8'h01, 8'(lanes)}, "ID");
@@ -96,6 +109,49 @@
     end
     axi_expect(ADDR_MARKER, 32'h0BAD_CAFE, "MARKER after the write taken with a read");
     axi_write(ADDR_MARKER, reset_settings().marker);
+
+    // ADDRESS AND DATA IN THEIR OWN CYCLES
+    // Only the two basic orders run where the slave leaves one of them unanswered, since every
+    // later case needs a working write channel.
+    split_answered = 1'b1;
+    split_write_check(ADDR_MARKER, 32'h5A17_0001, 0, 2, 1'b1, split_answered);
+    split_write_check(ADDR_MARKER, 32'h5A17_0002, 2, 0, 1'b1, split_answered);
+    if (split_answered) begin
+      split_write_check(ADDR_MARKER, 32'h5A17_0003, 0, 7, 1'b1, split_answered);
+      split_write_check(ADDR_MARKER, 32'h5A17_0004, 5, 0, 1'b1, split_answered);
+
+      // Back to back, each offered in the cycle after the response before it, while the ready outputs
+      // may still be low.
+      axi_write_split(ADDR_FILL_CODE, 32'h0000_1235, 1, 0, 1'b0, answered);
+      split_answered = split_answered && answered;
+      axi_write_split(ADDR_LANE_NUMBER, 32'h0000_4321 & 32'(number_mask), 0, 2, 1'b0, answered);
+      split_answered = split_answered && answered;
+      axi_write_split(ADDR_TEST_WORD, 32'hC3C3_5A5A, 0, 0, 1'b0, answered);
+      split_answered = split_answered && answered;
+      axi_write_split(ADDR_TEST_WORD + 12'h004, 32'h0000_0096, 3, 1, 1'b0, answered);
+      split_answered = split_answered && answered;
+      axi_expect(ADDR_FILL_CODE, 32'h0000_1235, "FILL_CODE after back-to-back split writes");
+      axi_expect(ADDR_LANE_NUMBER, 32'h0000_4321 & 32'(number_mask), "LANE_NUMBER after back-to-back split writes");
+      axi_expect(ADDR_TEST_WORD, 32'hC3C3_5A5A, "TEST_WORD_LOW of lane 0 after back-to-back split writes");
+      axi_expect(ADDR_TEST_WORD + 12'h004, 32'h0000_0096, "TEST_WORD_HIGH of lane 0 after back-to-back split writes");
+
+      // Response held by the master: both ready outputs stay low until it is accepted.
+      axi_bready = 1'b0;
+      fork
+        split_write_check(ADDR_MARKER, 32'h5A17_0005, 0, 3, 1'b1, split_answered);
+        begin
+          at_aclk(aclk_now() + 9);
+          axi_bready = 1'b1;
+        end
+      join
+    end else begin
+      $display("split writes with longer gaps, back to back and under backpressure left out");
+    end
+    axi_write(ADDR_MARKER, reset_settings().marker);
+    axi_write(ADDR_FILL_CODE, 32'(reset_settings().fill_code));
+    axi_write(ADDR_LANE_NUMBER, 32'(reset_settings().lane_number));
+    axi_write(ADDR_TEST_WORD, 32'h0);
+    axi_write(ADDR_TEST_WORD + 12'h004, 32'h0);
 
     // ALIGNED COMMITS NEAR A BOUNDARY
     source_start(7, dclk_now() + 4);

@@ -6,13 +6,17 @@
     align(next_common_edge(lclk_now() + 40), epoch);
   endtask
 
-  task automatic finish_traffic(input longint from_ps, input string what);
+  task automatic settle_traffic(input longint from_ps, input string what);
     longint stop_ps;
     source_stop();
     stop_ps = longint'($time);
     lclk_wait(2 * slot + 40);
     expect_delivered(stop_ps, what);
     expect_drop_count(from_ps, stop_ps, what);
+  endtask
+
+  task automatic finish_traffic(input longint from_ps, input string what);
+    settle_traffic(from_ps, what);
     report_traffic();
   endtask
 
@@ -85,6 +89,7 @@
   task automatic test_reset_lclk();
     int        epoch;
     int        group;
+    longint    count_from;
     settings_t first;
     settings_t second;
     settings_t third;
@@ -116,7 +121,67 @@
 
     // THREE COMMITS, THE LAST STILL PENDING AT THE RESET
     lclk_reset_round(epoch, third, 1'b1, "lclk reset with a commit pending");
-    finish_traffic(0, "lclk resets");
+    settle_traffic(0, "lclk resets");
+    short_reset_rounds(count_from);
+    finish_traffic(count_from, "short resets of lclk, dclk and aclk");
+  endtask
+
+  // SHORT RESETS OF LCLK, DCLK AND ACLK TOGETHER
+  // Each clears the lane start edge, so the lanes wait for a new detector result, which must give
+  // the edge of the wclk phase. Widths and the cycle of the assertion within the six-cycle PLL
+  // period are drawn from the seed. Each reset is held at least three cycles of its own clock.
+  task automatic short_reset_rounds(output longint count_from);
+    logic [31:0] draw;
+    int          lclk_cycles;
+    int          dclk_cycles;
+    int          aclk_cycles;
+    int          offset;
+    int          epoch;
+    int          longest;
+    longint      base;
+    longint      e;
+    string       what;
+    draw = 32'h5EED_0C1A ^ 32'(seed * 32'h9E37_79B9);
+    for (int i = 0; i < 10; i++) begin
+      draw = xorshift(draw);
+      lclk_cycles = 3 + int'(draw[7:0] % 6);
+      dclk_cycles = 5 + int'(draw[15:8] % 4);
+      aclk_cycles = 6 + int'(draw[23:16] % 5);
+      offset = int'(draw[31:24] % 6);
+      what = $sformatf("short reset %0d (lclk %0d, dclk %0d, aclk %0d cycles, from cycle %0d of 6)", i, lclk_cycles,
+                       dclk_cycles, aclk_cycles, offset);
+      rx_stop();
+      source_stop();
+      base = next_common_edge(lclk_now() + 4) + offset;
+      at_lclk(base);
+      assert_resets(1'b1, 1'b1, 1'b1, 1'b0);
+      end_epoch(base * LCLK_PS);
+      longest = (dclk_cycles > aclk_cycles) ? dclk_cycles : aclk_cycles;
+      longest = (lclk_cycles > longest) ? lclk_cycles : longest;
+      for (int n = 1; n <= longest; n++) begin
+        at_lclk(base + n);
+        release_domains(n == lclk_cycles, n == dclk_cycles, n == aclk_cycles, 1'b0);
+        if (n == dclk_cycles) begin
+          count_from = longint'($time);
+        end
+      end
+      reset_bench_copies();
+      unaligned_force = reset_settings();
+      expect_clear();
+
+      // The detector gives a result within 100 cycles, before the first marker leaves the framer.
+      e = next_common_edge(base + longest + 60);
+      source_start(9, e * 2 / 3 - 30);
+      rx_watch_unaligned();
+      align(e, epoch);
+      at_lclk(epoch_b0[epoch] + marker_offset + 2 * slot + 20);
+      if (rx_state != RX_LOCKED || rx_epoch != epoch) begin
+        fail({what, ": lanes did not return"});
+      end
+      edge_maybe_none = 1'b0;
+      expect_status(32'h2, {what, ": STATUS once the lanes run"});
+      $display("%s: lane delay %0d ps", what, rx_delay_ps);
+    end
   endtask
 
   // DCLK RESET ALONE
@@ -287,7 +352,115 @@
     held_copy_round(epoch, 1'b1, 1'b0, base_delay + WCLK_PS, count_from, "lclk and dclk reset, rising kept");
     lane_edge_round(epoch, EDGE_DECIDE, base_delay, 1'b1, "new decision");
     lane_edge_round(epoch, EDGE_NONE, base_delay, 1'b0, "auto after a decision");
+
+    // RISING EDGE HELD THROUGH OVERLAPPING RESETS
+    // One of lclk, dclk and aclk runs at every instant, so the edge must survive on the copies alone.
+    for (int order = 0; order < 3; order++) begin
+      hold_rising_edge(epoch, base_delay + WCLK_PS);
+      overlap_reset_round(epoch, order, base_delay + WCLK_PS, count_from);
+    end
     finish_traffic(count_from, "wclk reset");
+  endtask
+
+  // Forces the rising edge and then returns CONTROL.lane_edge to auto, so that only the copies hold it.
+  // The forced commit restarts the lanes only where another edge is in use.
+  task automatic hold_rising_edge(input int epoch, input longint rising_delay_ps);
+    logic restarts;
+    restarts = rx_state != RX_LOCKED || rx_delay_ps != rising_delay_ps;
+    lane_edge_round(epoch, EDGE_RISING, rising_delay_ps, restarts, "rising edge forced before overlapping resets");
+    lane_edge_round(epoch, EDGE_NONE, rising_delay_ps, 1'b0, "auto with the rising edge held");
+  endtask
+
+  // Steps in lclk cycles from the first assertion. Domain 0 is lclk, 1 dclk and 2 aclk.
+  //   order 0: lclk, then a dclk pulse inside it, then aclk until after the lclk release
+  //   order 1: lclk, then an aclk pulse inside it, then dclk until after the lclk release
+  //   order 2: aclk, then a dclk pulse inside it, then lclk, with aclk released while lclk is in reset
+  task automatic overlap_reset_round(inout int epoch, input int order, input longint delay_ps, inout longint count_from);
+    int          step_cycle [6];
+    int          step_domain [6];
+    logic        step_assert [6];
+    string       what;
+    longint      start;
+    longint      last;
+    longint      e;
+    logic [31:0] expected;
+    case (order)
+      0: begin
+        step_cycle = '{0, 20, 40, 80, 100, 140};
+        step_domain = '{0, 1, 1, 2, 0, 2};
+        step_assert = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0};
+        what = "lclk reset with a dclk pulse and then aclk";
+      end
+      1: begin
+        step_cycle = '{0, 20, 40, 80, 100, 140};
+        step_domain = '{0, 2, 2, 1, 0, 1};
+        step_assert = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0};
+        what = "lclk reset with an aclk pulse and then dclk";
+      end
+      default: begin
+        step_cycle = '{0, 20, 40, 60, 80, 120};
+        step_domain = '{2, 1, 1, 0, 2, 0};
+        step_assert = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0};
+        what = "aclk reset with a dclk pulse, then lclk, aclk released first";
+      end
+    endcase
+
+    at_lclk(slot_start(epoch, group_now(epoch) + 1) + 50);
+    start = lclk_now();
+    rx_stop();
+    lose_window((start - 3 * slot - 20) * LCLK_PS, start * LCLK_PS);
+    for (int i = 0; i < 6; i++) begin
+      if (longint'($time) > (start + step_cycle[i]) * LCLK_PS + SETTLE_PS) begin
+        fail($sformatf("bench: %s, step %0d is late", what, i));
+      end
+      at_lclk(start + step_cycle[i]);
+      if (step_assert[i]) begin
+        assert_resets(step_domain[i] == 0, step_domain[i] == 1, step_domain[i] == 2, 1'b0);
+        if (step_domain[i] == 0) begin
+          end_epoch(lclk_now() * LCLK_PS);
+        end
+        if (step_domain[i] == 2) begin
+          reset_bench_copies();
+        end
+      end else begin
+        release_domains(step_domain[i] == 0, step_domain[i] == 1, step_domain[i] == 2, 1'b0);
+        if (step_domain[i] == 0) begin
+          pending = 1'b0;
+          unaligned_force = pending_copy;
+        end
+        if (step_domain[i] == 1) begin
+          count_from = longint'($time);
+        end
+      end
+
+      // STATUS WHILE ACLK RUNS
+      // After an aclk release the read waits seven aclk cycles, three for the release to take effect
+      // and four for the copy to reload.
+      if (aclk_rst_n) begin
+        if (!step_assert[i] && step_domain[i] == 2) begin
+          at_aclk(aclk_now() + 7);
+        end else begin
+          lclk_wait(10);
+        end
+        expected = link_aligned ? 32'h2 : 32'h0;
+        expect_status(expected, $sformatf("%s, after step %0d", what, i));
+      end
+    end
+    last = start + step_cycle[5];
+
+    // ALIGN AGAIN AND CHECK THE LANE DELAY
+    e = next_common_edge(last + 40);
+    lose_window_counted(start * LCLK_PS + 1, (e + 2) * LCLK_PS, 1'b1);
+    rx_reference_delay_ps = delay_ps;
+    rx_watch_unaligned();
+    align(e, epoch);
+    at_lclk(slot_start(epoch, 3) + marker_offset + 20);
+    if (rx_state != RX_LOCKED || rx_delay_ps != delay_ps) begin
+      fail($sformatf("%s: lanes locked %0d with a delay of %0d ps, expected %0d ps", what, rx_state == RX_LOCKED,
+                     rx_delay_ps, delay_ps));
+    end
+    expect_status(32'h2, {what, ": STATUS"});
+    $display("%s: lane delay %0d ps", what, rx_delay_ps);
   endtask
 
   // Resets lclk with dclk or aclk, aligns again and checks the lane delay that the kept edge gives.
@@ -341,7 +514,11 @@
       rx_reference_delay_ps = delay_ps;
       rx_search(epoch, group, group, 1'b0, marker_pins_ps(epoch, group) + 2 * WCLK_PS);
     end
-    edge_expected = (value == EDGE_RISING) ? EDGE_RISING : edge_from_phase();
+    if (value == EDGE_RISING || value == EDGE_FALLING) begin
+      edge_expected = value;
+    end else if (value == EDGE_DECIDE) begin
+      edge_expected = edge_from_phase();
+    end
     at_lclk(slot_start(epoch, group + 2));
     if (rx_state != RX_LOCKED || rx_delay_ps != delay_ps) begin
       fail($sformatf("%s: lanes locked %0d with a delay of %0d ps, expected %0d ps", what, rx_state == RX_LOCKED,
