@@ -296,7 +296,7 @@ Each domain has its own reset input, synchronized inside the block. Assertion ta
    * - ``dclk_rst_n``
      - The sample FIFO restarts. Beats are dropped during the reset and are not counted, and ``DROP_COUNT`` and ``STATUS.overflow`` clear. The group in progress is completed with fill samples. Acceptance starts again at the next write-slot start of a group that is sent. The phase detector stops, and the lane start edge is kept. The observation bus is not affected.
    * - ``aclk_rst_n``
-     - The staged and pending copies return to their reset values, ``pending`` clears, and no change is requested. A write of which only the address or the data has been taken is dropped without a response. The settings in force stay as they are, ``CONTROL.lane_edge`` included, and the link keeps running. The ``aclk`` copy of the lane start edge is reloaded within four cycles.
+     - The staged and pending copies return to their reset values, ``pending`` clears, and no change is requested. A write of which only the address or the data has been taken is dropped without a response. A pending change that ``lclk`` takes before the reset has taken effect there still completes. The settings in force stay as they are, ``CONTROL.lane_edge`` included, and the link keeps running. The ``aclk`` copy of the lane start edge is reloaded within four cycles.
    * - ``wclk_rst_n``
      - The lane FIFOs restart on the same lane start edge, and ``lane_data`` is zero until they do. The rest of the link keeps running.
 

@@ -44,6 +44,8 @@ step scan make check-scan SCAN_DB=build/flow/final.odb
 step scan-fault make check-scan-fault SCAN_DB=build/flow/final.odb
 step xprop make check-x
 step xprop-fault make check-x-fault
+step regs-reset make check-regs-reset
+step regs-reset-fault make check-regs-reset-fault
 step views make check-views
 step views-fault make check-views-fault
 step lane-edge make check-lane-edge
