@@ -9,6 +9,62 @@
     return address >= ADDR_TEST_WORD && address < ADDR_TEST_WORD + 12'(8 * lanes);
   endfunction
 
+  // IDLE WRITE PAYLOAD
+  // AXI lets a master drive any payload on a channel while its valid is low. The bench drives a
+  // listed or random address, random data and every strobe in each such cycle, 50 ps after the aclk
+  // edge, so that a write taken without its handshakes changes a register that is read back later.
+  localparam longint IDLE_PAYLOAD_PS = 50;
+
+  logic [31:0] idle_payload_state;
+
+  function automatic logic [31:0] idle_payload_next();
+    logic [31:0] x;
+    x = idle_payload_state;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    idle_payload_state = x;
+    return x;
+  endfunction
+
+  // Seven in eight are a listed register, from ID to the last lane's TEST_WORD_HIGH.
+  function automatic void drive_idle_address();
+    logic [31:0] x;
+    int          choice;
+    x = idle_payload_next();
+    choice = int'(x[15:8]) % (9 + 2 * lanes);
+    if (x[2:0] == 3'd0) begin
+      axi_awaddr = x[27:16];
+    end else if (choice < 9) begin
+      axi_awaddr = ADDR_ID + 12'(4 * choice);
+    end else begin
+      axi_awaddr = ADDR_TEST_WORD + 12'(4 * (choice - 9));
+    end
+  endfunction
+
+  function automatic void drive_idle_data();
+    axi_wdata = idle_payload_next();
+    axi_wstrb = 4'hF;
+  endfunction
+
+  initial begin
+    idle_payload_state = 32'h6A09_E667;
+    #(1);
+    idle_payload_state = idle_payload_state ^ 32'(seed * 32'h85EB_CA6B);
+    if (idle_payload_state == '0) begin
+      idle_payload_state = 32'h1;
+    end
+    for (longint k = 0; ; k++) begin
+      wait_until(k * ACLK_PS + IDLE_PAYLOAD_PS);
+      if (axi_awvalid !== 1'b1) begin
+        drive_idle_address();
+      end
+      if (axi_wvalid !== 1'b1) begin
+        drive_idle_data();
+      end
+    end
+  end
+
   // One process drives the master ports. Callers post a request and wait for its reply,
   // which keeps the protocol code in one place.
   logic        request_write;
@@ -51,66 +107,100 @@
     taken_lclk = reply_taken;
   endtask
 
-  // Both requested channels are driven together and must be taken at the same aclk edge.
+  // Each requested channel keeps its valid high until its own handshake, so a slave may take the
+  // address, the data and the read in any cycles. The write is taken with the later of its two.
   task automatic serve_transfer();
+    logic   address_wait;
+    logic   data_wait;
+    logic   read_wait;
+    logic   address_now;
+    logic   data_now;
+    logic   read_now;
     longint k;
     int     waited;
-    logic   ready;
     if (longint'($time) % ACLK_PS < SETTLE_PS) begin
       wait_until(longint'($time) / ACLK_PS * ACLK_PS + SETTLE_PS);
     end
-    axi_awaddr = request_write_address;
-    axi_wdata = request_data;
-    axi_wstrb = request_strobe;
+    if (request_write) begin
+      axi_awaddr = request_write_address;
+      axi_wdata = request_data;
+      axi_wstrb = request_strobe;
+    end
     axi_araddr = request_read_address;
     axi_awvalid = request_write;
     axi_wvalid = request_write;
     axi_arvalid = request_read;
+    address_wait = request_write;
+    data_wait = request_write;
+    read_wait = request_read;
     #(1);
+
+    // HANDSHAKES
     waited = 0;
-    ready = 1'b0;
-    while (!ready) begin
-      ready = (!request_write || (axi_awready === 1'b1 && axi_wready === 1'b1)) &&
-              (!request_read || axi_arready === 1'b1);
-      if (!ready) begin
-        at_aclk(aclk_now() + 1);
-        waited++;
-        if (waited > 64) begin
-          fail($sformatf("AXI slave not ready for 64 aclk cycles (write 0x%03h %b, read 0x%03h %b)",
-                         request_write_address, request_write, request_read_address, request_read));
-          ready = 1'b1;
+    while (address_wait || data_wait || read_wait) begin
+      address_now = address_wait && axi_awready === 1'b1;
+      data_now = data_wait && axi_wready === 1'b1;
+      read_now = read_wait && axi_arready === 1'b1;
+      k = aclk_now();
+      at_aclk(k + 1);
+      if (address_now) begin
+        address_wait = 1'b0;
+        axi_awvalid = 1'b0;
+        drive_idle_address();
+      end
+      if (data_now) begin
+        data_wait = 1'b0;
+        axi_wvalid = 1'b0;
+        drive_idle_data();
+      end
+      if (read_now) begin
+        read_wait = 1'b0;
+        axi_arvalid = 1'b0;
+      end
+      if ((address_now || data_now) && !address_wait && !data_wait) begin
+        reply_taken = 2 * (k + 1);
+        if (axi_bvalid !== 1'b1) begin
+          fail($sformatf("no write response in the cycle after the write to 0x%03h", request_write_address));
+        end else if (axi_bresp !== 2'b00) begin
+          fail($sformatf("write response %0d to 0x%03h", axi_bresp, request_write_address));
         end
       end
-    end
-    k = aclk_now();
-    at_aclk(k + 1);
-    axi_awvalid = 1'b0;
-    axi_wvalid = 1'b0;
-    axi_arvalid = 1'b0;
-    reply_taken = 2 * (k + 1);
-    reply_data = axi_rdata;
-    if (request_read && request_read_address == ADDR_STATUS) begin
-      check_lane_edge(reply_data[STATUS_LANE_EDGE +: 2], request_what);
-      reply_data[STATUS_LANE_EDGE +: 2] = 2'b00;
-    end
-    if (request_write) begin
-      if (axi_bvalid !== 1'b1) begin
-        fail($sformatf("no write response in the cycle after the write to 0x%03h", request_write_address));
-      end else if (axi_bresp !== 2'b00) begin
-        fail($sformatf("write response %0d to 0x%03h", axi_bresp, request_write_address));
+      if (read_now) begin
+        if (!request_write) begin
+          reply_taken = 2 * (k + 1);
+        end
+        reply_data = axi_rdata;
+        if (axi_rvalid !== 1'b1) begin
+          fail($sformatf("no read response in the cycle after the read of 0x%03h", request_read_address));
+        end else if (axi_rresp !== 2'b00) begin
+          fail($sformatf("read response %0d from 0x%03h", axi_rresp, request_read_address));
+        end
+        if (request_read_address == ADDR_STATUS) begin
+          check_lane_edge(reply_data[STATUS_LANE_EDGE +: 2], request_what);
+          reply_data[STATUS_LANE_EDGE +: 2] = 2'b00;
+        end
       end
+      waited++;
+      if (waited > 64 && (address_wait || data_wait || read_wait)) begin
+        fail($sformatf("AXI slave gave no handshake for 64 aclk cycles (write 0x%03h, address %b, data %b, read 0x%03h %b)",
+                       request_write_address, address_wait, data_wait, request_read_address, read_wait));
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        axi_arvalid = 1'b0;
+        drive_idle_address();
+        drive_idle_data();
+        reply_taken = 2 * (k + 1);
+        return;
+      end
+    end
+
+    // BENCH COPIES
+    if (request_write) begin
       if (committed_address(request_write_address)) begin
         staged = write_register(staged, request_write_address, request_data, request_strobe);
       end
       if (request_write_address == ADDR_COMMIT && request_data[0]) begin
         schedule_commit(reply_taken);
-      end
-    end
-    if (request_read) begin
-      if (axi_rvalid !== 1'b1) begin
-        fail($sformatf("no read response in the cycle after the read of 0x%03h", request_read_address));
-      end else if (axi_rresp !== 2'b00) begin
-        fail($sformatf("read response %0d from 0x%03h", axi_rresp, request_read_address));
       end
     end
   endtask
@@ -127,9 +217,6 @@
     if (longint'($time) % ACLK_PS < SETTLE_PS) begin
       wait_until(longint'($time) / ACLK_PS * ACLK_PS + SETTLE_PS);
     end
-    axi_awaddr = request_write_address;
-    axi_wdata = request_data;
-    axi_wstrb = request_strobe;
     address_done = 1'b0;
     data_done = 1'b0;
     reply_answered = 1'b0;
@@ -144,24 +231,39 @@
       return;
     end
     for (int c = 0; !(address_done && data_done); c++) begin
-      axi_awvalid = !address_done && c >= request_address_cycle;
-      axi_wvalid = !data_done && c >= request_data_cycle;
+      if (!address_done && c >= request_address_cycle) begin
+        axi_awaddr = request_write_address;
+        axi_awvalid = 1'b1;
+      end
+      if (!data_done && c >= request_data_cycle) begin
+        axi_wdata = request_data;
+        axi_wstrb = request_strobe;
+        axi_wvalid = 1'b1;
+      end
       #(1);
       address_now = axi_awvalid && axi_awready === 1'b1;
       data_now = axi_wvalid && axi_wready === 1'b1;
       at_aclk(aclk_now() + 1);
-      address_done = address_done || address_now;
-      data_done = data_done || data_now;
+      if (address_now) begin
+        address_done = 1'b1;
+        axi_awvalid = 1'b0;
+        drive_idle_address();
+      end
+      if (data_now) begin
+        data_done = 1'b1;
+        axi_wvalid = 1'b0;
+        drive_idle_data();
+      end
       if (c > 64 + request_address_cycle + request_data_cycle) begin
         fail($sformatf("split write to 0x%03h: no handshake for 64 aclk cycles (address %b, data %b)",
                        request_write_address, address_done, data_done));
         axi_awvalid = 1'b0;
         axi_wvalid = 1'b0;
+        drive_idle_address();
+        drive_idle_data();
         return;
       end
     end
-    axi_awvalid = 1'b0;
-    axi_wvalid = 1'b0;
     reply_taken = 2 * aclk_now();
 
     // RESPONSE
@@ -267,13 +369,14 @@
   endtask
 
   // Answered is low where the slave gave no response.
-  task automatic axi_write_split(input logic [11:0] address, input logic [31:0] data, input int address_cycle,
-                                 input int data_cycle, input logic from_idle, output logic answered);
+  task automatic axi_write_split(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                 input int address_cycle, input int data_cycle, input logic from_idle,
+                                 output logic answered);
     request_write = 1'b1;
     request_read = 1'b0;
     request_write_address = address;
     request_data = data;
-    request_strobe = 4'hF;
+    request_strobe = strobe;
     request_address_cycle = address_cycle;
     request_data_cycle = data_cycle;
     request_from_idle = from_idle;

@@ -21,14 +21,20 @@
   task automatic split_write_check(input logic [11:0] address, input logic [31:0] data, input int address_cycle,
                                    input int data_cycle, input logic from_idle, inout logic all_answered);
     logic answered;
-    axi_write_split(address, data, address_cycle, data_cycle, from_idle, answered);
+    axi_write_split(address, data, 4'hF, address_cycle, data_cycle, from_idle, answered);
     axi_expect(address, data, $sformatf("register after a write with the address in cycle %0d and the data in cycle %0d",
                                         address_cycle, data_cycle));
     all_answered = all_answered && answered;
   endtask
 
+  function automatic logic [11:0] committed_register(input int index);
+    return (index < 5) ? ADDR_CONTROL + 12'(4 * index) : ADDR_TEST_WORD + 12'(4 * (index - 5));
+  endfunction
+
   // REGISTERS
   task automatic test_registers();
+    logic [11:0] address;
+    logic [3:0]  strobe;
     logic [31:0] value;
     longint      taken;
     longint      boundary;
@@ -122,13 +128,13 @@
 
       // Back to back, each offered in the cycle after the response before it, while the ready outputs
       // may still be low.
-      axi_write_split(ADDR_FILL_CODE, 32'h0000_1235, 1, 0, 1'b0, answered);
+      axi_write_split(ADDR_FILL_CODE, 32'h0000_1235, 4'hF, 1, 0, 1'b0, answered);
       split_answered = split_answered && answered;
-      axi_write_split(ADDR_LANE_NUMBER, 32'h0000_4321 & 32'(number_mask), 0, 2, 1'b0, answered);
+      axi_write_split(ADDR_LANE_NUMBER, 32'h0000_4321 & 32'(number_mask), 4'hF, 0, 2, 1'b0, answered);
       split_answered = split_answered && answered;
-      axi_write_split(ADDR_TEST_WORD, 32'hC3C3_5A5A, 0, 0, 1'b0, answered);
+      axi_write_split(ADDR_TEST_WORD, 32'hC3C3_5A5A, 4'hF, 0, 0, 1'b0, answered);
       split_answered = split_answered && answered;
-      axi_write_split(ADDR_TEST_WORD + 12'h004, 32'h0000_0096, 3, 1, 1'b0, answered);
+      axi_write_split(ADDR_TEST_WORD + 12'h004, 32'h0000_0096, 4'hF, 3, 1, 1'b0, answered);
       split_answered = split_answered && answered;
       axi_expect(ADDR_FILL_CODE, 32'h0000_1235, "FILL_CODE after back-to-back split writes");
       axi_expect(ADDR_LANE_NUMBER, 32'h0000_4321 & 32'(number_mask), "LANE_NUMBER after back-to-back split writes");
@@ -152,6 +158,35 @@
     axi_write(ADDR_LANE_NUMBER, 32'(reset_settings().lane_number));
     axi_write(ADDR_TEST_WORD, 32'h0);
     axi_write(ADDR_TEST_WORD + 12'h004, 32'h0);
+
+    // STROBES CLEAR ACROSS A SPLIT WRITE
+    // Each register gets its address three cycles ahead of data with half the strobes clear, once for
+    // each half, so that every byte waits out a gap of idle data with all strobes set and then keeps
+    // its value. Then the data comes three cycles ahead of the address, with idle addresses in the gap.
+    // A byte taken without both handshakes reads back wrong here or in the full read that follows.
+    if (split_answered) begin
+      for (int i = 0; i < 5 + 2 * lanes; i++) begin
+        address = committed_register(i);
+        for (int pass = 0; pass < 3; pass++) begin
+          strobe = (pass == 0) ? 4'b0101 : (pass == 1) ? 4'b1010 : 4'b0110;
+          value = 32'h9E37_79B9 * 32'(3 * i + pass + 1);
+          axi_write_split(address, value, strobe, (pass < 2) ? 0 : 3, (pass < 2) ? 3 : 0, 1'b1, answered);
+          split_answered = split_answered && answered;
+          axi_expect(address, register_value(staged, address),
+                     $sformatf("register after a split write with strobes %4b, the %0s first", strobe,
+                               (pass < 2) ? "address" : "data"));
+        end
+      end
+      for (int i = 0; i < 5 + 2 * lanes; i++) begin
+        address = committed_register(i);
+        axi_expect(address, register_value(staged, address), "register after every split write with strobes");
+      end
+      axi_stage(reset_settings());
+      for (int i = 0; i < 5 + 2 * lanes; i++) begin
+        address = committed_register(i);
+        axi_expect(address, register_value(reset_settings(), address), "value restored after split writes");
+      end
+    end
 
     // ALIGNED COMMITS NEAR A BOUNDARY
     source_start(7, dclk_now() + 4);
