@@ -358,7 +358,7 @@ The port budgets are the specification's, counted from the block's mean clock ar
 
 The AXI write address, strobes and valids reach clock gate enables, and a gate is clocked earlier than the registers behind it, so those inputs have less time than the table shows. In shift mode every port is timed on ``sclk`` with 2000 ps and a minimum or receiver hold of 60 ps. In functional mode the scan ports carry nothing, and each is held to its chain's clock with a maximum of half that clock's period and a minimum of 0.
 
-The resets and the ``wclk`` crossings are exceptions, and the top's flat constraints must carry them for each copy under its instance path. Each reset pin is bounded by one period of its own clock, ignoring clock latency, with no hold check. The ``aclk`` and ``dclk`` bounds are part of the function: the commit request, the pending copy and the sample FIFO's write pointer take their reset two cycles of their own clock after it arrives, so that the ``lclk`` synchronizers of those resets have seen it first, and a top that delays one of those pins by more than a period can break the order. The lane FIFO words into ``wclk``, the lane edge decision into its ``lclk`` synchronizer, the lane edge select into its ``wclk`` synchronizer and the ``wclk`` reset into its ``lclk`` synchronizer are each bounded by one ``wclk`` period (888.9 ps), ignoring clock latency, with no hold check. The lane run flag into the first stages of its two ``wclk`` synchronizers and the ``dclk`` frame reference into its ``wclk`` synchronizer are bounded by 150 ps alike, ignoring clock latency, with no hold check, so that the lane start edge keeps its margin (Terrace-JTX design plan, Clocks). Sign-off counted 26 exceptions over 760 endpoints in run 040. In shift mode the reset pins are timed like any other input, because there they reach the registers through logic alone.
+The resets and the ``wclk`` crossings are exceptions, and the top's flat constraints must carry them for each copy under its instance path. Each reset pin is bounded by one period of its own clock, ignoring clock latency, with no hold check. The ``aclk`` and ``dclk`` bounds are part of the function: the commit request, the pending copy and the sample FIFO's write pointer take their reset two cycles of their own clock after it arrives, and the bound makes sure that the ``lclk`` synchronizers of those resets have seen it first. The lane FIFO words into ``wclk``, the lane edge decision into its ``lclk`` synchronizer, the lane edge select into its ``wclk`` synchronizer and the ``wclk`` reset into its ``lclk`` synchronizer are each bounded by one ``wclk`` period (888.9 ps), ignoring clock latency, with no hold check. The lane run flag into the first stages of its two ``wclk`` synchronizers and the ``dclk`` frame reference into its ``wclk`` synchronizer are bounded by 150 ps alike, ignoring clock latency, with no hold check, so that the lane start edge keeps its margin (Terrace-JTX design plan, Clocks). Sign-off counted 26 exceptions over 760 endpoints in run 040. In shift mode the reset pins are timed like any other input, because there they reach the registers through logic alone.
 
 Every port path met its budget under sign-off in run 040, whose worst slack over all endpoints, ports included, was +11.3 ps for setup at SS and +5.0 ps for hold over both modes and all three corners (shift mode at SS, at ``obs_west.q[6]_reg`` from ``obs_in[6]``). Those figures cover the SRAM paths, which are estimates. The run's records give no slack per port.
 
