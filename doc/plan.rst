@@ -127,7 +127,7 @@ The FIFO has no overflow or underflow detection, because a mesochronous clock ca
 
 Each functional clock passes a ``jtx_clock_mux`` that selects ``sclk`` when ``test_mode`` is high, so in shift mode every register is clocked by ``sclk`` through its own domain's tree.
 
-The neighbours' trees are built to 350 ps, and our port budgets count from our own mean arrival. A shorter tree would pass our sign-off and fail hold at integration. Every domain, ``wclk`` included, is therefore built to a mean insertion of 330 to 350 ps at SS, padded after the clock mux where the tree is small. The clock stage judges the trees on global-route estimates, which read longer than the extracted routes (7 to 46 ps on run 011), so it builds each domain to 345 ps on that estimate. The ECO stage then reads every domain's mean insertion on the same run's extracted routes and brings it to 340 ps, with pad buffers after the clock mux for whole steps of about 15 ps and other flavours of the mux and pads for the rest. A padded domain is trimmed to 337.5 ps, because the pads' own nets carry no wire when they are judged (run 020). In run 022 the four means ended within 338.6 to 341.4 ps at SS. Leaves have at most 24 sinks within 45 um, for the 60 ps clock slew at TT. Skew is at most 80 ps in every domain. The trees start at the south edge centre (``wclk`` at the east edge centre). Clock nets route on M4 to M7, and the trunks, the nets that drive only the tree's buffers, gates and muxes, keep twice the layer's spacing. Double width is not used, because the kit's width tables allow no width between the minimum and five times it. The leaf nets keep the default rule, because with the spacing rule on every clock net the detailed route did not converge (run 011). The SRAM clock pins are balanced with the registers. A register that the tree builder leaves on a trunk net more than 50 um from its driver gets a leaf buffer of its own beside it, fed from the parent of the nearest leaf, as the SRAM clock pins do: run 022 left the falling-edge ``lane_edge_choice.frame_reg`` 112 um from its trunk buffer, at 87.5 ps of clock slew at TT. Their 50 ps input hold is met by delay cells on the SRAM input pins in the channels, because an early SRAM clock built from buffers shrinks at FF.
+The neighbours' trees are built to 350 ps, and our port budgets count from our own mean arrival. A shorter tree would pass our sign-off and fail hold at integration. Every domain, ``wclk`` included, is therefore built to a mean insertion of 330 to 350 ps at SS, padded after the clock mux where the tree is small. The clock stage judges the trees on global-route estimates, which read longer than the extracted routes (7 to 46 ps on run 011), so it builds each domain to 345 ps on that estimate. The ECO stage then reads every domain's mean insertion on the same run's extracted routes and brings it to 340 ps, with pad buffers for whole steps of about 15 ps and other flavours of the mux and pads for the rest. The pads go after the clock mux where the clock stage has padded the domain, and between the clock port and the mux where the mux drives the tree's own buffers, so that the routed tree keeps every cell (run 044). A padded domain is trimmed to 337.5 ps, because the pads' own nets carry no wire when they are judged (run 020). In run 022 the four means ended within 338.6 to 341.4 ps at SS. Leaves have at most 24 sinks within 45 um, for the 60 ps clock slew at TT. Skew is at most 80 ps in every domain. The trees start at the south edge centre (``wclk`` at the east edge centre). Clock nets route on M4 to M7, and the trunks, the nets that drive only the tree's buffers, gates and muxes, keep twice the layer's spacing. Double width is not used, because the kit's width tables allow no width between the minimum and five times it. The leaf nets keep the default rule, because with the spacing rule on every clock net the detailed route did not converge (run 011). The SRAM clock pins are balanced with the registers. A register that the tree builder leaves on a trunk net more than 50 um from its driver gets a leaf buffer of its own beside it, fed from the parent of the nearest leaf, as the SRAM clock pins do: run 022 left the falling-edge ``lane_edge_choice.frame_reg`` 112 um from its trunk buffer, at 87.5 ps of clock slew at TT. Their 50 ps input hold is met by delay cells on the SRAM input pins in the channels, because an early SRAM clock built from buffers shrinks at FF.
 
 Resets
 ------

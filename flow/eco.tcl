@@ -4,14 +4,14 @@ source [file dirname [info script]]/route_retry.tcl
 # ECO OF THE ROUTED DATABASE
 # One stage closes the routed block: it adds cells and swaps flavours, and routes only the nets that
 # the edits change. It runs as five sessions:
-#   aim           each domain's tree on extracted routes, padded after its clock mux towards the target
+#   aim           each domain's tree on extracted routes, padded at its clock mux towards the target
 #   judge func    setup, hold and slew in functional mode, after the aim's edits
 #   judge shift   hold and slew in shift mode, after the functional edits
 #   apply         every edit on the routed database, and a route of the changed nets on their old guides
 #   clean         a new session that routes again the nets that the apply route left with violations
 # Extraction drops the router's patches from the database in memory (run 012b: 22,155 M2 minimum-area
 # faults in a database written after it), so the aim and judging sessions write only a list of edits:
-#   pad CLOCK MASTER NAME       a buffer between the clock mux of CLOCK and its loads
+#   pad CLOCK MASTER NAME       a buffer after the clock mux of CLOCK, or ahead of it (pad_net)
 #   swap INST MASTER            another flavour of the same cell
 #   delay PIN MASTER NAME       a delay cell in front of an endpoint pin or output port
 #   split PIN MASTER X Y NAME   a buffer at X Y (um) in front of one load pin or output port
@@ -55,6 +55,20 @@ proc find_master {name} {
     error "eco: no master $name"
   }
   return $master
+}
+
+# Pads go between the clock mux and a pad of the clock stage. Where the mux drives the tree's own
+# buffers, they go between the clock port and the mux instead, so that no cell of the routed tree
+# changes: run 044 padded lclk after its mux, which moved the tree's two root buffers onto the pad.
+proc pad_net {clock} {
+  set block [ord::get_db_block]
+  set tree [[[$block findInst ${clock}_select.select_gate] findITerm Y] getNet]
+  foreach iterm [$tree getITerms] {
+    if {[$iterm isInputSignal] && ![string match *_pad_* [[$iterm getInst] getName]]} {
+      return [[$block findBTerm $clock] getNet]
+    }
+  }
+  return $tree
 }
 
 proc apply_edit {edit} {
@@ -199,8 +213,7 @@ proc apply_edit {edit} {
       # A buffer between a clock mux and everything that it drives, on a clock net of its own that
       # keeps the trunks' spacing rule.
       lassign $edit kind clock master name
-      set mux [$block findInst ${clock}_select.select_gate]
-      set input [[$mux findITerm Y] getNet]
+      set input [pad_net $clock]
       set inst [odb::dbInst_create $block [find_master $master] $name]
       set output [odb::dbNet_create $block ${name}_net]
       $output setSigType CLOCK
@@ -208,8 +221,8 @@ proc apply_edit {edit} {
       if {$rule ne "NULL"} {
         $output setNonDefaultRule $rule
       }
-      # The pad stands beside the mux's first load, so that the mux still drives the run to the tree
-      # and keeps that wire's route, and the pad's own net is short.
+      # The pad stands beside the first load, so that the mux or the port still drives the run to the
+      # tree and keeps that wire's route, and the pad's own net is short.
       set loads [lmap iterm [$input getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
       lassign [[lindex $loads 0] getAvgXY] found x y
       foreach iterm $loads {
@@ -372,7 +385,7 @@ if {$phase eq "apply"} {
 
 # AIM
 # Each domain's mean insertion at SS is read on the extracted routes, with one corner loaded as the
-# clock check reads it, and taken to the target: pad buffers after the clock mux in whole steps, then
+# clock check reads it, and taken to the target: pad buffers at the clock mux in whole steps, then
 # the flavour of the cells between the mux and the tree's root for the rest. The delay of each pad is
 # measured as it goes in. A domain above the target can only be sped up by flavour.
 if {$phase eq "aim"} {
@@ -417,18 +430,18 @@ if {$phase eq "aim"} {
     expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
   }
   proc first_load {clock} {
-    set mux [[ord::get_db_block] findInst ${clock}_select.select_gate]
-    foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
+    foreach iterm [[pad_net $clock] getITerms] {
       if {[$iterm isInputSignal]} {
         return $iterm
       }
     }
-    error "eco aim: the clock mux of $clock drives nothing"
+    error "eco aim: the clock net of $clock that takes the pads drives nothing"
   }
 
-  # A pad goes in beside the mux's first load, so the mux keeps its run to the tree, but that net's
-  # extracted wire no longer ends on a pin of the net and reads as nothing. The arrival at the first
-  # load's input before the pads, less the arrival at the first pad's input after them, is added back.
+  # A pad goes in beside the first load of the net that it splits, so the mux or the port keeps its
+  # run, but that net's extracted wire no longer ends on a pin of the net and reads as nothing. The
+  # arrival at the first load's input before the pads, less the arrival at the first pad's input
+  # after them, is added back.
   set edits {}
   set serial 0
   foreach clock {lclk dclk aclk wclk} {
@@ -479,7 +492,7 @@ if {$phase eq "aim"} {
       }
       set mean [expr {[mean_insertion $clock] + $correction}]
     }
-    puts [format "eco aim: %-5s %6.1f ps before, %d pads and %d flavour swaps, %6.1f ps after (%.1f ps of the mux's wire added back)" \
+    puts [format "eco aim: %-5s %6.1f ps before, %d pads and %d flavour swaps, %6.1f ps after (%.1f ps of the split net's wire added back)" \
       $clock $before $pads $swaps $mean $correction]
   }
   write_edits $edits

@@ -12,16 +12,17 @@ odb = "$flow/final.odb"
 gds = "$flow/final.gds"
 
 # ECO
-# The ECO stage edits the routed database: pad buffers after the clock muxes, delay cells and buffers in,
+# The ECO stage edits the routed database: pad buffers at the clock muxes, delay cells and buffers in,
 # flavours swapped, and only the nets of new or resized cells routed again. Everything else must stay as
 # the detailed route left it.
 [frozen]
 start = "$flow/12_route.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-# The ECO stage aims each tree on its extracted routes: pad buffers after the clock mux and other flavours
-# of the mux and the pads ahead of the tree's root. The rest of every tree stays as routed.
+# The ECO stage aims each tree on its extracted routes: pad buffers after the clock mux, or ahead of it where
+# the mux drives the tree's own buffers, and other flavours of the mux and the pads ahead of the tree's root.
+# The rest of every tree stays as routed.
 except = ["*_select.select_gate", "*_pad_*"]
-reason = "the ECO stage aims each clock tree at its insertion target with pad buffers after the clock mux and flavour swaps of the mux and pads"
+reason = "the ECO stage aims each clock tree at its insertion target with pad buffers after the clock mux, or ahead of it where the mux drives the tree's own buffers, and flavour swaps of the mux and pads"
 
 # MODES
 [[mode]]
