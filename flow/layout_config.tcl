@@ -6,7 +6,7 @@ set route_layer_adjustments {M2 0.35 M3 0.30 M4 0.20 M5 0.10 M6 0.0 M7 0.0}
 
 # CLOCK TREE
 # The ECO stage aims each domain's mean insertion at SS on the extracted routes at the middle of the 330
-# to 350 ps window, with pad buffers at the clock mux and flavour swaps on the cells ahead of the
+# to 350 ps window, with pad buffers after the clock mux and flavour swaps on the cells ahead of the
 # tree. It can only add delay in steps, so the clock stage builds each tree to 5 ps inside the upper edge
 # on its global-route reading, which read longer than the extracted routes for every domain on run 011
 # (by 7 to 46 ps).
