@@ -526,3 +526,23 @@ Each row is one run that decided something. Figures are from the run's own repor
      - 0 after the cleaning session (apply route stalled at 166; clean 957, 28, 4, 1, 1, 0; one DRT-1231 stop); routing, DRC and LVS pass
      - 9,413 um2, 54,321 cells, 2.07% hold-fix
      - ``043-whole-run.rst``
+   * - 044
+     - acbbd64, ``make signoff`` from an empty build folder (RTL repair)
+     - whole sign-off run, SIGNOFF FAIL: frozen (the ECO pad after the ``lclk`` mux moved two root buffers) and slack (-0.6 ps hold, func, SS, ``scan_in[3]``); project checks 14 of 14; lane edge 144.0 ps of 150 at SS
+     - +17.4
+     - 0
+     - -0.6 (func, SS)
+     - 0
+     - 0 after the ECO stage's apply route (215, 50, 19, 0; no DRT-1231 stop); routing, DRC and LVS pass
+     - 9,432 um2, 54,263 cells, 1.78% hold-fix
+     - ``044-rtl-repair.rst``, ``044-whole-run.rst``
+   * - 045
+     - a5772d8, ``make signoff`` on run 044's routed database (ECO pads ahead of the ``lclk`` mux), then ``signoff run --release``
+     - SIGNOFF PASS (28 passed); ``--release`` SIGNOFF PASS (30 passed, lock compared); project checks 14 of 15, lane edge 151.9 ps against 150 at SS
+     - +17.4
+     - 0
+     - +2.6 (shift, SS)
+     - 0
+     - 0 after the ECO stage's apply route (355, 26, 18, 0; no DRT-1231 stop); routing, DRC and LVS pass
+     - 9,437 um2, 54,337 cells, 1.82% hold-fix
+     - ``045-eco-pads.rst``
