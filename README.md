@@ -15,7 +15,7 @@ The final database of run 045 (commit a5772d8, the head's layout), supply wires 
 - `SIGNOFF PASS jtx_link: 28 passed`, and `signoff run --release` on its build `SIGNOFF PASS jtx_link: 30 passed` with the lock compared;
 - 14 of 15 project checks: `make check-lane-edge` reads |d| at most 151.9 ps at SS against its 150 ps bound (falling first stage), and passes at TT (118.0 ps) and FF (96.5 ps). `signoff/pending` lists it as `lane_edge_margin`, so the head is not a release;
 - setup +17.4 ps at SS and hold +2.6 ps (shift, SS);
-- CI (`bash .ci/run` from an empty home) passed on c8935b4, the bench of a5772d8 before the ECO stage's change (9 passed, 0 failed); CI's flow stops at global placement, so it does not run the ECO stage.
+- CI (`bash .ci/run` from an empty home) passed on 668b496, which holds a5772d8 and the run records (9 passed, 0 failed); CI's flow stops at global placement, so it does not run the ECO stage.
 
 The integration notes keep release 1.1's figures, except where they describe the head's resets and recovery.
 
