@@ -70,6 +70,32 @@ The miss stands in ``signoff/pending`` as ``lane_edge_margin``, so no release wa
 Lane start offset
 -----------------
 
-The pad ahead of the mux left ``lclk`` 7.4 ps later than run 044's pad after it, because the aim's reading lost the port's run to the mux (9.1 ps) instead of the mux's run to the tree, and ``lclk`` launches the lane run flag. The clock stage of run 044 had put the offset at +3.7 ps (rising first stage) and -10.6 ps (falling), with the aim's expected shift added and one delay buffer on ``framer.lane_run_reg``'s clock, and the final routes centre it near -58 and -71 ps. That shift of about 60 ps, against 20 ps or less in runs 042 and 043, was not traced in this session. Taking the flag flop's delay buffer out would move d by about 20 ps on the clock stage's estimate; it was not tried.
+The pad ahead of the mux left ``lclk`` 7.4 ps later than run 044's pad after it, because the aim's reading lost the port's run to the mux (9.1 ps) instead of the mux's run to the tree, and ``lclk`` launches the lane run flag. The clock stage of run 044 had put the offset at +3.7 ps (rising first stage) and -10.6 ps (falling), with the aim's expected shift added and one delay buffer on ``framer.lane_run_reg``'s clock, and the final routes centre it near -58 and -71 ps. ``scripts/probe_lane_edge.tcl`` (unit derates, offset at the centre of the arrivals) on this run's databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - ``dclk`` at the frame flop
+     - ``lclk`` at the flag flop
+     - frame part; flag part
+     - d
+   * - clock stage (``8_cts.odb``, placement estimate)
+     - 374.1 ps
+     - 386.1 ps
+     - 83.9; 136.5 ps
+     - -52.6 ps
+   * - detailed route (``12_route.odb``, the aim's extraction)
+     - 330.9 ps
+     - 365.9 ps
+     - 50.8; 117.5 ps
+     - -66.7 ps
+   * - final (``final.odb``, the SS view's SPEF)
+     - 352.6 ps
+     - 379.2 ps
+     - 72.5; 130.8 ps
+     - -58.3 ps
+
+The offset was already near -53 ps on the clock stage's own database by this reading, while the clock stage's tap report read -19.1 ps before it added the aim's expected shift (+22.8 ps, ``lclk``'s mean less ``dclk``'s on its estimate). Two errors therefore add up: the clock stage's reading differs from the probe's by about 33 ps on one database, which was not traced, and the aim moved ``lclk``'s mean against ``dclk``'s by -6.5 ps on the extracted routes (+14.1 to +7.6 ps), not by the -22.8 ps that the clock stage expected. Taking the flag flop's delay buffer out would move d by about 20 ps on the clock stage's estimate; it was not tried.
 
 The picture (``layout.png``), the worst paths (``045-worst-paths.txt``) and ``signoff.csv`` come from this run.

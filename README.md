@@ -63,7 +63,7 @@ The worst paths are in `runs/045-worst-paths.txt` and `runs/040-worst-paths.txt`
 
 ## Open
 
-- The lane start offset misses its 150 ps bound at SS in the head (run 045: 151.9 ps, falling first stage; `lane_edge_margin` in `signoff/pending`). The clock stage put the offset near zero with the ECO aim's expected shift added, and the final routes centre it about 60 ps lower; that shift was not traced. Run 043 read 86.6 ps on the RTL before the repair. The check reads the `wclk` path shared by the two compared first stages at one derate, as clock reconvergence pessimism removal does.
+- The lane start offset misses its 150 ps bound at SS in the head (run 045: 151.9 ps, falling first stage; `lane_edge_margin` in `signoff/pending`). The clock stage put the offset near zero with the ECO aim's expected shift added, and the final routes centre it about 60 ps lower. The project's probe reads the offset near -53 ps already on the clock stage's database, about 33 ps below the clock stage's own reading (not traced), and the aim moved `lclk` against `dclk` by 16 ps less than the clock stage expected (`runs/045-eco-pads.rst`). Run 043 read 86.6 ps on the RTL before the repair. The check reads the `wclk` path shared by the two compared first stages at one derate, as clock reconvergence pessimism removal does.
 - The head's worst setup path carries no hold cell, but the ECO stage's judge still sizes delay cells only on paths under 20 ps of setup at its own reading and logs no path that it left; run 043's worst path passed two hold cells that no endpoint behind them needed.
 - Release 1.1 carries the four RTL defects that the head mends (State). The mend of the fifth place, the sample buffer's `dclk` reset and write pointer, has no test, since the bench has no delays.
 - The register unit's reset check moves every `lclk` edge against `aclk`, not the reset alone, models no metastability and does not sweep the `lclk` reset. The bench's short-reset test catches the old fault in 3 of its 10 rounds at its seed (0 of 10 at one of six other seeds tried). Split writes that the bench counts from idle still wait for both write readies in one cycle.
