@@ -738,12 +738,22 @@ proc leaf_walk {leaves arrivals x y} {
   return $order
 }
 
+# A scan output on a lane start path (flow/detail_place.tcl) drives only the path and a split buffer, and
+# the next scan input hangs on the split buffer's branch. Run 044 joined that input to the flag flop's
+# own output net: the split buffer was left without a load and removed, and the flag path took a 33 um
+# scan wire after the taps below had been chosen without it, which put the lane start offset about
+# 33 ps lower on this stage's own database (-52.6 ps against the taps' -19.1 ps).
 proc scan_pin_net {flop pin} {
   set iterm [$flop findITerm $pin]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create [ord::get_db_block] "[$flop getName]_$pin"]
     $iterm connect $net
+  }
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [string match lane_start_split_* [[$load getInst] getName]]} {
+      return [[[$load getInst] findITerm Y] getNet]
+    }
   }
   return $net
 }

@@ -6,10 +6,11 @@ set route_layer_adjustments {M2 0.35 M3 0.30 M4 0.20 M5 0.10 M6 0.0 M7 0.0}
 
 # CLOCK TREE
 # The ECO stage aims each domain's mean insertion at SS on the extracted routes at the middle of the 330
-# to 350 ps window, with pad buffers after the clock mux and flavour swaps on the cells ahead of the
-# tree. It can only add delay in steps, so the clock stage builds each tree to 5 ps inside the upper edge
-# on its global-route reading, which read longer than the extracted routes for every domain on run 011
-# (by 7 to 46 ps).
+# to 350 ps window, with pad buffers at the clock mux (after it, or between the clock port and the mux
+# where the mux drives the tree's own buffers) and flavour swaps on the cells ahead of the tree. It can
+# only add delay in steps, so the clock stage builds each tree to 5 ps inside the upper edge on its
+# global-route reading, which read longer than the extracted routes for every domain on run 011 (by 7
+# to 46 ps).
 set clock_insertion_target 340.0
 set clock_build_target 345.0
 proc clock_target {clock} {
