@@ -121,6 +121,13 @@
 
     // THREE COMMITS, THE LAST STILL PENDING AT THE RESET
     lclk_reset_round(epoch, third, 1'b1, "lclk reset with a commit pending");
+
+    // RESET VALUES IN FORCE
+    // An lclk reset of three or four cycles can end before the aclk reset held with it clears the
+    // pending copy, and then the last commit stays in force. The short resets start from the reset
+    // values, so that their outcome does not depend on that race.
+    commit_soon(epoch, reset_settings(), group);
+    at_lclk(slot_start(epoch, group) + marker_offset + 20);
     settle_traffic(0, "lclk resets");
     short_reset_rounds(count_from);
     finish_traffic(count_from, "short resets of lclk, dclk and aclk");
@@ -128,30 +135,83 @@
 
   // SHORT RESETS OF LCLK, DCLK AND ACLK TOGETHER
   // Each clears the lane start edge, so the lanes wait for a new detector result, which must give
-  // the edge of the wclk phase. Widths and the cycle of the assertion within the six-cycle PLL
-  // period are drawn from the seed. Each reset is held at least three cycles of its own clock.
+  // the edge of the wclk phase. Each reset is held at least three cycles of its own clock.
+  //
+  // A frame that stops in the reset leaves a last detector window with one high sample of three,
+  // which reads as the rising edge. Where the falling edge is due, a result from that window can
+  // still be on its way to the lclk copy in its first cycle out of reset. Within the frame's period
+  // of three cycles, that cycle meets it for one lclk width at most, which depends on the offset of
+  // the assertion and on the side of the lclk edge where wclk lies. The first three rounds take
+  // these widths with wclk 100 ps after the lclk edge, and the next two with wclk 88 ps before it,
+  // where offsets 0 and 3 have none. The last five draw widths, offset and phase from the seed.
+  localparam longint EARLY_PHASE_PS = 100;
+  localparam longint LATE_PHASE_PS = 800;
+
+  // Width by offset modulo three, 0 where no width of three cycles or more meets the stale window
+  function automatic int stale_result_width(input logic late_phase, input int offset);
+    int early_width [3] = '{3, 5, 4};
+    int late_width [3] = '{0, 4, 3};
+    return late_phase ? late_width[offset % 3] : early_width[offset % 3];
+  endfunction
+
+  // Moves wclk as a relock of the serializer's clock would, inside a wclk reset, and lets the
+  // detector settle on the new phase. The phase only grows, so no wclk pulse is cut short.
+  task automatic move_wclk_phase(input longint phase_ps);
+    longint step;
+    step = ((phase_ps - wclk_phase_ps) % WCLK_PS + WCLK_PS) % WCLK_PS;
+    if (step == 0) begin
+      return;
+    end
+    assert_resets(1'b0, 1'b0, 1'b0, 1'b1);
+    lclk_wait(4);
+    wclk_phase_ps = wclk_phase_ps + step;
+    lclk_wait(4);
+    release_domains(1'b0, 1'b0, 1'b0, 1'b1);
+    rx_reference_delay_ps = -1;
+    lclk_wait(60);
+  endtask
+
   task automatic short_reset_rounds(output longint count_from);
     logic [31:0] draw;
+    logic        late_phase;
     int          lclk_cycles;
     int          dclk_cycles;
     int          aclk_cycles;
     int          offset;
     int          epoch;
     int          longest;
+    longint      phase_ps;
     longint      base;
     longint      e;
     string       what;
     draw = 32'h5EED_0C1A ^ 32'(seed * 32'h9E37_79B9);
     for (int i = 0; i < 10; i++) begin
       draw = xorshift(draw);
-      lclk_cycles = 3 + int'(draw[7:0] % 6);
       dclk_cycles = 5 + int'(draw[15:8] % 4);
       aclk_cycles = 6 + int'(draw[23:16] % 5);
-      offset = int'(draw[31:24] % 6);
-      what = $sformatf("short reset %0d (lclk %0d, dclk %0d, aclk %0d cycles, from cycle %0d of 6)", i, lclk_cycles,
-                       dclk_cycles, aclk_cycles, offset);
+
+      // DIRECTED WIDTH AND PHASE
+      if (i < 5) begin
+        late_phase = i >= 3;
+        offset = (late_phase ? i - 2 : i) + 3 * int'(draw[24]);
+        lclk_cycles = stale_result_width(late_phase, offset);
+        phase_ps = late_phase ? LATE_PHASE_PS : EARLY_PHASE_PS;
+      end else begin
+        lclk_cycles = 3 + int'(draw[7:0] % 6);
+        offset = int'(draw[31:24] % 6);
+        draw = xorshift(draw);
+
+        // Phases within 24 ps of a quarter period are left out, where wclk meets an lclk or dclk
+        // edge and the simulator's event order would decide.
+        phase_ps = longint'(WCLK_PS / 4) * longint'(draw[1:0]) + 24 + longint'(draw[31:8] % 175);
+      end
+      what = $sformatf("short reset %0d (lclk %0d, dclk %0d, aclk %0d cycles, from cycle %0d of 6, wclk phase %0d ps)",
+                       i, lclk_cycles, dclk_cycles, aclk_cycles, offset, phase_ps);
       rx_stop();
       source_stop();
+      move_wclk_phase(phase_ps);
+
+      // RESET
       base = next_common_edge(lclk_now() + 4) + offset;
       at_lclk(base);
       assert_resets(1'b1, 1'b1, 1'b1, 1'b0);
