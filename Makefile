@@ -256,7 +256,9 @@ check-regs-reset:
 	LANES=$(LANES) scripts/regs_reset.sh . $(CHECK_DIR)/regs_reset
 
 # The check must fail on the RTL with the request and the pending copy cleared by the aclk reset at
-# once, before the lclk side has seen the reset.
+# once, before the lclk side has seen the reset. With one lclk flop in place of the synchronizer the
+# same RTL holds while the clocks are aligned and the reset reaches both sides together, so there the
+# check must pass at skew 0 and delay 0 and fail where only the lclk side sees the reset late.
 check-regs-reset-fault:
 	rm -rf $(CHECK_DIR)/regs_reset_fault_source
 	mkdir -p $(CHECK_DIR)/regs_reset_fault_source
@@ -265,6 +267,15 @@ check-regs-reset-fault:
 	patch -s -p1 -d $(CHECK_DIR)/regs_reset_fault_source < tests/cases/regs_reset_race.patch
 	! LANES=$(LANES) scripts/regs_reset.sh $(CHECK_DIR)/regs_reset_fault_source $(CHECK_DIR)/regs_reset_fault > $(CHECK_DIR)/regs_reset_fault.log 2>&1
 	grep -F -m 1 'settings in force are not one committed set: link_enable reset' $(CHECK_DIR)/regs_reset_fault.log
+	rm -rf $(CHECK_DIR)/regs_reset_one_flop_source
+	mkdir -p $(CHECK_DIR)/regs_reset_one_flop_source
+	cp -r rtl $(CHECK_DIR)/regs_reset_one_flop_source/
+	cp $(DESIGN_JSON) $(CHECK_DIR)/regs_reset_one_flop_source/design.json
+	patch -s -p1 -d $(CHECK_DIR)/regs_reset_one_flop_source < tests/cases/regs_reset_one_flop.patch
+	! LANES=$(LANES) scripts/regs_reset.sh $(CHECK_DIR)/regs_reset_one_flop_source $(CHECK_DIR)/regs_reset_one_flop > $(CHECK_DIR)/regs_reset_one_flop.log 2>&1
+	grep -E '^aclk reset, skew 0 ps, delay 0 ps: [0-9]+ trials, 0 failed$$' $(CHECK_DIR)/regs_reset_one_flop.log
+	grep -E -m 1 '^FAIL aclk reset, skew \+0 ps, delay \+[1-9][0-9]* ps, .*settings in force are not one committed set: link_enable reset' \
+	  $(CHECK_DIR)/regs_reset_one_flop.log
 
 # The views against the RTL ports, the plan's pin sides and layers, and the block's own timing of its ports
 # at every corner.

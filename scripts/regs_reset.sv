@@ -1,4 +1,4 @@
-// Reset race test of jtx_regs alone: an aclk reset against a commit, with lclk skewed from aclk.
+// Reset race test of jtx_regs alone: an aclk or lclk reset against a commit.
 `timescale 1ps/1ps
 
 module regs_reset_tb #(
@@ -10,18 +10,31 @@ module regs_reset_tb #(
   localparam int FIRST_EDGE_PS = 4000;      // first rising aclk edge
   localparam int DRIVE_PS = 100;            // AXI inputs change this long after a rising aclk edge
   localparam int SLOT = 528 / LANES + 1;
-  localparam int RESET_CYCLES = 4;          // aclk cycles that a reset is held
+  localparam int RESET_CYCLES = 4;          // aclk cycles that an aclk reset is held
+  localparam int LCLK_RESET_EDGES = 2;      // shortest lclk reset that the reset synchronizer gives
+  localparam int REALIGN_LEAD = 20;         // lclk cycles from an lclk reset to the sysref edge that realigns
   localparam int SETTLE_CYCLES = 3 * SLOT;  // lclk cycles from the release to the check
   localparam int COMMIT_LEAD = 20;          // lclk cycles from the commit to its slot_load cycle
   localparam int COMMIT_TIMEOUT = 5 * SLOT;
+  localparam int STATUS_CYCLES = 4;         // aclk cycles that STATUS may take to show an event
   localparam int AXI_TIMEOUT = 20;
   localparam int TRIAL_LIMIT_PS = 40 * SLOT * LCLK_PS;
 
-  // The assertion times lie 3 ps off the 25 ps grid, so that none falls on a clock edge at the skews
+  // The aclk reset times lie 3 ps off the 25 ps grid, so that none falls on an aclk edge at the skews
   // that the script sweeps. A time that does is reported as a failure of the trial.
   localparam int FIRST_OFFSET_PS = -1772;
   localparam int LAST_OFFSET_PS = 3578;
-  localparam int OFFSET_STEP_PS = 25;
+  localparam int OFFSET_STEP_PS = 50;
+
+  // lclk reset positions, in lclk cycles from the aclk edge that takes the commit write
+  localparam int FIRST_POSITION = -3;
+  localparam int LAST_POSITION_ALIGNED = SLOT + 30;
+  localparam int LAST_POSITION_UNALIGNED = 16;
+  localparam int POSITION_PHASE_PS = 300;   // lclk reset assertion after the lclk edge
+
+  // lclk side of the aclk reset
+  localparam int APERTURE_PS = 20;          // either side of an lclk edge
+  localparam int RELEASE_LIMIT_PS = 800;    // latest lclk-side arrival of a release after its aclk edge
 
   // Register sets, the reset values first
   localparam int RESET_SET = 0;
@@ -29,6 +42,7 @@ module regs_reset_tb #(
   localparam int PENDING_SET = 2;           // committed shortly before the reset
   localparam int LATER_SET = 3;             // committed after the reset
   localparam int FIELDS = 9;
+  localparam int WRITE_SIDE_FIELDS = 4;     // link_enable to fill_code, then the read side
   localparam int WORD_BITS = 40 * LANES;   // widest field
 
   localparam logic [11:0] CONTROL_ADDRESS = 12'h004;
@@ -120,12 +134,11 @@ module regs_reset_tb #(
   );
 
   // CLOCKS
-  // lclk runs skew ps ahead of aclk, so an aclk_reset raised between an lclk edge and the aclk edge
-  // that it stands for reaches the lclk flops one lclk cycle after the aclk flops, as a late reset
-  // route would. The skew moves the other crossings too. With lclk ahead, acknowledge and the status
-  // bits reach aclk one aclk edge sooner. With lclk behind, request and sysref_clear reach lclk one
-  // lclk edge sooner, and the pending copy loaded at the same aclk edge as the request is already
-  // steady there. Both directions are a toggle handshake over held data, so in a zero-delay
+  // With skew at 0 every aclk edge is an lclk edge, as the design has them. A skew runs lclk that
+  // far ahead of aclk and moves every crossing of the unit. With lclk ahead, acknowledge and the
+  // status bits reach aclk one aclk edge sooner. With lclk behind, request and sysref_clear reach
+  // lclk one lclk edge sooner, and the pending copy loaded at the same aclk edge as the request is
+  // already steady there. Both directions are a toggle handshake over held data, so in a zero-delay
   // simulation they still work and only their latency moves by one cycle.
   int skew;
 
@@ -156,13 +169,55 @@ module regs_reset_tb #(
     return FIRST_EDGE_PS + n * LCLK_PS;
   endfunction
 
+  // LCLK SIDE OF THE ACLK RESET
+  // The script names the one lclk flop of the unit that takes aclk_reset (RESET_ENDPOINT), and the
+  // bench replaces it with the first stage below, which sees the reset delay ps after the aclk flops
+  // do. An assertion comes from the pin through the reset synchronizer's asynchronous clear and is
+  // bounded only by the pin's maximum delay, so either side may see it first. A release leaves that
+  // synchronizer on an aclk edge and is timed to the next lclk edge, so it arrives at most
+  // RELEASE_LIMIT_PS late.
+  int          delay;
+  int          seed;
+  logic        lclk_side_reset;
+  longint      lclk_side_assert_time;
+  logic        first_stage;
+  logic [31:0] resolution;
+  int          aperture_events;
+  int          resolved_new;
+
+  initial begin
+    force `RESET_ENDPOINT = first_stage;
+  end
+
+  // An assertion that reaches the first stage within APERTURE_PS of its edge leaves it metastable,
+  // and it settles to the old or the new value at random before the second stage samples it.
+  always @(posedge lclk) begin
+    if (lclk_side_assert_time > longint'($time) - APERTURE_PS && lclk_side_assert_time < longint'($time) + APERTURE_PS) begin
+      aperture_events++;
+      resolution = $random(seed);
+      if (resolution[0]) begin
+        resolved_new++;
+        first_stage <= 1'b1;
+      end else begin
+        first_stage <= 1'b0;
+      end
+    end else begin
+      first_stage <= lclk_side_reset;
+    end
+  end
+
   // SLOT CONTROL
   // The framer drives these from lclk flops: slot_load one cycle in SLOT, read_load three cycles later.
+  // An lclk reset unaligns the link until a sysref edge REALIGN_LEAD cycles or more later, which
+  // keeps the slot positions.
   longint cycle;
+  longint unaligned_until;
   bit     aligned_mode;
+  bit     aligned_next;
 
   initial begin
     cycle = -1;
+    unaligned_until = 0;
     slot_load = 1'b0;
     read_load = 1'b0;
     aligned = 1'b0;
@@ -170,9 +225,17 @@ module regs_reset_tb #(
 
   always @(posedge lclk) begin
     cycle <= cycle + 1;
-    slot_load <= aligned_mode && ((cycle + 1) % SLOT == SLOT - 1);
-    read_load <= aligned_mode && ((cycle + 1) % SLOT == 2);
-    aligned <= aligned_mode;
+    aligned_next = aligned_mode && (aligned || (cycle + 1 >= unaligned_until && (cycle + 1) % SLOT == 0));
+    if (lclk_reset) begin
+      unaligned_until <= cycle + 1 + REALIGN_LEAD;
+      slot_load <= 1'b0;
+      read_load <= 1'b0;
+      aligned <= 1'b0;
+    end else begin
+      slot_load <= aligned_next && ((cycle + 1) % SLOT == SLOT - 1);
+      read_load <= aligned_next && ((cycle + 1) % SLOT == 2);
+      aligned <= aligned_next;
+    end
   end
 
   // REGISTER SETS
@@ -248,13 +311,17 @@ module regs_reset_tb #(
     endcase
   endfunction
 
-  function automatic bit set_in_force(input int set);
-    for (int field = 0; field < FIELDS; field++) begin
+  function automatic bit fields_in_force(input int set, input int first, input int last);
+    for (int field = first; field <= last; field++) begin
       if (field_in_force(field) !== field_of_set(set, field)) begin
         return 1'b0;
       end
     end
     return 1'b1;
+  endfunction
+
+  function automatic bit set_in_force(input int set);
+    return fields_in_force(set, 0, FIELDS - 1);
   endfunction
 
   // Names the set that each field in force comes from, for a failure line.
@@ -281,6 +348,7 @@ module regs_reset_tb #(
   endfunction
 
   // TRIAL STATE
+  string  reset_kind;
   string  problems;
   int     trials;
   int     failures;
@@ -301,6 +369,66 @@ module regs_reset_tb #(
     end
     return $sformatf("+%0d", value);
   endfunction
+
+  function automatic string case_text(input bit is_aligned, input bit on_aclk_edge, input bit with_commit);
+    string text;
+    if (!is_aligned) begin
+      text = "unaligned";
+    end else if (on_aclk_edge) begin
+      text = "aligned, slot_load cycle opens on an aclk edge";
+    end else begin
+      text = "aligned, slot_load cycle opens between aclk edges";
+    end
+    if (with_commit) begin
+      text = {text, ", commit pending"};
+    end else begin
+      text = {text, ", no commit pending"};
+    end
+    return text;
+  endfunction
+
+  // SETTINGS MONITOR
+  // Each side of the settings in force is loaded as a whole, so while a trial watches, each side
+  // must hold the set before the reset or, where a commit is pending, the pending set. A side is
+  // read on the falling lclk edge after it changes.
+  bit monitoring;
+  bit pending_allowed;
+  bit monitor_failed;
+  bit write_side_changed;
+  bit read_side_changed;
+
+  always @(link_enable, realign, lane_edge, fill_code) begin
+    write_side_changed = 1'b1;
+  end
+
+  always @(lane_enable, marker, lane_number, test_select, test_word) begin
+    read_side_changed = 1'b1;
+  end
+
+  task automatic check_side(input string side, input int first, input int last);
+    if (!fields_in_force(BEFORE_SET, first, last) && !(pending_allowed && fields_in_force(PENDING_SET, first, last))) begin
+      monitor_failed = 1'b1;
+      note($sformatf("%s at %0d ps is not one committed set: %s", side, $time, fields_text()));
+    end
+  endtask
+
+  always @(negedge lclk) begin
+    if (monitoring && !monitor_failed && write_side_changed) begin
+      check_side("write side", 0, WRITE_SIDE_FIELDS - 1);
+    end
+    if (monitoring && !monitor_failed && read_side_changed) begin
+      check_side("read side", WRITE_SIDE_FIELDS, FIELDS - 1);
+    end
+    write_side_changed = 1'b0;
+    read_side_changed = 1'b0;
+  end
+
+  // No set asks for a lane edge decision.
+  always @(lane_decide) begin
+    if (trials > 0 && lane_decide !== 1'b0) begin
+      note("lane_decide rose");
+    end
+  end
 
   // AXI ACCESSES
   // Each access starts at the next rising aclk edge, or at once when the caller is on one.
@@ -409,74 +537,138 @@ module regs_reset_tb #(
     end
   endtask
 
-  // ONE TRIAL
+  // RESET DRIVERS
+  // The aclk side sees an assertion at at_time and the lclk side delay ps later.
+  task automatic assert_aclk_reset(input longint at_time);
+    longint now;
+
+    now = longint'($time);
+    if (at_time < now || at_time + delay < now || lclk_side_reset !== 1'b0) begin
+      note("the aclk reset cannot be scheduled");
+    end
+    lclk_side_assert_time = at_time + delay;
+    fork
+      begin
+        #(at_time - now);
+        aclk_reset = 1'b1;
+      end
+      begin
+        #(at_time + delay - now);
+        lclk_side_reset = 1'b1;
+      end
+    join_none
+  endtask
+
+  // Called on a rising aclk edge
+  task automatic release_aclk_reset();
+    int lateness;
+
+    if (lclk_side_reset !== 1'b1) begin
+      note("the aclk reset ends before the lclk side sees it");
+    end
+    aclk_reset <= 1'b0;
+    lateness = delay;
+    if (lateness < 0) begin
+      lateness = 0;
+    end
+    if (lateness > RELEASE_LIMIT_PS) begin
+      lateness = RELEASE_LIMIT_PS;
+    end
+    if (lateness == 0) begin
+      lclk_side_reset <= 1'b0;
+    end else begin
+      fork
+        begin
+          #(lateness);
+          lclk_side_reset = 1'b0;
+        end
+      join_none
+    end
+  endtask
+
+  // Both domains reset, then the first set committed and in force
+  task automatic start_trial(input bit is_aligned);
+    @(posedge aclk);
+    #(DRIVE_PS);
+    aligned_mode = is_aligned;
+    if (delay < 0) begin
+      assert_aclk_reset(longint'($time) - delay);
+    end else begin
+      assert_aclk_reset(longint'($time));
+    end
+    @(posedge lclk);
+    lclk_reset <= 1'b1;
+    wait (aclk_reset === 1'b1);
+    repeat (RESET_CYCLES) @(posedge aclk);
+    release_aclk_reset();
+    @(posedge lclk);
+    lclk_reset <= 1'b0;
+    write_set(BEFORE_SET);
+    commit_and_check(BEFORE_SET, "first commit");
+  endtask
+
+  // Picks the slot_load cycle and returns on the first falling aclk edge COMMIT_LEAD lclk cycles before it.
+  task automatic wait_for_commit(input bit on_aclk_edge, output longint target);
+    target = cycle + COMMIT_LEAD + 4;
+    while (target % SLOT != SLOT - 1 || (target % 2 == 0) != on_aclk_edge) begin
+      target++;
+    end
+    while (cycle < target - COMMIT_LEAD) begin
+      @(posedge lclk);
+    end
+    @(negedge aclk);
+  endtask
+
+  function automatic bit on_aclk_edge_time(input longint at_time);
+    return (at_time - FIRST_EDGE_PS) % (ACLK_PS / 2) == 0;
+  endfunction
+
+  task automatic report(input string label);
+    if (problems != "") begin
+      failures++;
+      $display("FAIL %s: %s", label, problems);
+    end
+  endtask
+
+  // ACLK RESET TRIAL
   // E is the aclk-time position of the lclk edge that opens the slot_load cycle, or, while
   // unaligned, the aclk edge after the one that takes the commit.
-  task automatic run_trial(input bit is_aligned, input bit on_aclk_edge, input bit with_commit, input int offset);
+  task automatic run_aclk_trial(input bit is_aligned, input bit on_aclk_edge, input bit with_commit, input int offset);
     string       label;
     longint      target;
     longint      edge_time;
     longint      reset_time;
     logic [31:0] status;
 
-    if (!is_aligned) begin
-      label = "unaligned";
-    end else if (on_aclk_edge) begin
-      label = "aligned, slot_load cycle opens on an aclk edge";
-    end else begin
-      label = "aligned, slot_load cycle opens between aclk edges";
-    end
-    if (with_commit) begin
-      label = {label, ", commit pending"};
-    end else begin
-      label = {label, ", no commit pending"};
-    end
-    label = {"skew ", signed_text(skew), " ps, ", label, ", reset at E", signed_text(offset), " ps"};
+    label = $sformatf("aclk reset, skew %s ps, delay %s ps, %s, reset at E%s ps", signed_text(skew),
+                      signed_text(delay), case_text(is_aligned, on_aclk_edge, with_commit), signed_text(offset));
     problems = "";
     trial_start = $time;
     trials++;
-
-    // Both domains reset, then the first set committed and in force
-    @(posedge aclk);
-    #(DRIVE_PS);
-    aclk_reset = 1'b1;
-    aligned_mode = is_aligned;
-    @(posedge lclk);
-    lclk_reset <= 1'b1;
-    repeat (RESET_CYCLES) @(posedge aclk);
-    aclk_reset <= 1'b0;
-    @(posedge lclk);
-    lclk_reset <= 1'b0;
-    write_set(BEFORE_SET);
-    commit_and_check(BEFORE_SET, "first commit");
+    start_trial(is_aligned);
 
     // The second set is staged, and committed only where the trial has a commit pending
+    monitor_failed = 1'b0;
+    pending_allowed = with_commit;
+    monitoring = 1'b1;
     write_set(PENDING_SET);
     if (is_aligned) begin
-      target = cycle + COMMIT_LEAD + 4;
-      while (target % SLOT != SLOT - 1 || (target % 2 == 0) != on_aclk_edge) begin
-        target++;
-      end
-      while (cycle < target - COMMIT_LEAD) begin
-        @(posedge lclk);
-      end
-      @(negedge aclk);
+      wait_for_commit(on_aclk_edge, target);
       edge_time = lclk_edge_time(target);
     end else begin
       @(negedge aclk);
       edge_time = $time + ACLK_PS / 2 + 2 * ACLK_PS;
     end
     reset_time = edge_time + offset;
-    if ((reset_time - FIRST_EDGE_PS) % (ACLK_PS / 2) == 0 || (reset_time - FIRST_EDGE_PS + skew) % (LCLK_PS / 2) == 0) begin
-      note("reset time lies on a clock edge");
+    if (on_aclk_edge_time(reset_time)) begin
+      note("reset time lies on an aclk edge");
     end
 
-    fork
-      begin
-        #(reset_time - $time);
-        aclk_reset = 1'b1;
-      end
-    join_none
+    if (is_aligned && aligned !== 1'b1) begin
+      note("the link is not aligned at the commit");
+    end
+
+    assert_aclk_reset(reset_time);
     if (with_commit) begin
       axi_write(COMMIT_ADDRESS, 32'd1, 1'b0);
     end
@@ -484,7 +676,7 @@ module regs_reset_tb #(
     // The synchronizer releases the reset after an aclk edge
     wait (aclk_reset === 1'b1);
     repeat (RESET_CYCLES) @(posedge aclk);
-    aclk_reset <= 1'b0;
+    release_aclk_reset();
     axi_read(STATUS_ADDRESS, 1'b1, status);
     if (status[0] !== 1'b0) begin
       note($sformatf("STATUS.pending reads %b in the first read after the reset", status[0]));
@@ -500,21 +692,105 @@ module regs_reset_tb #(
     if (!set_in_force(BEFORE_SET) && !(with_commit && set_in_force(PENDING_SET))) begin
       note({"settings in force are not one committed set: ", fields_text()});
     end
+    monitoring = 1'b0;
 
     // A later commit still goes through
     write_set(LATER_SET);
     commit_and_check(LATER_SET, "later commit");
+    report(label);
+  endtask
 
-    if (problems != "") begin
-      failures++;
-      $display("FAIL %s: %s", label, problems);
+  // LCLK RESET TRIAL
+  bit lclk_reset_ended;
+
+  // C is the aclk edge that takes the commit write, or would take it in a trial without one. The
+  // reset is asserted position lclk cycles after C, off the edges, and held for the fewest edges
+  // that the reset synchronizer gives.
+  task automatic run_lclk_trial(input bit is_aligned, input bit on_aclk_edge, input bit with_commit, input int position);
+    string       label;
+    longint      target;
+    longint      commit_edge;
+    longint      reset_time;
+    logic [31:0] status;
+    int          expected;
+
+    label = $sformatf("lclk reset, %s, reset at C%s cycles", case_text(is_aligned, on_aclk_edge, with_commit),
+                      signed_text(position));
+    problems = "";
+    trial_start = $time;
+    trials++;
+    start_trial(is_aligned);
+
+    monitor_failed = 1'b0;
+    pending_allowed = with_commit;
+    monitoring = 1'b1;
+    write_set(PENDING_SET);
+    if (is_aligned) begin
+      wait_for_commit(on_aclk_edge, target);
+    end else begin
+      @(negedge aclk);
     end
+    commit_edge = $time + ACLK_PS / 2 + ACLK_PS;
+    reset_time = commit_edge + position * LCLK_PS + POSITION_PHASE_PS;
+    if (is_aligned && aligned !== 1'b1) begin
+      note("the link is not aligned at the commit");
+    end
+
+    lclk_reset_ended = 1'b0;
+    fork
+      begin
+        #(reset_time - $time);
+        lclk_reset = 1'b1;
+        repeat (LCLK_RESET_EDGES) @(posedge lclk);
+        lclk_reset <= 1'b0;
+        lclk_reset_ended = 1'b1;
+      end
+    join_none
+    if (with_commit) begin
+      axi_write(COMMIT_ADDRESS, 32'd1, 1'b0);
+    end
+    wait (lclk_reset_ended);
+
+    // The reset loads the pending copy, which holds a commit that AXI took before the reset
+    expected = BEFORE_SET;
+    if (with_commit) begin
+      expected = PENDING_SET;
+    end
+    @(negedge lclk);
+    if ((!with_commit || position >= 0) && !set_in_force(expected)) begin
+      note({"settings in force after the reset are not the pending copy: ", fields_text()});
+    end
+
+    // AXI answers at once, and pending clears within the time STATUS may take
+    axi_read(STATUS_ADDRESS, 1'b0, status);
+    repeat (STATUS_CYCLES) @(posedge aclk);
+    axi_read(STATUS_ADDRESS, 1'b0, status);
+    if ((!with_commit || position >= 0) && status[0] !== 1'b0) begin
+      note($sformatf("STATUS.pending reads %b %0d aclk cycles after the reset", status[0], STATUS_CYCLES));
+    end
+
+    // Settings in force once lclk has settled
+    repeat (SETTLE_CYCLES) @(posedge lclk);
+    axi_read(STATUS_ADDRESS, 1'b0, status);
+    if (status[0] !== 1'b0) begin
+      note($sformatf("STATUS.pending reads %b %0d lclk cycles after the reset", status[0], SETTLE_CYCLES));
+    end
+    @(negedge lclk);
+    if (!set_in_force(expected)) begin
+      note({"settings in force are not the last commit: ", fields_text()});
+    end
+    monitoring = 1'b0;
+
+    write_set(LATER_SET);
+    commit_and_check(LATER_SET, "later commit");
+    report(label);
   endtask
 
   // TRIAL LIMIT
   always @(posedge aclk) begin
     if (trials > 0 && $time - trial_start > TRIAL_LIMIT_PS) begin
-      $display("FAIL skew %s ps: trial %0d did not end within %0d ps", signed_text(skew), trials, TRIAL_LIMIT_PS);
+      $display("FAIL %s reset, skew %s ps, delay %s ps: trial %0d did not end within %0d ps", reset_kind,
+               signed_text(skew), signed_text(delay), trials, TRIAL_LIMIT_PS);
       $display("REGS RESET FAIL");
       $finish(0);
     end
@@ -524,8 +800,13 @@ module regs_reset_tb #(
   initial begin
     trials = 0;
     failures = 0;
+    aperture_events = 0;
+    resolved_new = 0;
+    monitoring = 1'b0;
     aligned_mode = 1'b0;
     aclk_reset = 1'b1;
+    lclk_side_reset = 1'b1;
+    lclk_side_assert_time = -FIRST_EDGE_PS;
     lclk_reset = 1'b1;
     axi_awaddr = 'x;
     axi_awvalid = 1'b0;
@@ -535,8 +816,23 @@ module regs_reset_tb #(
     axi_araddr = 'x;
     axi_arvalid = 1'b0;
     define_sets();
+    if (!$value$plusargs("reset=%s", reset_kind) || (reset_kind != "aclk" && reset_kind != "lclk")) begin
+      $display("FAIL no +reset=aclk or +reset=lclk given");
+      $display("REGS RESET FAIL");
+      $finish(0);
+    end
     if (!$value$plusargs("skew=%d", skew) || skew <= -FIRST_EDGE_PS || skew >= FIRST_EDGE_PS) begin
       $display("FAIL no usable +skew=PS given");
+      $display("REGS RESET FAIL");
+      $finish(0);
+    end
+    if (!$value$plusargs("delay=%d", delay) || delay <= -ACLK_PS || delay >= ACLK_PS) begin
+      $display("FAIL no usable +delay=PS given");
+      $display("REGS RESET FAIL");
+      $finish(0);
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      $display("FAIL no +seed=N given");
       $display("REGS RESET FAIL");
       $finish(0);
     end
@@ -545,18 +841,30 @@ module regs_reset_tb #(
       run_lclk();
     join_none
     repeat (4) @(posedge aclk);
+    release_aclk_reset();
 
     for (int aligned_case = 1; aligned_case >= 0; aligned_case--) begin
       for (int edge_case = 1; edge_case >= 1 - aligned_case; edge_case--) begin
         for (int commit_case = 1; commit_case >= 0; commit_case--) begin
-          for (int offset = FIRST_OFFSET_PS; offset <= LAST_OFFSET_PS; offset += OFFSET_STEP_PS) begin
-            run_trial(aligned_case, edge_case, commit_case, offset);
+          if (reset_kind == "aclk") begin
+            for (int offset = FIRST_OFFSET_PS; offset <= LAST_OFFSET_PS; offset += OFFSET_STEP_PS) begin
+              run_aclk_trial(aligned_case, edge_case, commit_case, offset);
+            end
+          end else if (aligned_case == 1) begin
+            for (int position = FIRST_POSITION; position <= LAST_POSITION_ALIGNED; position++) begin
+              run_lclk_trial(aligned_case, edge_case, commit_case, position);
+            end
+          end else begin
+            for (int position = FIRST_POSITION; position <= LAST_POSITION_UNALIGNED; position++) begin
+              run_lclk_trial(aligned_case, edge_case, commit_case, position);
+            end
           end
         end
       end
     end
 
-    $display("%0d trials at skew %s ps, %0d failed", trials, signed_text(skew), failures);
+    $display("%0d trials with the %s reset at skew %s ps and delay %s ps, %0d failed, %0d in the aperture, %0d resolved new",
+             trials, reset_kind, signed_text(skew), signed_text(delay), failures, aperture_events, resolved_new);
     if (failures == 0) begin
       $display("REGS RESET PASS");
     end else begin
