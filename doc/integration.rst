@@ -267,7 +267,7 @@ The interface specification (section Resets) gives what a reset of each domain a
 #. Release ``aclk_rst_n``, write the registers and commit. While the link is unaligned a commit is taken within eight ``lclk`` cycles.
 #. Send the first ``sysref`` edge. Beats that arrive before it are dropped and counted in ``DROP_COUNT``.
 
-Every reset must be released before the ``sysref`` edge that is meant to align the link. A later ``lclk`` reset unaligns the link until the next edge, and a later ``wclk`` reset restarts the lane FIFOs. After anything that may stop ``wclk`` or move its phase, such as a relock of the serializer's clock, software resets ``wclk``, which restarts the lane FIFOs, and then asks for a new lane edge decision (``CONTROL.lane_edge`` = 3). The lane FIFOs start on the ``wclk`` edge that the lane edge choice names, and that choice is kept through every combination of resets that leaves ``lclk``, ``dclk`` or ``aclk`` running, so the ``lclk`` to ``wclk`` delay, and with it the latency, comes back the same (review case S1). A reset of ``lclk``, ``dclk`` and ``aclk`` together decides again, and at a ``wclk`` phase on the detector's threshold that can move the latency by one cycle unless software restores the edge through ``CONTROL.lane_edge``, as the interface specification describes.
+Every reset must be released before the ``sysref`` edge that is meant to align the link. A later ``lclk`` reset unaligns the link until the next edge, and a later ``wclk`` reset restarts the lane FIFOs. After anything that may stop ``wclk`` or move its phase, such as a relock of the serializer's clock, software resets ``wclk``, which restarts the lane FIFOs, and then asks for a new lane edge decision (``CONTROL.lane_edge`` = 3). The lane FIFOs start on the ``wclk`` edge that the lane edge choice names, and that choice is kept through every combination of resets that leaves ``lclk``, ``dclk`` or ``aclk`` running, so the ``lclk`` to ``wclk`` delay, and with it the latency, comes back the same (review case S1). Software that resets ``lclk`` and ``aclk`` together and wants the reset values in force holds ``lclk_rst_n`` for at least eight ``lclk`` cycles after it asserts ``aclk_rst_n``; with a shorter hold the last commit may stay in force. A reset of ``lclk``, ``dclk`` and ``aclk`` together decides again, and at a ``wclk`` phase on the detector's threshold that can move the latency by one cycle unless software restores the edge through ``CONTROL.lane_edge``, as the interface specification describes.
 
 Test
 ----

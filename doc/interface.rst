@@ -300,7 +300,7 @@ Each domain has its own reset input, synchronized inside the block. Assertion ta
    * - ``wclk_rst_n``
      - The lane FIFOs restart on the same lane start edge, and ``lane_data`` is zero until they do. The rest of the link keeps running.
 
-Resets of several domains add up in the same way. A reset asserted within eight ``lclk`` cycles of another domain's release counts as overlapping it. The lane start edge and the lane delay are kept by every combination that leaves ``lclk``, ``dclk`` or ``aclk`` running, in any order of release. A reset of all three clears the edge, and the lanes wait for the detector as described in the section on the lane start edge, so they start only once ``dclk`` and ``wclk`` run too, unless ``CONTROL.lane_edge`` forces an edge.
+Resets of several domains add up in the same way. A reset asserted within eight ``lclk`` cycles of another domain's release counts as overlapping it. Where ``lclk_rst_n`` and ``aclk_rst_n`` overlap, the settings in force after both releases are the reset values if ``lclk_rst_n`` is released at least eight ``lclk`` cycles after ``aclk_rst_n`` is asserted, and otherwise they may be the last commit, since the ``aclk`` reset clears the pending copy two ``aclk`` cycles after it takes effect and the ``lclk`` reset loads whatever the pending copy holds until its release. The lane start edge and the lane delay are kept by every combination that leaves ``lclk``, ``dclk`` or ``aclk`` running, in any order of release. A reset of all three clears the edge, and the lanes wait for the detector as described in the section on the lane start edge, so they start only once ``dclk`` and ``wclk`` run too, unless ``CONTROL.lane_edge`` forces an edge.
 
 A two-clock FIFO restarts as one unit: a reset on either side clears both its pointers. The lane FIFOs restart together, so their lanes stay aligned.
 
