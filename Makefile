@@ -258,7 +258,9 @@ check-regs-reset:
 # The check must fail on the RTL with the request and the pending copy cleared by the aclk reset at
 # once, before the lclk side has seen the reset. With one lclk flop in place of the synchronizer the
 # same RTL holds while the clocks are aligned and the reset reaches both sides together, so there the
-# check must pass at skew 0 and delay 0 and fail where only the lclk side sees the reset late.
+# check must pass at skew 0 and delay 0 and fail where only the lclk side sees the reset late. With
+# the pending copy cleared two aclk cycles late, every reset alone passes and the overlapping resets
+# must leave the last commit in force where lclk_rst_n is released eight lclk cycles after aclk_rst_n.
 check-regs-reset-fault:
 	rm -rf $(CHECK_DIR)/regs_reset_fault_source
 	mkdir -p $(CHECK_DIR)/regs_reset_fault_source
@@ -276,6 +278,15 @@ check-regs-reset-fault:
 	grep -E '^aclk reset, skew 0 ps, delay 0 ps: [0-9]+ trials, 0 failed$$' $(CHECK_DIR)/regs_reset_one_flop.log
 	grep -E -m 1 '^FAIL aclk reset, skew \+0 ps, delay \+[1-9][0-9]* ps, .*settings in force are not one committed set: link_enable reset' \
 	  $(CHECK_DIR)/regs_reset_one_flop.log
+	rm -rf $(CHECK_DIR)/regs_reset_late_clear_source
+	mkdir -p $(CHECK_DIR)/regs_reset_late_clear_source
+	cp -r rtl $(CHECK_DIR)/regs_reset_late_clear_source/
+	cp $(DESIGN_JSON) $(CHECK_DIR)/regs_reset_late_clear_source/design.json
+	patch -s -p1 -d $(CHECK_DIR)/regs_reset_late_clear_source < tests/cases/regs_reset_late_clear.patch
+	! LANES=$(LANES) scripts/regs_reset.sh $(CHECK_DIR)/regs_reset_late_clear_source $(CHECK_DIR)/regs_reset_late_clear > $(CHECK_DIR)/regs_reset_late_clear.log 2>&1
+	! grep -E '^(lclk|aclk) reset, .*: [0-9]+ trials, [1-9][0-9]* failed$$' $(CHECK_DIR)/regs_reset_late_clear.log
+	grep -E -m 1 '^FAIL overlap, .*: lclk_rst_n released at least eight lclk cycles after aclk_rst_n asserted, and the reset values are not in force' \
+	  $(CHECK_DIR)/regs_reset_late_clear.log
 
 # The views against the RTL ports, the plan's pin sides and layers, and the block's own timing of its ports
 # at every corner.

@@ -131,6 +131,7 @@ iverilog -g2012 -o "$out_dir/regs_reset.vvp" -s regs_reset_tb -P regs_reset_tb.L
 # lclk and aclk edges aligned and reach nearly an aclk period, the aclk reset pin's maximum delay.
 # The skews move every lclk edge, which also shifts the request and acknowledge crossings by a
 # cycle, and they are kept because on the bad input they fail cases that no delay reaches.
+# The overlapping resets come last, split into parts by the offset between the two pins.
 runs=("lclk 0 0")
 for delay in -400 0 100 200 300 400 600 800 1000 1200 1400 1700; do
   runs+=("aclk 0 $delay")
@@ -138,14 +139,18 @@ done
 for skew in -400 -200 200 400; do
   runs+=("aclk $skew 0")
 done
+overlap_parts=4
+for part in $(seq 0 $((overlap_parts - 1))); do
+  runs+=("overlap 0 0 $part")
+done
 
 # Four simulations at a time
 seed=1
 running=0
 for run in "${runs[@]}"; do
-  read -r reset skew delay <<< "$run"
+  read -r reset skew delay part <<< "$run"
   timeout 1200 vvp -n "$out_dir/regs_reset.vvp" +reset="$reset" +skew="$skew" +delay="$delay" +seed="$seed" \
-    > "$out_dir/run_${reset}_${skew}_${delay}.log" 2>&1 &
+    +part="${part:-0}" +parts="$overlap_parts" > "$out_dir/run_${reset}_${skew}_${delay}${part:+_$part}.log" 2>&1 &
   seed=$((seed + 1))
   running=$((running + 1))
   if [ "$running" -ge 4 ]; then
@@ -157,25 +162,31 @@ wait
 
 # VERDICT
 # A run that stops or times out without its verdict line, or prints a failure beside a pass, fails.
-# So does a sweep in which no assertion falls in the first stage's aperture, or all resolve one way.
+# So does a sweep in which no assertion falls in the first stage's aperture, or all resolve one way,
+# and an overlap sweep that never leaves the last commit in force or ends without the reset values.
 trials=0
 failed=0
 aperture=0
 resolved=0
 complete=1
 for run in "${runs[@]}"; do
-  read -r reset skew delay <<< "$run"
-  log=$out_dir/run_${reset}_${skew}_${delay}.log
+  read -r reset skew delay part <<< "$run"
+  log=$out_dir/run_${reset}_${skew}_${delay}${part:+_$part}.log
   grep '^FAIL' "$log" || true
   count=$(sed -n 's/^\([0-9]*\) trials with the .* reset at skew .* ps and delay .* ps, \([0-9]*\) failed, \([0-9]*\) in the aperture, \([0-9]*\) resolved new$/\1 \2 \3 \4/p' "$log")
   last=$(tail -n 1 "$log")
   if [ -z "$count" ] || { [ "$last" != "REGS RESET PASS" ] && [ "$last" != "REGS RESET FAIL" ]; }; then
-    echo "FAIL $reset reset, skew $skew ps, delay $delay ps: the run ended without its verdict, see $log"
+    echo "FAIL $reset reset, skew $skew ps, delay $delay ps${part:+, part $part}: the run ended without its verdict, see $log"
+    complete=0
+    continue
+  fi
+  if [ "$reset" = overlap ] && ! grep -q '^overlap outcomes: ' "$log"; then
+    echo "FAIL overlap reset, part $part: the run gave no outcomes, see $log"
     complete=0
     continue
   fi
   read -r run_trials run_failed run_aperture run_resolved <<< "$count"
-  echo "$reset reset, skew $skew ps, delay $delay ps: $run_trials trials, $run_failed failed"
+  echo "$reset reset, skew $skew ps, delay $delay ps${part:+, part $part}: $run_trials trials, $run_failed failed"
   trials=$((trials + run_trials))
   failed=$((failed + run_failed))
   aperture=$((aperture + run_aperture))
@@ -185,6 +196,41 @@ echo "$trials trials, $failed failed"
 echo "$aperture assertions in the first stage's aperture, $resolved resolved to the new value"
 if [ "$resolved" = 0 ] || [ "$resolved" = "$aperture" ]; then
   echo "FAIL the first stage did not resolve both ways"
+  complete=0
+fi
+
+# OVERLAP OUTCOMES
+# The margin is the shortest release of lclk_rst_n after the aclk_rst_n assertion from which every
+# longer release in the sweep gave the reset values. The specification asks for eight lclk cycles.
+overlap_logs=("$out_dir"/run_overlap_*.log)
+summary=$(cat "${overlap_logs[@]}" | awk '
+  /^overlap outcomes: / { reset += $3; first += $6; pending += $9; runs++ }
+  /^release -?[0-9]+ ps, -?[0-9.]+ lclk cycles: / { cycles[$2] = $4; other_at[$2] += $10 }
+  END {
+    other_max = ""
+    for (r in cycles) if (other_at[r] > 0 && (other_max == "" || r + 0 > other_max + 0)) other_max = r
+    margin = ""
+    for (r in cycles) if ((other_max == "" || r + 0 > other_max + 0) && (margin == "" || r + 0 < margin + 0)) margin = r
+    if (other_max == "") other_max = "none"
+    if (margin == "") print runs + 0, reset + 0, first + 0, pending + 0, other_max, "none", "none"
+    else print runs + 0, reset + 0, first + 0, pending + 0, other_max, margin, cycles[margin]
+  }')
+read -r overlap_runs overlap_reset overlap_first overlap_pending other_max margin margin_cycles <<< "$summary"
+echo "overlap outcomes: $overlap_reset reset values, $overlap_first first set (no commit pending), $overlap_pending pending commit"
+if [ "$other_max" != none ]; then
+  echo "reset values not in force in some trial with lclk_rst_n released up to $other_max ps after the aclk_rst_n assertion"
+fi
+if [ "$margin" != none ]; then
+  echo "reset values in every trial from $margin ps ($margin_cycles lclk cycles) on, against eight cycles in the specification"
+fi
+if [ "$overlap_runs" != "$overlap_parts" ]; then
+  echo "FAIL $overlap_runs of $overlap_parts overlap runs gave their outcomes"
+  complete=0
+elif [ "$other_max" = none ]; then
+  echo "FAIL the overlap sweep never left the last commit in force"
+  complete=0
+elif [ "$margin" = none ]; then
+  echo "FAIL the reset values are not in force at the longest release swept"
   complete=0
 fi
 

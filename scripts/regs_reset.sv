@@ -1,4 +1,4 @@
-// Reset race test of jtx_regs alone: an aclk or lclk reset against a commit.
+// Reset race test of jtx_regs alone: aclk and lclk resets, alone and overlapping, against a commit.
 `timescale 1ps/1ps
 
 module regs_reset_tb #(
@@ -36,6 +36,27 @@ module regs_reset_tb #(
   localparam int APERTURE_PS = 20;          // either side of an lclk edge
   localparam int RELEASE_LIMIT_PS = 800;    // latest lclk-side arrival of a release after its aclk edge
 
+  // Overlapping resets at the pins, in quarter lclk cycles. An offset is the aclk_rst_n assertion
+  // after the lclk_rst_n assertion, and a release is the lclk_rst_n release after the aclk_rst_n
+  // assertion. The lclk_rst_n assertion lies OVERLAP_PHASE_PS after an aclk edge, so that with these
+  // steps every pin edge lies at least 78 ps from a clock edge.
+  localparam int OVERLAP_STEP_PS = LCLK_PS / 4;
+  localparam int OVERLAP_PHASE_PS = 300;
+  localparam int FIRST_OVERLAP_OFFSET = -16;
+  localparam int LAST_OVERLAP_OFFSET = 16;
+  localparam int FIRST_OVERLAP_RELEASE = -8;
+  localparam int LAST_OVERLAP_RELEASE = 48;
+  localparam int OVERLAP_RELEASE_STEP = 2;
+  localparam int SHORTEST_HOLD = 1;         // lclk_rst_n pulse, which the synchronizer stretches to two edges
+  localparam int SPECIFIED_RELEASE = 32;    // eight lclk cycles, the specification's release for the reset values
+  localparam int OVERLAP_LEAD = 12;         // lclk cycles from the commit write to the lclk_rst_n assertion
+  localparam int OVERLAP_SPAN = 40;         // lclk cycles from the commit write that must hold no slot_load
+
+  // aclk_rst_n is held three aclk cycles, the shortest reset in the integration notes (Resets). A pulse
+  // that holds no rising aclk edge ends the synchronized reset before the late reset rises, so it
+  // leaves the pending copy as it is, and it is not tried here.
+  localparam int ACLK_PIN_CYCLES = 3;
+
   // Register sets, the reset values first
   localparam int RESET_SET = 0;
   localparam int BEFORE_SET = 1;            // in force before the reset
@@ -56,8 +77,10 @@ module regs_reset_tb #(
   // DUT PORTS
   logic                 aclk;
   logic                 aclk_reset;
+  logic                 aclk_reset_in;
   logic                 lclk;
   logic                 lclk_reset;
+  logic                 lclk_reset_in;
   logic [11:0]          axi_awaddr;
   logic                 axi_awvalid;
   logic                 axi_awready;
@@ -92,9 +115,9 @@ module regs_reset_tb #(
     .LANES (LANES)
   ) dut (
     .aclk               (aclk),
-    .aclk_reset         (aclk_reset),
+    .aclk_reset         (aclk_reset_in),
     .lclk               (lclk),
-    .lclk_reset         (lclk_reset),
+    .lclk_reset         (lclk_reset_in),
     .test_enable        (1'b0),
     .axi_awaddr         (axi_awaddr),
     .axi_awvalid        (axi_awvalid),
@@ -169,6 +192,40 @@ module regs_reset_tb #(
     return FIRST_EDGE_PS + n * LCLK_PS;
   endfunction
 
+  // RESET PINS
+  // The overlap trials drive the pins, and the two stages of each reset synchronizer deliver them
+  // to the unit as in the block: the reset asserts with its pin and releases on the second clock
+  // edge after the pin rises. Every pin edge lies off the clock edges, so no first stage goes
+  // metastable, and the sweep's sub-cycle positions give both the two-edge and the three-edge
+  // release that a late first stage would. The other trials drive the unit's inputs directly.
+  logic       lclk_rst_n;
+  logic       aclk_rst_n;
+  logic [1:0] lclk_stages;
+  logic [1:0] aclk_stages;
+  logic       lclk_pin_reset;
+  logic       aclk_pin_reset;
+
+  always @(posedge lclk or negedge lclk_rst_n) begin
+    if (!lclk_rst_n) begin
+      lclk_stages <= 2'b00;
+    end else begin
+      lclk_stages <= {lclk_stages[0], 1'b1};
+    end
+  end
+
+  always @(posedge aclk or negedge aclk_rst_n) begin
+    if (!aclk_rst_n) begin
+      aclk_stages <= 2'b00;
+    end else begin
+      aclk_stages <= {aclk_stages[0], 1'b1};
+    end
+  end
+
+  assign lclk_pin_reset = ~lclk_stages[1];
+  assign aclk_pin_reset = ~aclk_stages[1];
+  assign lclk_reset_in = lclk_reset | lclk_pin_reset;
+  assign aclk_reset_in = aclk_reset | aclk_pin_reset;
+
   // LCLK SIDE OF THE ACLK RESET
   // The script names the one lclk flop of the unit that takes aclk_reset (RESET_ENDPOINT), and the
   // bench replaces it with the first stage below, which sees the reset delay ps after the aclk flops
@@ -178,6 +235,8 @@ module regs_reset_tb #(
   // RELEASE_LIMIT_PS late.
   int          delay;
   int          seed;
+  int          part;
+  int          parts;
   logic        lclk_side_reset;
   longint      lclk_side_assert_time;
   logic        first_stage;
@@ -202,7 +261,7 @@ module regs_reset_tb #(
         first_stage <= 1'b0;
       end
     end else begin
-      first_stage <= lclk_side_reset;
+      first_stage <= lclk_side_reset | aclk_pin_reset;
     end
   end
 
@@ -226,7 +285,7 @@ module regs_reset_tb #(
   always @(posedge lclk) begin
     cycle <= cycle + 1;
     aligned_next = aligned_mode && (aligned || (cycle + 1 >= unaligned_until && (cycle + 1) % SLOT == 0));
-    if (lclk_reset) begin
+    if (lclk_reset_in) begin
       unaligned_until <= cycle + 1 + REALIGN_LEAD;
       slot_load <= 1'b0;
       read_load <= 1'b0;
@@ -389,10 +448,11 @@ module regs_reset_tb #(
 
   // SETTINGS MONITOR
   // Each side of the settings in force is loaded as a whole, so while a trial watches, each side
-  // must hold the set before the reset or, where a commit is pending, the pending set. A side is
-  // read on the falling lclk edge after it changes.
+  // must hold the set before the reset or, where a commit is pending, the pending set, and in an
+  // overlap trial also the reset values. A side is read on the falling lclk edge after it changes.
   bit monitoring;
   bit pending_allowed;
+  bit reset_allowed;
   bit monitor_failed;
   bit write_side_changed;
   bit read_side_changed;
@@ -406,7 +466,8 @@ module regs_reset_tb #(
   end
 
   task automatic check_side(input string side, input int first, input int last);
-    if (!fields_in_force(BEFORE_SET, first, last) && !(pending_allowed && fields_in_force(PENDING_SET, first, last))) begin
+    if (!fields_in_force(BEFORE_SET, first, last) && !(pending_allowed && fields_in_force(PENDING_SET, first, last))
+        && !(reset_allowed && fields_in_force(RESET_SET, first, last))) begin
       monitor_failed = 1'b1;
       note($sformatf("%s at %0d ps is not one committed set: %s", side, $time, fields_text()));
     end
@@ -786,6 +847,127 @@ module regs_reset_tb #(
     report(label);
   endtask
 
+  // OVERLAP TRIAL
+  // The first set is in force and the second staged, and committed where the trial has a commit
+  // pending. The commit write is taken OVERLAP_SPAN cycles or more before the next slot_load cycle,
+  // so it is still pending when the resets come. After both releases the settings in force must be
+  // one committed set, and the reset values where lclk_rst_n is released eight lclk cycles or more
+  // after aclk_rst_n is asserted. Every trial overlaps by the specification's definition.
+  localparam int LOWEST_RELEASE = SHORTEST_HOLD - LAST_OVERLAP_OFFSET;
+  localparam int RELEASES = LAST_OVERLAP_RELEASE - LOWEST_RELEASE + 1;
+
+  int reset_outcomes;
+  int before_outcomes;
+  int pending_outcomes;
+  int reset_by_release [RELEASES];
+  int other_by_release [RELEASES];
+
+  task automatic drive_lclk_pin(input longint assert_time, input longint release_time);
+    #(assert_time - $time);
+    lclk_rst_n = 1'b0;
+    #(release_time - assert_time);
+    lclk_rst_n = 1'b1;
+  endtask
+
+  task automatic drive_aclk_pin(input longint assert_time);
+    #(assert_time - $time);
+    aclk_rst_n = 1'b0;
+    lclk_side_assert_time = assert_time;
+    #(ACLK_PIN_CYCLES * ACLK_PS);
+    aclk_rst_n = 1'b1;
+  endtask
+
+  task automatic run_overlap_trial(input bit with_commit, input int offset, input int release_steps);
+    string       label;
+    longint      commit_edge;
+    longint      lclk_assert_time;
+    longint      aclk_assert_time;
+    longint      lclk_release_time;
+    longint      last_pin_time;
+    logic [31:0] status;
+    string       commit_text;
+
+    commit_text = "no commit pending";
+    if (with_commit) begin
+      commit_text = "commit pending";
+    end
+    label = $sformatf("overlap, %s, lclk_rst_n asserted %0d ps after an aclk edge, aclk_rst_n asserted %s ps after it, lclk_rst_n released %s ps after aclk_rst_n",
+                      commit_text, OVERLAP_PHASE_PS, signed_text(offset * OVERLAP_STEP_PS),
+                      signed_text(release_steps * OVERLAP_STEP_PS));
+    problems = "";
+    trial_start = $time;
+    trials++;
+    start_trial(1'b1);
+
+    monitor_failed = 1'b0;
+    pending_allowed = with_commit;
+    reset_allowed = 1'b1;
+    monitoring = 1'b1;
+    write_set(PENDING_SET);
+    while (cycle % SLOT > SLOT - 1 - OVERLAP_SPAN) begin
+      @(posedge lclk);
+    end
+    @(negedge aclk);
+    if (aligned !== 1'b1) begin
+      note("the link is not aligned at the commit");
+    end
+
+    // PINS
+    commit_edge = $time + ACLK_PS / 2 + ACLK_PS;
+    lclk_assert_time = commit_edge + OVERLAP_LEAD * LCLK_PS + OVERLAP_PHASE_PS;
+    aclk_assert_time = lclk_assert_time + offset * OVERLAP_STEP_PS;
+    lclk_release_time = aclk_assert_time + release_steps * OVERLAP_STEP_PS;
+    last_pin_time = aclk_assert_time + ACLK_PIN_CYCLES * ACLK_PS;
+    if (lclk_release_time > last_pin_time) begin
+      last_pin_time = lclk_release_time;
+    end
+    fork
+      drive_lclk_pin(lclk_assert_time, lclk_release_time);
+      drive_aclk_pin(aclk_assert_time);
+    join_none
+    if (with_commit) begin
+      axi_write(COMMIT_ADDRESS, 32'd1, 1'b0);
+    end
+    #(last_pin_time + 1 - $time);
+    wait (lclk_stages == 2'b11 && aclk_stages == 2'b11);
+
+    // STATUS AND SETTINGS AFTER BOTH RELEASES
+    repeat (STATUS_CYCLES) @(posedge aclk);
+    axi_read(STATUS_ADDRESS, 1'b0, status);
+    if (status[0] !== 1'b0) begin
+      note($sformatf("STATUS.pending reads %b %0d aclk cycles after both resets end", status[0], STATUS_CYCLES));
+    end
+    repeat (SETTLE_CYCLES) @(posedge lclk);
+    axi_read(STATUS_ADDRESS, 1'b0, status);
+    if (status[0] !== 1'b0) begin
+      note($sformatf("STATUS.pending reads %b %0d lclk cycles after both resets end", status[0], SETTLE_CYCLES));
+    end
+    @(negedge lclk);
+    if (set_in_force(RESET_SET)) begin
+      reset_outcomes++;
+      reset_by_release[release_steps - LOWEST_RELEASE]++;
+    end else begin
+      other_by_release[release_steps - LOWEST_RELEASE]++;
+      if (with_commit && set_in_force(PENDING_SET)) begin
+        pending_outcomes++;
+      end else if (!with_commit && set_in_force(BEFORE_SET)) begin
+        before_outcomes++;
+      end else begin
+        note({"settings in force after both resets are not one committed set: ", fields_text()});
+      end
+      if (release_steps >= SPECIFIED_RELEASE) begin
+        note({"lclk_rst_n released at least eight lclk cycles after aclk_rst_n asserted, and the reset values are not in force: ",
+              fields_text()});
+      end
+    end
+    monitoring = 1'b0;
+    reset_allowed = 1'b0;
+
+    // The aclk reset left the reset values staged, and a commit of them still goes through
+    commit_and_check(RESET_SET, "later commit");
+    report(label);
+  endtask
+
   // TRIAL LIMIT
   always @(posedge aclk) begin
     if (trials > 0 && $time - trial_start > TRIAL_LIMIT_PS) begin
@@ -800,10 +982,22 @@ module regs_reset_tb #(
   initial begin
     trials = 0;
     failures = 0;
+    reset_outcomes = 0;
+    before_outcomes = 0;
+    pending_outcomes = 0;
+    for (int i = 0; i < RELEASES; i++) begin
+      reset_by_release[i] = 0;
+      other_by_release[i] = 0;
+    end
     aperture_events = 0;
     resolved_new = 0;
     monitoring = 1'b0;
+    reset_allowed = 1'b0;
     aligned_mode = 1'b0;
+    lclk_rst_n = 1'b1;
+    aclk_rst_n = 1'b1;
+    lclk_stages = 2'b11;
+    aclk_stages = 2'b11;
     aclk_reset = 1'b1;
     lclk_side_reset = 1'b1;
     lclk_side_assert_time = -FIRST_EDGE_PS;
@@ -816,8 +1010,8 @@ module regs_reset_tb #(
     axi_araddr = 'x;
     axi_arvalid = 1'b0;
     define_sets();
-    if (!$value$plusargs("reset=%s", reset_kind) || (reset_kind != "aclk" && reset_kind != "lclk")) begin
-      $display("FAIL no +reset=aclk or +reset=lclk given");
+    if (!$value$plusargs("reset=%s", reset_kind) || (reset_kind != "aclk" && reset_kind != "lclk" && reset_kind != "overlap")) begin
+      $display("FAIL no +reset=aclk, +reset=lclk or +reset=overlap given");
       $display("REGS RESET FAIL");
       $finish(0);
     end
@@ -836,6 +1030,17 @@ module regs_reset_tb #(
       $display("REGS RESET FAIL");
       $finish(0);
     end
+    if (reset_kind == "overlap" && (skew != 0 || delay != 0)) begin
+      $display("FAIL the overlap trials take the clocks aligned and the aclk reset at both sides at once");
+      $display("REGS RESET FAIL");
+      $finish(0);
+    end
+    if (reset_kind == "overlap" && (!$value$plusargs("parts=%d", parts) || !$value$plusargs("part=%d", part)
+        || parts < 1 || part < 0 || part >= parts)) begin
+      $display("FAIL no usable +part=N and +parts=N given");
+      $display("REGS RESET FAIL");
+      $finish(0);
+    end
     fork
       run_aclk();
       run_lclk();
@@ -843,7 +1048,25 @@ module regs_reset_tb #(
     repeat (4) @(posedge aclk);
     release_aclk_reset();
 
-    for (int aligned_case = 1; aligned_case >= 0; aligned_case--) begin
+    // Each part takes every parts-th offset
+    if (reset_kind == "overlap") begin
+      for (int offset = FIRST_OVERLAP_OFFSET; offset <= LAST_OVERLAP_OFFSET; offset++) begin
+        if ((offset - FIRST_OVERLAP_OFFSET) % parts != part) begin
+          continue;
+        end
+        for (int commit_case = 1; commit_case >= 0; commit_case--) begin
+          run_overlap_trial(commit_case, offset, SHORTEST_HOLD - offset);
+          for (int release_steps = FIRST_OVERLAP_RELEASE; release_steps <= LAST_OVERLAP_RELEASE;
+               release_steps += OVERLAP_RELEASE_STEP) begin
+            if (offset + release_steps > SHORTEST_HOLD) begin
+              run_overlap_trial(commit_case, offset, release_steps);
+            end
+          end
+        end
+      end
+    end
+
+    for (int aligned_case = 1; aligned_case >= 0 && reset_kind != "overlap"; aligned_case--) begin
       for (int edge_case = 1; edge_case >= 1 - aligned_case; edge_case--) begin
         for (int commit_case = 1; commit_case >= 0; commit_case--) begin
           if (reset_kind == "aclk") begin
@@ -865,6 +1088,16 @@ module regs_reset_tb #(
 
     $display("%0d trials with the %s reset at skew %s ps and delay %s ps, %0d failed, %0d in the aperture, %0d resolved new",
              trials, reset_kind, signed_text(skew), signed_text(delay), failures, aperture_events, resolved_new);
+    if (reset_kind == "overlap") begin
+      $display("overlap outcomes: %0d reset values, %0d first set, %0d pending commit", reset_outcomes, before_outcomes,
+               pending_outcomes);
+      for (int i = 0; i < RELEASES; i++) begin
+        if (reset_by_release[i] + other_by_release[i] > 0) begin
+          $display("release %0d ps, %0.2f lclk cycles: %0d reset values, %0d other", (i + LOWEST_RELEASE) * OVERLAP_STEP_PS,
+                   real'((i + LOWEST_RELEASE) * OVERLAP_STEP_PS) / LCLK_PS, reset_by_release[i], other_by_release[i]);
+        end
+      end
+    end
     if (failures == 0) begin
       $display("REGS RESET PASS");
     end else begin

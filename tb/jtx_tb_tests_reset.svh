@@ -86,6 +86,46 @@
     end
   endtask
 
+  // LCLK AND ACLK RESETS TOGETHER
+  // Both pins fall in one cycle and rise OVERLAP_HOLD cycles later, so lclk_rst_n is released eight
+  // lclk cycles after aclk_rst_n is asserted and the reset values must be in force after both.
+  localparam int OVERLAP_HOLD = 8;
+
+  task automatic lclk_aclk_reset_round(inout int epoch, input string what);
+    longint      reset_at;
+    longint      e;
+    logic [31:0] address;
+    at_lclk(slot_start(epoch, group_now(epoch) + 1) + 60);
+    reset_at = lclk_now();
+    rx_stop();
+    lose_window((reset_at - 3 * slot - 20) * LCLK_PS, reset_at * LCLK_PS);
+    assert_resets(1'b1, 1'b0, 1'b1, 1'b0);
+    end_epoch(reset_at * LCLK_PS);
+    reset_bench_copies();
+    at_lclk(reset_at + OVERLAP_HOLD);
+    release_domains(1'b1, 1'b0, 1'b1, 1'b0);
+    unaligned_force = pending_copy;
+
+    // STAGED VALUES AND STATUS
+    for (int i = 0; i < 5 + 2 * lanes; i++) begin
+      address = (i < 5) ? 32'(ADDR_CONTROL) + 32'(4 * i) : 32'(ADDR_TEST_WORD) + 32'(4 * (i - 5));
+      axi_expect(address[11:0], register_value(reset_settings(), address[11:0]), {what, ": staged value"});
+    end
+    expect_status(32'h0, {what, ": STATUS after the resets"});
+
+    // SETTINGS IN FORCE ON THE LANES
+    e = next_common_edge(lclk_now() + 40);
+    lose_window_counted(reset_at * LCLK_PS + 1, (e + 2) * LCLK_PS, 1'b1);
+    rx_watch_unaligned();
+    align(e, epoch);
+    at_lclk(slot_start(epoch, 3) + marker_offset + 20);
+    if (rx_state != RX_LOCKED || rx_epoch != epoch) begin
+      fail({what, ": lanes did not return with the reset values in force"});
+    end
+    expect_status(32'h2, {what, ": STATUS after realignment"});
+    $display("%s: lane delay %0d ps", what, rx_delay_ps);
+  endtask
+
   task automatic test_reset_lclk();
     int        epoch;
     int        group;
@@ -123,11 +163,11 @@
     lclk_reset_round(epoch, third, 1'b1, "lclk reset with a commit pending");
 
     // RESET VALUES IN FORCE
-    // An lclk reset of three or four cycles can end before the aclk reset held with it clears the
-    // pending copy, and then the last commit stays in force. The short resets start from the reset
-    // values, so that their outcome does not depend on that race.
-    commit_soon(epoch, reset_settings(), group);
-    at_lclk(slot_start(epoch, group) + marker_offset + 20);
+    // The third set is in force, and lclk_rst_n held eight cycles after aclk_rst_n must replace it
+    // with the reset values. An lclk reset of three or four cycles can end before the aclk reset held
+    // with it clears the pending copy, and then the last commit stays in force, so the short resets
+    // start from these reset values and their outcome does not depend on that race.
+    lclk_aclk_reset_round(epoch, "lclk and aclk reset together, lclk held eight cycles");
     settle_traffic(0, "lclk resets");
     short_reset_rounds(count_from);
     finish_traffic(count_from, "short resets of lclk, dclk and aclk");
