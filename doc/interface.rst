@@ -284,7 +284,7 @@ A read and a write to the same register taken in one cycle do not interact: the 
 Resets
 ------
 
-Each domain has its own reset input, synchronized inside the block. Assertion takes effect within three cycles of the domain's clock and release within three. No port accepts a transfer while the logic behind it is in reset. Until a reset, or a stop of the lanes for a new edge, takes effect, a lane may show any of the last few words written, and the read slot in progress is lost. The table gives what a reset of one domain alone does.
+Each domain has its own reset input, synchronized inside the block. Assertion takes effect within three cycles of the domain's clock and release within three. A reset pin is held low for at least three cycles of its domain's clock. A shorter pulse may take effect only in part. An ``aclk_rst_n`` pulse that spans no rising ``aclk`` edge can leave the pending copy and the request as they were. No port accepts a transfer while the logic behind it is in reset. Until a reset, or a stop of the lanes for a new edge, takes effect, a lane may show any of the last few words written, and the read slot in progress is lost. The table gives what a reset of one domain alone does.
 
 .. list-table::
    :header-rows: 1
