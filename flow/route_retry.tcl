@@ -1,8 +1,10 @@
 # DETAILED ROUTE WITH RETRY
 # The detailed router can stop on a pin of a net that no edit touched, which it finds without an access
 # point once cells beside it have changed (DRT-1231, seen on run 012b's ECO database and on run 014's
-# patch route). Such a net loses its wire too, keeps its guides, and the route starts again, up to three
-# times. The caller names the router's report and a word for its messages.
+# patch route). Such a net loses its wire too, keeps its guides, and the route starts again, up to six
+# times. Run 046's apply route stopped three times, at a different untouched pin each time and one
+# optimization iteration further on the third. The caller names the router's report and a word for its
+# messages.
 proc route_with_retry {report stage} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
@@ -13,7 +15,7 @@ proc route_with_retry {report stage} {
       return
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt >= 3} {
+    if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt >= 6} {
       error "$stage: detailed route failed on attempt $attempt: $message"
     }
     foreach {match pin} $pins {
