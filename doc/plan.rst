@@ -123,7 +123,7 @@ The FIFO has no overflow or underflow detection, because a mesochronous clock ca
 - A reset of ``lclk``, ``dclk`` and ``aclk`` together decides again. At a phase on the detector's threshold that can move the latency by one cycle, unless software restores the edge through ``CONTROL.lane_edge`` as the interface specification describes. This stays a known weakness.
 - The detector's margin holds only while the ``lclk``-to-``dclk`` tree offset, the ``wclk`` skew between its capture flops and the difference of the two 150 ps crossing paths stay within 150 ps together, which leaves at least 72 ps of the quarter period for the first stage's setup and hold window and for ``wclk`` jitter. ``scripts/check_lane_edge.tcl`` (``make check-lane-edge``, run by ``make signoff``) reads that sum on the final database and the views' SPEF at SS, TT and FF, late and early arrivals taken at their two extremes, and fails above 150 ps. The two first stages of each comparison hang on one ``wclk`` tree, and their path up to its last common pin is read at one derate, as the removal of clock reconvergence pessimism does in timing sign-off; the launching ``lclk`` and ``dclk`` enter by their own ports and keep their extremes.
 - Every buffer of the kit passes a falling edge 9 to 14% slower than a rising one at SS (its SS Liberty, BUFx2 to BUFx12f, at 10 ps of input slew and 0.7 fF), so the two falling-edge flops of the scheme see their edge late: on run 024 the ``dclk`` falling edge reached ``lane_edge_choice.frame_reg`` about 38 ps after ``lclk`` reached ``framer.lane_run_reg``, and the falling ``wclk`` edge reached ``lane_run_falling_crossing.stage1_reg`` about 30 ps after the rising edge reached its neighbours, which set the offset's centre near 47 ps (rising synchronizer) and 77 ps (falling). The clock stage therefore gives each of those two flops the tap on its own tree path that brings the offset nearest zero on its estimate: its present net, or a leaf buffer of its own beside it fed from a net higher on its path. The frame's tap is set first, against the rising synchronizer, then the falling synchronizer's. A tap is taken only where the flop's clock arrives no earlier than the latest other register of its domain less 65 ps (the 80 ps skew target less 15 ps for the change from the placement estimate to the extracted routes); run 030's frame tap on the root net of ``dclk`` set that domain's skew to 82.5 ps. Both flops only launch or capture a crossing into a synchronizer's first stage, which has a bound on its data delay and no hold check, so the earlier edge costs no other path. Every offset is judged as the ECO stage will leave it: that stage's aim later brings each domain's mean insertion on the extracted routes to 340 ps with pads ahead of the trees, which moves ``dclk`` against ``lclk`` by the difference of their means at the clock stage (+30.4 ps at the frame flop in run 038, where ``lclk`` took no pad; run 041), so that difference is added to each offset. A tap's wire loads the net that it hangs on, so the skew floor is taken again with the tap in place. After the frame's tap, ``framer.lane_run_reg`` takes pad buffers between its leaf and its clock pin, one at a time, while the offset comes nearer zero and the flop stays within 65 ps of the earliest other ``lclk`` register; its own ``lclk`` paths have over 600 ps of setup. No scan chain ends on that flop, since a chain end drives the ``scan_out`` buffer at the die edge (run 042).
-- The two 150 ps paths and the detector are placed as one group. The detailed placement stage sets ``framer.lane_run_reg``, ``lane_edge_choice.frame_reg``, the cells on their paths, the three synchronizers and the detector's ``wclk`` flops together at the median of the pins that join them to the rest of the block, takes off the buffers that global placement put on the old wire, hangs the flag's other loads on a buffer, and gives the two launching flops and their inverters the SLVT flavour. Global placement had left the frame flop 130 um from its synchronizer, 0.11 ps over the bound on run 030, and with the group both paths kept 47 to 60 ps of the bound at SS on the global routes of run 035.
+- The two 150 ps paths and the detector are placed as one group. The detailed placement stage sets ``framer.lane_run_reg``, ``lane_edge_choice.frame_reg``, the cells on their paths, the three synchronizers and the detector's ``wclk`` flops together at the median of the pins that join them to the rest of the block, takes off the buffers that global placement put on the old wire, hangs the flag's other loads on a buffer (the clock stage's scan restitch keeps the next scan input on that buffer's branch), and gives the two launching flops and their inverters the SLVT flavour. Global placement had left the frame flop 130 um from its synchronizer, 0.11 ps over the bound on run 030, and with the group both paths kept 47 to 60 ps of the bound at SS on the global routes of run 035.
 
 Each functional clock passes a ``jtx_clock_mux`` that selects ``sclk`` when ``test_mode`` is high, so in shift mode every register is clocked by ``sclk`` through its own domain's tree.
 

@@ -546,3 +546,23 @@ Each row is one run that decided something. Figures are from the run's own repor
      - 0 after the ECO stage's apply route (355, 26, 18, 0; no DRT-1231 stop); routing, DRC and LVS pass
      - 9,437 um2, 54,337 cells, 1.82% hold-fix
      - ``045-eco-pads.rst``
+   * - 046
+     - 71b4653, ``make signoff`` on run 044's detailed placement (the scan restitch keeps the lane start split buffer)
+     - clock stage to the ECO stage, which failed: the apply route stopped with DRT-1231 three times, its limit
+     - +11.0 (global route, functional)
+     - 0
+     - +9.6 (global route, functional)
+     - 0
+     - not finished
+     - lane start d -16.6 ps on the clock stage's database by the probe (run 045: -52.6), -41.1 ps on the routed database (run 045: -66.7)
+     - ``046-restitch-split.rst``
+   * - 047
+     - 6d5b9e6, ``make signoff`` on run 046's routed database (six route attempts)
+     - whole sign-off run, SIGNOFF FAIL: clocks (slew 63.1 ps against 60 at TT on five loads of one ``lclk`` leaf); project checks 14 of 14, lane edge 125.3 ps of 150 at SS
+     - +12.2
+     - 0
+     - +4.2 (shift, SS)
+     - 0
+     - 4 router markers left by the cleaning session (apply route: three DRT-1231 stops, then stalled at 238); routing, DRC and LVS pass
+     - 9,445 um2, 54,433 cells, 1.92% hold-fix
+     - ``047-eco-retry.rst``

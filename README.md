@@ -2,20 +2,20 @@
 
 `jtx_link` is one transmit link of an RF-sampling DAC, built in ASAP7 at 1.125 GHz and placed twice on the DAC. It packs a 256-bit sample stream on `dclk` into 10-bit symbols, protects every 514 symbols with an RS(528,514) code over GF(2^10), buffers four codewords at a time in sixteen 256x32 SRAMs as two ping-pong sets, and sends them interleaved over six 40-bit lanes on the serializer's word clock, each group behind a marker word aligned to SYSREF. A 512-bit observation bus passes through in two register stages. The first synthesis set the lane count to six (run 001).
 
-![jtx_link final database, run 045](runs/layout.png)
+![jtx_link final database, run 047](runs/layout.png)
 
-The final database of run 045 (commit a5772d8, the head's layout), supply wires hidden: the eight SRAM columns of each set on the north and south edges, the west datapath and the encoder to the west, the east datapath to the east.
+The final database of run 047 (commit 6d5b9e6, the head's layout), supply wires hidden: the eight SRAM columns of each set on the north and south edges, the west datapath and the encoder to the west, the east datapath to the east.
 
 ## State
 
 **Release 1.1 (commit bf6b618) is the named release, and its RTL has four defects that the head mends.** Run 040 signed it off (`SIGNOFF PASS jtx_link: 28 passed`, all 13 of the project's checks of that commit, `--release` 30 passed with the lock compared, CI passed). Its RTL loses an AXI write whose address and data handshakes fall in different cycles, can lose the lane start edge through overlapping resets, can start the lanes on a stale detector result after a short reset of `lclk`, `dclk` and `aclk`, and can put reset values in force when an `aclk` reset meets a pending commit (`runs/044-rtl-repair.rst`). Integration should not take release 1.1 for silicon.
 
-**The head (a5772d8 and later records) passes the sign-off command, and one project check misses.** Commit 0d9ee15 mends the four defects and a fifth reset crossing of the same kind, each with a test that fails before and passes after (`runs/044-rtl-repair.rst`). Run 044 laid it out from an empty build folder and failed `frozen` and `slack` (-0.6 ps) through the ECO stage's `lclk` pad (`runs/044-whole-run.rst`). Run 045, `make signoff` at a5772d8 on run 044's routed database with the ECO stage's pads ahead of the `lclk` mux (`runs/045-eco-pads.rst`), gave:
+**The head (6d5b9e6 and later records) fails the sign-off command on clock slew, and passes all the project's checks.** Commit 0d9ee15 mends the four defects and a fifth reset crossing of the same kind, each with a test that fails before and passes after (`runs/044-rtl-repair.rst`). Since run 045 the clock stage's scan restitch keeps the lane start split buffer (71b4653, `runs/046-restitch-split.rst`), the ECO stage's route starts again up to six times on DRT-1231 (6d5b9e6), the bench's short-reset rounds catch the old detector fault at every seed, the register reset check delays the `aclk` reset at the `lclk` side alone and sweeps overlapping `lclk` and `aclk` resets, and the interface specification states the outcome of overlapping `lclk` and `aclk` resets and a minimum reset width. Run 047, `make signoff` at 6d5b9e6 on run 046's routed database (`runs/047-eco-retry.rst`), gave:
 
-- `SIGNOFF PASS jtx_link: 28 passed`, and `signoff run --release` on its build `SIGNOFF PASS jtx_link: 30 passed` with the lock compared;
-- 14 of 15 project checks: `make check-lane-edge` reads |d| at most 151.9 ps at SS against its 150 ps bound (falling first stage), and passes at TT (118.0 ps) and FF (96.5 ps). `signoff/pending` lists it as `lane_edge_margin`, so the head is not a release;
-- setup +17.4 ps at SS and hold +2.6 ps (shift, SS);
-- CI (`bash .ci/run` from an empty home) passed on 668b496, which holds a5772d8 and the run records (9 passed, 0 failed); CI's flow stops at global placement, so it does not run the ECO stage.
+- `SIGNOFF FAIL jtx_link (not signed off): 27 passed; failed: clocks`: clock slew at TT reads 63.1 ps against 60 ps on five loads of one `lclk` leaf, which the ECO stage's apply route moved while it routed other nets (run 045: 46.3 ps at the same pin). `signoff/pending` lists it as `clock_slew`, so the head is not a release;
+- 14 of 14 other project checks, `make check-lane-edge` among them: |d| at most 125.3 ps at SS, 100.7 at TT and 85.1 at FF against 150 ps (run 045: 151.9 ps at SS, over);
+- setup +12.2 ps at SS and hold +4.2 ps (shift, SS);
+- CI (`bash .ci/run` from an empty home) passed on 6d5b9e6 (9 passed, 0 failed); CI's flow stops at global placement, so it does not run the ECO stage.
 
 The integration notes keep release 1.1's figures, except where they describe the head's resets and recovery.
 
@@ -37,39 +37,39 @@ signoff run signoff/jtx_link.toml --release --out build/signoff/release
 
 ## Targets
 
-Figures of run 045 (the head's layout, commit a5772d8) and of run 040 (release 1.1, commit bf6b618), from each run's whole `signoff run` (`runs/signoff.csv` holds run 045's) and the project's layout, clock and lane edge checks on its final database. Figures on SRAM paths and the power rest on the SRAM's typical-only view and are estimates.
+Figures of run 047 (the head's layout, commit 6d5b9e6) and of run 040 (release 1.1, commit bf6b618), from each run's whole `signoff run` (`runs/signoff.csv` holds run 047's) and the project's layout, clock and lane edge checks on its final database. Figures on SRAM paths and the power rest on the SRAM's typical-only view and are estimates.
 
-| Target | Requirement | Run 045, head | Run 040, release 1.1 |
+| Target | Requirement | Run 047, head | Run 040, release 1.1 |
 | --- | --- | --- | --- |
 | Lanes | 4 planned, 3, 4 or 6 after trial synthesis | 6: 45,576 cells against 34,538 at four (run 001) | same |
-| Instances | about 50,000 | 46,817 synthesized, 54,337 standard cells in the final database without fill, decap and taps | 46,514 and 54,306 |
+| Instances | about 50,000 | 46,817 synthesized, 54,433 standard cells in the final database without fill, decap and taps | 46,514 and 54,306 |
 | Throughput | 45 Gb/s a lane | one group per 89 `lclk` (45 Gb/s a lane) | same |
 | Latency, input register to lane pins | at most 156 `lclk`, the same after every reset | 102 in the workload; the same after every reset in the bench runs `latency` and `latency_phase` | same |
-| Setup at SS | slack not negative | +17.4 ps | +11.3 ps |
-| Hold at SS, TT, FF, both modes | slack not negative | +2.6 ps worst (shift, SS) | +5.0 ps (shift, SS) |
-| Clock insertion at SS | 330 to 350 ps mean, every domain | `lclk` 345.6, `dclk` 338.0, `aclk` 341.3, `wclk` 338.6 ps | 334.4, 341.5, 338.5, 338.7 ps |
-| Skew, spread | 80 ps a domain, `lclk`, `dclk`, `aclk` within 30 ps | skew 58.9, 52.9, 24.6, 46.0 ps at SS; spread 7.5 ps at SS, 9.4 at TT, 13.6 at FF | skew 46.9, 25.3, 23.7, 44.9 ps; spread 7.1, 9.7, 14.5 ps |
-| Lane start offset (the plan's detector budget) | at most 150 ps at SS, TT and FF | 151.9 ps at SS (missed), 118.0 at TT, 96.5 at FF | 104.9, 78.3, 64.2 ps |
-| Signal slew | 0.32 ns (Liberty) | no pin over the limit in either mode, worst 0.298 ns at SS | 0.298 ns |
-| Clock slew at TT | 60 ps | 46.9 ps worst | 50.5 ps |
-| Hold-fix cells | at most 8% of cell area | 1.82% | 2.04% |
+| Setup at SS | slack not negative | +12.2 ps | +11.3 ps |
+| Hold at SS, TT, FF, both modes | slack not negative | +4.2 ps worst (shift, SS) | +5.0 ps (shift, SS) |
+| Clock insertion at SS | 330 to 350 ps mean, every domain | `lclk` 345.5, `dclk` 339.4, `aclk` 340.9, `wclk` 339.0 ps | 334.4, 341.5, 338.5, 338.7 ps |
+| Skew, spread | 80 ps a domain, `lclk`, `dclk`, `aclk` within 30 ps | skew 54.4, 54.1, 24.0, 46.3 ps at SS; spread 6.1 ps at SS, 9.8 at TT, 14.1 at FF | skew 46.9, 25.3, 23.7, 44.9 ps; spread 7.1, 9.7, 14.5 ps |
+| Lane start offset (the plan's detector budget) | at most 150 ps at SS, TT and FF | 125.3 ps at SS, 100.7 at TT, 85.1 at FF | 104.9, 78.3, 64.2 ps |
+| Signal slew | 0.32 ns (Liberty) | no pin over the limit in either mode, worst 0.292 ns (func, SS) | 0.298 ns |
+| Clock slew at TT | 60 ps | 63.1 ps on five loads of one `lclk` leaf (missed; run 045: 46.9 ps) | 50.5 ps |
+| Hold-fix cells | at most 8% of cell area | 1.92% | 2.04% |
 | SLVT share | at most 28% of instances | 20.3% | 19.6% |
 | Outline, utilization | 2:1, 50%, 32,900 to 33,100 um2 | 257.04 x 128.52 um (33,034.8 um2), 48.5% | 48.4% |
 | Static IR drop | 2.5% per rail in the block, SRAM at 4 mW | 2.27% on the worse rail (15.9 mV, `VDD`) | 2.27% |
-| Routing | signals on M1 to M7 | routing, DRC (deck on 68 of 338 windows) and LVS pass, no router violation | same |
-| Power | reported | 161.2 mW on the workload (estimate) | 160.9 mW |
+| Routing | signals on M1 to M7 | routing, DRC (deck on 68 of 338 windows) and LVS pass; the ECO stage's cleaning session left 4 router markers, which those checks did not report | routing, DRC and LVS pass, no router violation |
+| Power | reported | 161.3 mW on the workload (estimate) | 160.9 mW |
 
-The worst paths are in `runs/045-worst-paths.txt` and `runs/040-worst-paths.txt`.
+The worst paths are in `runs/047-worst-paths.txt` and `runs/040-worst-paths.txt`.
 
 ## Open
 
-- The lane start offset misses its 150 ps bound at SS in the head (run 045: 151.9 ps, falling first stage; `lane_edge_margin` in `signoff/pending`). The clock stage put the offset near zero with the ECO aim's expected shift added, and the final routes centre it about 60 ps lower. The project's probe reads the offset near -53 ps already on the clock stage's database, about 33 ps below the clock stage's own reading (not traced), and the aim moved `lclk` against `dclk` by 16 ps less than the clock stage expected (`runs/045-eco-pads.rst`). Run 043 read 86.6 ps on the RTL before the repair. The check reads the `wclk` path shared by the two compared first stages at one derate, as clock reconvergence pessimism removal does.
+- Clock slew at TT misses its 60 ps limit in the head (run 047: 63.1 ps on five loads of `clknet_leaf_9_pingpong.g_preload[2].preload_clk`; `clock_slew` in `signoff/pending`). The ECO stage's apply route moved that leaf while it routed other nets; its capacitance and its driver's input slew changed little, and the cause of the rise was not found. No scripted stage routes a clock net again on the routed database yet. The ECO stage's cleaning session also left 4 router markers, which sign-off's routing and DRC checks did not report.
+- The lane start offset passes with 24.7 ps to spare at SS in run 047 (125.3 ps). The clock stage still aims it on placement estimates of the clock arrivals, and the offset fell 24.5 ps from the clock stage's database to the extracted routes (`runs/046-restitch-split.rst`). The check reads the `wclk` path shared by the two compared first stages at one derate, as clock reconvergence pessimism removal does.
 - The head's worst setup path carries no hold cell, but the ECO stage's judge still sizes delay cells only on paths under 20 ps of setup at its own reading and logs no path that it left; run 043's worst path passed two hold cells that no endpoint behind them needed.
 - Release 1.1 carries the four RTL defects that the head mends (State). The mend of the fifth place, the sample buffer's `dclk` reset and write pointer, has no test, since the bench has no delays.
-- The register unit's reset check moves every `lclk` edge against `aclk`, not the reset alone, models no metastability and does not sweep the `lclk` reset. The bench's short-reset test catches the old fault in 3 of its 10 rounds at its seed (0 of 10 at one of six other seeds tried). Split writes that the bench counts from idle still wait for both write readies in one cycle.
-- The comment in `flow/layout_config.tcl` says that the ECO stage pads after the clock mux; `lclk`'s pads now go ahead of it where the mux drives the tree directly. That file is an input of every layout stage, so the comment is to be corrected with the next layout change.
+- The register unit's reset check delays the `aclk` reset at its one `lclk` endpoint through a model of a first stage in place of the flop that a Yosys trace of the unit finds, so the real flop is not simulated there. Every `aclk` flop takes the reset at one instant, the overlap sweep of `lclk` and `aclk` resets runs with the clocks aligned only, and the aperture window of 20 ps is assumed, not taken from Liberty. The overlap sweep gives the reset values from a release 5 `lclk` cycles after `aclk_rst_n` on, inside the interface specification's eight. The bench's short-reset rounds take directed widths for the detector's present pipeline depth, and a change of that depth would leave only the drawn rounds. Split writes that the bench counts from idle still wait for both write readies in one cycle.
 - The shift constraints give no hold check at the D pins of the lane start synchronizers' first stages and of the lane FIFO read registers from their entries. Their proof is that chain flops store their scan input while `scan_en` is high; the gate-level shift test compares every chain's output with its input, which a chain flop that stored D would break. A capture cycle can race there, and the integration notes ask the test program to mask those flops. `sclk` reaches the `wclk` registers 86 to 113 ps after the others at SS (run 034). A balanced `sclk` distribution brought the spread to 35 ps at global route but moved the shift hold misses to the ports and the sample buffer, and was not kept (run 036).
-- The ECO stage's detailed route stops with DRT-1231 on a scan-enable pin of a net that no edit touched and routes again (runs 019 to 043; runs 044 and 045 had no stop). In runs 034 and 038 no new or resized cell lay within 3 um of the pin, and the router's pin access had given every pin an access point, so the stop does not come from where the new cells are placed; its cause inside the router was not found. In run 034 the apply route then stalled at 194 violations for 61 passes (30 minutes) before the cleaning session cleared them; in run 038 it went 321, 23, 7, 0 and the stage took 29.5 minutes, in run 040 353, 22, 7, 0 in 28.6 minutes, and in run 043 it stayed at 166 for most passes, and the stage took 48 minutes.
+- The ECO stage's detailed route stops with DRT-1231 on a pin of a net that no edit touched and routes again (runs 019 to 043; runs 044 and 045 had no stop; run 046 stopped three times and failed at the old limit of three attempts, and run 047's apply route passed on its fourth attempt, stalled at 238 violations, and its cleaning session stopped once more). In runs 034 and 038 no new or resized cell lay within 3 um of the pin, and the router's pin access had given every pin an access point, so the stop does not come from where the new cells are placed; its cause inside the router was not found. In run 034 the apply route then stalled at 194 violations for 61 passes (30 minutes) before the cleaning session cleared them; in run 038 it went 321, 23, 7, 0 and the stage took 29.5 minutes, in run 040 353, 22, 7, 0 in 28.6 minutes, and in run 043 it stayed at 166 for most passes, and the stage took 48 minutes.
 - A reset of `lclk`, `dclk` and `aclk` together decides the lane edge again, and at a `wclk` phase on the detector's threshold the latency can then move by one cycle unless software restores the edge through `CONTROL.lane_edge`.
 - The two falling-edge flops of the lane edge detector are not on a scan chain.
 - The lane FIFOs have no slip detection.
