@@ -63,7 +63,7 @@ The worst paths are in `runs/047-worst-paths.txt` and `runs/040-worst-paths.txt`
 
 ## Open
 
-- Clock slew at TT misses its 60 ps limit in the head (run 047: 63.1 ps on five loads of `clknet_leaf_9_pingpong.g_preload[2].preload_clk`; `clock_slew` in `signoff/pending`). The ECO stage's apply route moved that leaf while it routed other nets; its capacitance, its total resistance and its driver's slew changed little, so the rise lies in the wire's path to those five loads, which was not traced further. No scripted stage routes a clock net again on the routed database yet. The ECO stage's cleaning session also left 4 router markers, which sign-off's routing and DRC checks did not report.
+- Clock slew at TT misses its 60 ps limit in the head (run 047: 63.1 ps on five loads of `clknet_leaf_9_pingpong.g_preload[2].preload_clk`; `clock_slew` in `signoff/pending`). The ECO stage's apply route moved that leaf while it routed other nets; its capacitance, its total resistance and its driver's slew changed little, so the rise lies in the wire's path to those five loads, which was not traced further. A scratch trial that routed the leaf alone again on the final database read 63.8 ps, so a new route of the net as the router chooses does not mend it (`runs/047-eco-retry.rst`). The ECO stage's cleaning session also left 4 router markers, which sign-off's routing and DRC checks did not report.
 - The lane start offset passes with 24.7 ps to spare at SS in run 047 (125.3 ps). The clock stage still aims it on placement estimates of the clock arrivals, and the offset fell 24.5 ps from the clock stage's database to the extracted routes (`runs/046-restitch-split.rst`). The check reads the `wclk` path shared by the two compared first stages at one derate, as clock reconvergence pessimism removal does.
 - The head's worst setup path carries no hold cell, but the ECO stage's judge still sizes delay cells only on paths under 20 ps of setup at its own reading and logs no path that it left; run 043's worst path passed two hold cells that no endpoint behind them needed.
 - Release 1.1 carries the four RTL defects that the head mends (State). The mend of the fifth place, the sample buffer's `dclk` reset and write pointer, has no test, since the bench has no delays.
