@@ -12,7 +12,7 @@ The final database of run 047 (commit 6d5b9e6, the head's layout), supply wires 
 
 **The head (6d5b9e6 and later records) fails the sign-off command on clock slew, and passes all the project's checks.** Commit 0d9ee15 mends the four defects and a fifth reset crossing of the same kind, each with a test that fails before and passes after (`runs/044-rtl-repair.rst`). Since run 045 the clock stage's scan restitch keeps the lane start split buffer (71b4653, `runs/046-restitch-split.rst`), the ECO stage's route starts again up to six times on DRT-1231 (6d5b9e6), the bench's short-reset rounds catch the old detector fault at every seed, the register reset check delays the `aclk` reset at the `lclk` side alone and sweeps overlapping `lclk` and `aclk` resets, and the interface specification states the outcome of overlapping `lclk` and `aclk` resets and a minimum reset width. Run 047, `make signoff` at 6d5b9e6 on run 046's routed database (`runs/047-eco-retry.rst`), gave:
 
-- `SIGNOFF FAIL jtx_link (not signed off): 27 passed; failed: clocks`: clock slew at TT reads 63.1 ps against 60 ps on five loads of one `lclk` leaf, which the ECO stage's apply route moved while it routed other nets (run 045: 46.3 ps at the same pin). `signoff/pending` lists it as `clock_slew`, so the head is not a release;
+- `SIGNOFF FAIL jtx_link (not signed off): 27 passed; failed: clocks`: clock slew at TT reads 63.1 ps against 60 ps on five loads of one `lclk` leaf, whose route in run 046's detailed route stage already read 62.9 ps (run 045: 46.3 ps at the same pin). `signoff/pending` lists it as `clock_slew`, so the head is not a release;
 - 14 of 14 other project checks, `make check-lane-edge` among them: |d| at most 125.3 ps at SS, 100.7 at TT and 85.1 at FF against 150 ps (run 045: 151.9 ps at SS, over);
 - setup +12.2 ps at SS and hold +4.2 ps (shift, SS);
 - CI (`bash .ci/run` from an empty home) passed on 6d5b9e6 (9 passed, 0 failed); CI's flow stops at global placement, so it does not run the ECO stage.
@@ -63,7 +63,7 @@ The worst paths are in `runs/047-worst-paths.txt` and `runs/040-worst-paths.txt`
 
 ## Open
 
-- Clock slew at TT misses its 60 ps limit in the head (run 047: 63.1 ps on five loads of `clknet_leaf_9_pingpong.g_preload[2].preload_clk`; `clock_slew` in `signoff/pending`). The ECO stage's apply route moved that leaf while it routed other nets; its capacitance, its total resistance and its driver's slew changed little, so the rise lies in the wire's path to those five loads, which was not traced further. A scratch trial that routed the leaf alone again on the final database read 63.8 ps, so a new route of the net as the router chooses does not mend it (`runs/047-eco-retry.rst`). The ECO stage's cleaning session also left 4 router markers, which sign-off's routing and DRC checks did not report.
+- Clock slew at TT misses its 60 ps limit in the head (run 047: 63.1 ps on five loads of `clknet_leaf_9_pingpong.g_preload[2].preload_clk`; `clock_slew` in `signoff/pending`). Run 046's detailed route already gave that leaf 62.9 ps, with its driver and loads where run 044 placed them; its capacitance, its total resistance and its driver's slew changed little, so the rise lies in the wire's path to those five loads, which was not traced further. A scratch trial that routed the leaf alone again on the final database read 63.8 ps, so a new route of the net as the router chooses does not mend it (`runs/047-eco-retry.rst`). The ECO stage's cleaning session also left 4 router markers, which sign-off's routing and DRC checks did not report.
 - The lane start offset passes with 24.7 ps to spare at SS in run 047 (125.3 ps). The clock stage still aims it on placement estimates of the clock arrivals, and the offset fell 24.5 ps from the clock stage's database to the extracted routes (`runs/046-restitch-split.rst`). The check reads the `wclk` path shared by the two compared first stages at one derate, as clock reconvergence pessimism removal does.
 - The head's worst setup path carries no hold cell, but the ECO stage's judge still sizes delay cells only on paths under 20 ps of setup at its own reading and logs no path that it left; run 043's worst path passed two hold cells that no endpoint behind them needed.
 - Release 1.1 carries the four RTL defects that the head mends (State). The mend of the fifth place, the sample buffer's `dclk` reset and write pointer, has no test, since the bench has no delays.
