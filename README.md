@@ -15,7 +15,7 @@ The final database of run 047 (commit 6d5b9e6, the head's layout), supply wires 
 - `SIGNOFF FAIL jtx_link (not signed off): 27 passed; failed: clocks`: clock slew at TT reads 63.1 ps against 60 ps on five loads of one `lclk` leaf, whose route in run 046's detailed route stage already read 62.9 ps (run 045: 46.3 ps at the same pin). `signoff/pending` lists it as `clock_slew`, so the head is not a release;
 - 14 of 14 other project checks, `make check-lane-edge` among them: |d| at most 125.3 ps at SS, 100.7 at TT and 85.1 at FF against 150 ps (run 045: 151.9 ps at SS, over);
 - setup +12.2 ps at SS and hold +4.2 ps (shift, SS);
-- CI (`bash .ci/run` from an empty home) passed on 6d5b9e6 (9 passed, 0 failed); CI's flow stops at global placement, so it does not run the ECO stage.
+- CI (`bash .ci/run` from an empty home) passed on 6d5b9e6 and on b753810, which holds 6d5b9e6 and the run records (9 passed, 0 failed each); CI's flow stops at global placement, so it does not run the ECO stage.
 
 The integration notes keep release 1.1's figures, except where they describe the head's resets and recovery.
 
