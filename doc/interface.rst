@@ -162,7 +162,7 @@ Multiblock timing and SYSREF
 
 Everything on ``lclk`` runs in slots of 89 cycles. ``sysref`` is registered on ``lclk``. Let ``E`` be the first cycle in which the register reads 1 after reading 0. After reset the link is unaligned, and the first rising edge of ``sysref`` aligns it: write slot 0 starts in cycle ``B0 = E + 1``, and write slot ``g`` starts in cycle ``Bg = B0 + 89 g``. The ``sysref`` period must be a multiple of six slots (534 cycles), so that every edge meets ``dclk`` and ``aclk`` in the same phase.
 
-While aligned, each later rising edge is checked. An edge is on time when ``E + 1`` is a write-slot start. An edge that is not on time sets the sticky bit ``STATUS.sysref_error``. If ``CONTROL.realign`` is 0, nothing else changes. If it is 1, the link restarts on that edge exactly as after reset: it is unaligned in cycle ``E``, write slot 0 starts in ``E + 1``, and the group count starts again at 0. The sample FIFO is emptied, so beats taken up to time ``E + 1`` never reach a group. The framer register holds the old words up to cycle ``E`` and zeros from ``E + 1`` until the marker of the new group 0. A change still waiting for its write-slot start is taken in cycle ``E`` and applies from the new group 0. A read side still waiting for the marker of an abandoned group applies from cycle ``E + 1``. An edge is judged by the ``realign`` value in force in cycle ``E``, including a change that applies at a write-slot start in that cycle.
+While aligned, each later rising edge is checked. An edge is on time when ``E + 1`` is a write-slot start. An edge that is not on time sets the sticky bit ``STATUS.sysref_error``. If ``CONTROL.realign`` is 0, nothing else changes. If it is 1, the link restarts on that edge exactly as after reset: it is unaligned in cycle ``E``, write slot 0 starts in ``E + 1``, and the group count starts again at 0. The sample FIFO is emptied, so beats taken up to time ``E + 1`` never reach a group. The framer register holds the old words up to cycle ``E`` and zeros from ``E + 1`` until the marker of the new group 0. A change still waiting for its write-slot start is taken in cycle ``E`` and applies from the new group 0. A read side still waiting for the marker of an abandoned group applies from cycle ``E + 2``, or from ``E + 1`` where that marker was due in cycle ``E + 1``. An edge is judged by the ``realign`` value in force in cycle ``E``, including a change that applies at a write-slot start in that cycle.
 
 Pipeline timing
 ---------------
