@@ -153,10 +153,7 @@ detailed_placement
 # therefore routed once as the global-route stage will route it, and every register keeps the difference
 # between the two readings as an offset. Trim, lift and padding below judge the placement
 # reading plus that offset, so they need no further routing.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+global_route_settings
 global_route -allow_congestion
 
 proc clock_pin_arrivals {} {

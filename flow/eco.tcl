@@ -331,10 +331,7 @@ if {$phase eq "clean"} {
 # APPLY
 if {$phase eq "apply"} {
   set edits [read_edits]
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-  foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
+  global_route_settings
   # Every existing route keeps its wires and its guides. The global router follows the edits from here
   # and routes only the nets that they change, and the detailed router then works on those nets alone.
   global_route -start_incremental

@@ -12,10 +12,7 @@ if {$mode eq "shift"} {
   read_db $build_dir/10_groute_func.odb
   read_scenes shift
   set_dont_use $dont_use_cells
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-  foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
+  global_route_settings
 
   # SHIFT-MODE HOLD
   estimate_parasitics -global_routing
@@ -74,10 +71,7 @@ if {$mode eq "shift"} {
   # GLOBAL ROUTE
   # Clock nets route on M4 and above. Over the SRAM rows M6 is the only horizontal
   # layer, and the obs bus fills most of it, so the adjustment there covers the straps alone.
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-  foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
+  global_route_settings
   global_route -congestion_report_file $reports/congestion_groute.rpt -verbose
 
   # REPAIR ON ROUTED ESTIMATES
@@ -122,6 +116,27 @@ if {$mode eq "shift"} {
   report_worst_slack -min
   report_tns
   write_setup_guard $reports/setup_guard_groute.txt
+
+  # CLOCK SLEW ON ROUTED ESTIMATES
+  # The register clock pins with the most slew on the global routes, the largest reading of the three
+  # corners. Sign-off's limit is 60 ps at TT. Run 047's slow lclk leaf, 63.1 ps at TT once routed and
+  # extracted, read 75.4 ps at TT on run 046's global routes, where no other leaf read over 49 ps.
+  set slews {}
+  set unknown 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    if {![string is double -strict $slew]} {
+      incr unknown
+      continue
+    }
+    lappend slews [list $slew [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]]]
+  }
+  set out [open $reports/clock_slew_groute.txt w]
+  puts $out "[llength $slews] register clock pins read, $unknown without a slew"
+  foreach row [lrange [lsort -real -decreasing -index 0 $slews] 0 19] {
+    puts $out [format "%6.1f ps  %s  on %s" {*}$row]
+  }
+  close $out
 
   write_db $build_dir/10_groute_func.odb
 }

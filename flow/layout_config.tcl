@@ -3,6 +3,15 @@
 # global route now keeps more of those layers in reserve.
 set clock_layers M4-M7
 set route_layer_adjustments {M2 0.35 M3 0.30 M4 0.20 M5 0.10 M6 0.0 M7 0.0}
+# The global router gives the clock nets Prim-Dijkstra topologies, which trade total wire for a shorter
+# path from the driver to each load, where the default tree of least wire runs round a leaf's ring of
+# registers. Run 047's sign-off read 63.1 ps of slew at TT against 60 ps at the far registers of one
+# lclk leaf, whose driver sits amid its 24 registers: the routed wire reached them through about 2.1
+# kohm, and no other leaf read over 46.1 ps. New global routes of run 046's global-route database, read
+# at TT on the global routes, put that leaf at 67.4 ps, the slowest of all, with the default trees, and
+# the slowest leaf at 44.9 ps (that leaf at 40.1 ps) with alpha 0.9, for 0.06% more wire in all
+# (783,933 against 783,468 um). Alpha 0.5 read 49.1 ps at the slowest leaf.
+set clock_routing_alpha 0.9
 
 # CLOCK TREE
 # The ECO stage aims each domain's mean insertion at SS on the extracted routes at the middle of the 330

@@ -25,6 +25,17 @@ proc read_scenes {mode} {
   read_constraints $::env([dict get {func SDC_FILE shift SDC_SHIFT_FILE} $mode])
 }
 
+# GLOBAL ROUTE SETTINGS
+# Layers, their adjustments and the clock nets' topology, the same in every session that routes globally.
+proc global_route_settings {} {
+  global min_routing_layer max_routing_layer min_clock_layer route_layer_adjustments clock_routing_alpha
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set_routing_alpha $clock_routing_alpha -clock_nets
+}
+
 # EXTRACTED TIMING
 # Extraction of the routed nets with the cuts' resistance, written as SPEF and read back. The timer takes
 # the extracted parasitics only from a SPEF: straight after extract_parasitics it kept the placement

@@ -14,10 +14,7 @@ set reports $build_dir/reports
 # the routed trees do not have: on run 017 a 154 ps hold buffer sat on the worst setup path at SS
 # (samples.hold_data[41] on dclk to samples.entry[553] on lclk), whose capture leaf reads 81 ps earlier
 # than its launch leaf once routed.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+global_route_settings
 global_route -allow_congestion
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -9,9 +9,7 @@ read_db $::env(COMPARE_DB)
 read_scenes $mode
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 if {$source eq "groute"} {
-  foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
+  global_route_settings
   global_route
   estimate_parasitics -global_routing
 } elseif {$source eq "extracted"} {
