@@ -45,7 +45,7 @@ The five pins are loads of one leaf, ``clknet_leaf_9_pingpong.g_preload[2].prelo
      - 35.6, 36.7, 10.6 um
      - 22.1, 35.8, 23.4 um
 
-The slow route comes from run 046's detailed route, not from the ECO stage: extracted at TT in a scratch session, run 046's ``12_route.odb`` already reads 62.9 ps at ``held[154]_reg/CLK``, where run 044's reads 46.3 ps. The leaf's driver and loads stand where they stood in run 044. Against run 045's final database, its capacitance, its total resistance in the TT SPEF (3,853 ohm against 4,214) and its driver's input slew changed little, and the driver's output slew fell (12.3 ps against 15.0 at ``report_dcalc``). The rise therefore lies in the wire between the driver and those five loads, whose resistance along the path to each load was not read. The failure is new in this layout (run 045 read 46.9 ps worst at TT). A scratch session, not part of the flow, took the leaf's wire off run 047's final database, ran an incremental global route and a detailed route at eight threads (20 minutes, ending at 0 violations, so the cleaning session's 4 markers went too), extracted it, and read 63.8 ps at ``held[154]_reg/CLK`` at TT: routing the leaf again as the router chooses does not mend it. The resistors of the leaf in the two SPEFs were not compared along each load's path, so where the slew comes from stays open. The tree's cells are frozen after the clock stage, so a stronger leaf driver or a split leaf would need the clock stage to run again.
+The slow route comes from run 046's detailed route, not from the ECO stage: extracted at TT in a scratch session, run 046's ``12_route.odb`` already reads 62.9 ps at ``held[154]_reg/CLK``, where run 044's reads 46.3 ps. The leaf's driver and loads stand where they stood in run 044. Against run 045's final database, its capacitance, its total resistance in the TT SPEF (3,853 ohm against 4,214) and its driver's input slew changed little, and the driver's output slew fell (12.3 ps against 15.0 at ``report_dcalc``). The rise therefore lies in the wire between the driver and those five loads, whose resistance along the path to each load was not read. The failure is new in this layout (run 045 read 46.9 ps worst at TT). A scratch session, not part of the flow, took the leaf's wire off run 047's final database, ran an incremental global route and a detailed route at eight threads (20 minutes, ending at 0 violations, so the cleaning session's 4 markers went too), extracted it, and read 63.8 ps at ``held[154]_reg/CLK`` at TT. That trial's incremental global route routed no net (``GRT-0014 Routed nets: 0``): the leaf kept its old guides, so the trial tested the detailed route inside them and not a new route of the net. The resistors of the leaf in the two SPEFs were compared along each load's path later (``048-clock-topology.rst``). The tree's cells are frozen after the clock stage, so a stronger leaf driver or a split leaf would need the clock stage to run again.
 
 Lane start offset
 -----------------

@@ -1,0 +1,65 @@
+Run 048: clock nets on Prim-Dijkstra global routes
+===================================================
+
+``SIGNOFF_RECORD=1 make signoff`` at 7d94cd1 in a fresh clone whose build folder was a copy of run 047's, at eight threads, started at 10:01 UTC. ``flow/layout_config.tcl`` and ``flow/layout_setup.tcl`` changed, so make ran again from the clock stage on run 044's detailed placement.
+
+Cause of run 047's clock slew
+-----------------------------
+
+Run 047 failed sign-off on clock slew at TT, 63.1 ps against 60 ps at five loads of ``clknet_leaf_9_pingpong.g_preload[2].preload_clk`` (``047-eco-retry.rst``). The leaf has 24 register clock pins within 21.2 by 17.8 um, and its ``BUFx12f`` driver stands amid them at (135.9, 55.8) um. A script that walks each load's path from the driver through the resistors of the final TT SPEF, with the wire capacitance of the SPEF and no pin capacitance, read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run 045 (run 044's route)
+     - run 047 (run 046's route)
+   * - resistors in the net
+     - 106
+     - 91
+   * - path resistance to the farthest load
+     - 1,740 ohm
+     - 2,104 ohm
+   * - Elmore delay of the wire to the farthest load
+     - 8.3 ps
+     - 12.4 ps
+   * - resistors on that path
+     - 37
+     - 42
+
+In both routes the wire runs round the ring of registers, mostly on M2 and M3, and the farthest loads hang at the end of a chain; run 046's route made the chain longer. The global routes already show it. Read at TT with ``estimate_parasitics -global_routing`` on the fill databases, the leaf's worst pin read 55.4 ps on run 044's global routes and 75.4 ps on run 046's, the slowest leaf of the design in both, where no other leaf read over 49.2 ps.
+
+The global router builds each net's topology as a tree of least wire unless ``set_routing_alpha`` asks for a Prim-Dijkstra tree, which trades wire for a shorter path from the driver to each load. Scratch sessions, not part of the flow, routed run 046's ``10_groute.odb`` again in full with the flow's layers and adjustments, at four threads, and read every register clock pin at TT on the new global routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock net topology
+     - slowest leaf
+     - run 047's leaf
+     - total wire
+     - ``lclk`` register arrival at TT, latest
+   * - tree of least wire (the flow up to 6d5b9e6)
+     - 67.4 ps (run 047's leaf)
+     - 67.4 ps
+     - 783,468 um
+     - 327.2 ps
+   * - alpha 0.5 on the clock nets
+     - 49.1 ps (``clknet_leaf_44_encoder.clk_regs``)
+     - 40.6 ps
+     - 783,519 um
+     - 318.9 ps
+   * - alpha 0.9 on the clock nets
+     - 44.9 ps (``clknet_leaf_5_pingpong.g_capture[0].capture_clk``)
+     - 40.1 ps
+     - 783,933 um
+     - 320.0 ps
+
+The mean of the leaves' worst pins moved from 20.6 to 20.4 ps. 7d94cd1 sets alpha 0.9 on the clock nets in every session that routes globally (clock stage, repair stage, global-route stage, the ECO stage's apply route, and ``scripts/compare_hold.tcl``), and the global-route stage writes its 20 slowest register clock pins to ``reports/clock_slew_groute.txt``.
+
+Two earlier scratch trials on run 047's final database failed to test a topology: they set alpha on the leaf alone, took its wire off and ran an incremental global route and a detailed route (20 minutes each at eight threads, alpha 0.5 and 0.9), and both read 63.8 ps again. Their logs show ``GRT-0014 Routed nets: 0``: the incremental global route left the leaf on its old guides, as in run 047's own trial, so only the detailed route ran again.
+
+Result
+------
+
+Not finished at the time of writing.
