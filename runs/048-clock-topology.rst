@@ -59,6 +59,14 @@ The mean of the leaves' worst pins moved from 20.6 to 20.4 ps. 7d94cd1 sets alph
 
 Two earlier scratch trials on run 047's final database failed to test a topology: they set alpha on the leaf alone, took its wire off and ran an incremental global route and a detailed route (20 minutes each at eight threads, alpha 0.5 and 0.9), and both read 63.8 ps again. Their logs show ``GRT-0014 Routed nets: 0``: the incremental global route left the leaf on its old guides, as in run 047's own trial, so only the detailed route ran again.
 
+Stages
+------
+
+- Clock stage: the taps changed with the new global-route reading of the trees (``reports/lane_edge_taps.txt``): the frame flop on ``clknet_2_0_0_dclk_mux`` (d 27.1 ps at this stage), one delay buffer ahead of the flag flop (d 5.7 ps), and the falling synchronizer on ``clknet_0_g_lane[0].fifo.read_clk`` (d -7.0 ps). ``scripts/probe_lane_edge.tcl`` read d = -16.9 ps on the fill database at placement estimates (run 046: -16.6 ps).
+- Global-route stage, functional session: no overflow, worst setup +29.9 ps and hold +10.0 ps on the global routes (run 046: +11.0 and +9.6 ps). Its new clock slew report put the slowest register clock pin at 55.1 ps, the largest reading of the three corners, on ``clknet_leaf_6_pingpong.g_capture[1].capture_clk``, and run 047's leaf at 53.0 ps (run 046's global routes: 79.4 ps at that leaf in the same reading).
+- Detailed route: 39 min 23 s, 0 violations.
+- Extracted at TT in a scratch session (the flow's extraction rules and cut resistance, functional constraints, propagated clocks), the routed database reads 43.2 ps at ``pingpong.g_preload[2].held[154]_reg/CLK``, the worst register clock pin of the design, where run 046's read 62.9 ps and run 044's 46.3 ps.
+
 Result
 ------
 
