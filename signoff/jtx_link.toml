@@ -20,9 +20,11 @@ start = "$flow/12_route.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 # The ECO stage aims each tree on its extracted routes: pad buffers after the clock mux, or ahead of it where
 # the mux drives the tree's own buffers, and other flavours of the mux and the pads ahead of the tree's root.
-# The rest of every tree stays as routed.
-except = ["*_select.select_gate", "*_pad_*"]
-reason = "the ECO stage aims each clock tree at its insertion target with pad buffers after the clock mux, or ahead of it where the mux drives the tree's own buffers, and flavour swaps of the mux and pads"
+# The rest of every tree stays as routed. The list names what this layout's ECO stage changed: run 048's
+# aim added one pad each to dclk and aclk and swapped no flavour, so the clock muxes
+# (*_select.select_gate), which runs 045 and 047 swapped, are not listed.
+except = ["*_pad_*"]
+reason = "the ECO stage aims each clock tree at its insertion target with pad buffers after the clock mux, or ahead of it where the mux drives the tree's own buffers"
 
 # MODES
 [[mode]]
