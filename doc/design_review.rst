@@ -71,7 +71,7 @@ Findings R1 to R9 come from the first review of the plan, and S1 to S6 from a se
      - The margin at the chosen edge rests on tree offsets, the difference of the two crossing paths and ``wclk`` skew between the capture flops, which no limit bounds, and in the note's scheme the two data paths added.
      - high
      - The detector samples the ``dclk`` reference on ``wclk``, as the lane start flag is sampled, so their data paths subtract. Both are bounded at 150 ps in the constraints. ``make check-lane-edge`` reads the offset on the final database at SS, TT and FF against 150 ps.
-     - ``make check-lane-edge`` (run 047: 125.3 ps at SS)
+     - ``make check-lane-edge`` (run 048: 108.9 ps at SS)
    * - S1c
      - Loose rules for the copies: a held copy following later flickering decisions, reload winning a race only by speed, copies that follow each other to none, two ``wclk``-to-``lclk`` synchronizers gating the start flag, and an undefined code 3.
      - medium

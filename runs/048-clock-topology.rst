@@ -67,7 +67,47 @@ Stages
 - Detailed route: 39 min 23 s, 0 violations.
 - Extracted at TT in a scratch session (the flow's extraction rules and cut resistance, functional constraints, propagated clocks), the routed database reads 43.2 ps at ``pingpong.g_preload[2].held[154]_reg/CLK``, the worst register clock pin of the design, where run 046's read 62.9 ps and run 044's 46.3 ps.
 
+- ECO stage: 66 minutes. The aim added one pad to ``dclk`` and one to ``aclk`` and swapped no flavour (``lclk`` 334.3 ps, ``dclk`` 335.5, ``aclk`` 337.3, ``wclk`` 339.7 ps after it on its reading); the two judges wrote 32 edits. The apply route stopped once with DRT-1231 at ``regs.test_word[128]_reg/D``, on the net ``regs.holding[128]``; its second attempt went 176, 44, 25, then stalled at 19 violations to the end. The cleaning session took the wires off the 8 nets that the report names and ended at 0 violations.
+- The make run ended at 13:03 UTC, 3 h 2 min in all.
+
 Result
 ------
 
-Not finished at the time of writing.
+``SIGNOFF FAIL jtx_link (not signed off): 27 passed; failed: frozen``, with one item failed::
+
+    fail listed: 1 frozen.except names that match no change: *_select.select_gate
+
+Runs 045 and 047 had swapped the ``lclk`` mux to SLVT in their ECO stages; run 048's aim did not, and the sign-off command fails an exception that no change uses. 1cdbd45 takes the muxes out of the list, which now names the pads alone. The whole ``signoff run`` with ``--record`` again at 1cdbd45 on run 048's build (12:43 to 12:57 UTC) gave ``SIGNOFF PASS jtx_link: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record``. The project's checks passed 14 of 15, the fifteenth being the first sign-off step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run 047
+     - run 048
+   * - clock slew at TT, worst register clock pin
+     - 63.1 ps (5 pins over 60)
+     - 43.2 ps, ``pingpong.g_preload[2].held[154]_reg/CLK``
+   * - setup at SS
+     - +12.2 ps
+     - +20.2 ps, ``samples.hold_data[127]_reg`` (``dclk``) to ``samples.entry[1151]_reg`` (``lclk``)
+   * - hold, worst of both modes and three corners
+     - +4.2 ps (shift, SS)
+     - +4.5 ps (shift, SS), ``smp_data[44]`` to ``samples.beat_data[44]_reg/D``
+   * - mean insertion at SS, ``lclk``, ``dclk``, ``aclk``, ``wclk``
+     - 345.5, 339.4, 340.9, 339.0 ps
+     - 334.3, 339.7, 340.1, 339.8 ps
+   * - skew at SS; spread at SS, TT, FF
+     - 54.4, 54.1, 24.0, 46.3 ps; 6.1, 9.8, 14.1 ps
+     - 50.4, 48.1, 24.9, 48.0 ps; 5.8, 6.7, 11.2 ps
+   * - lane start offset, largest abs(d) at SS, TT, FF
+     - 125.3, 100.7, 85.1 ps
+     - 108.9, 86.6, 71.8 ps
+   * - standard cells, hold-fix share, SLVT share
+     - 54,433, 1.92%, 20.3%
+     - 54,311, 1.83%, 20.3%
+   * - IR drop, power
+     - 2.27% (``VDD``), 161.3 mW
+     - 2.27% (``VDD``), 161.2 mW
+
+``lclk``'s mean insertion at SS lies 4.3 ps above the window's lower edge of 330 ps: the aim needed no pad for it (334.3 ps before and after). The worst paths are in ``048-worst-paths.txt``, the picture in ``048-layout.png``, and the figures in ``signoff.csv``.

@@ -566,3 +566,13 @@ Each row is one run that decided something. Figures are from the run's own repor
      - 4 router markers left by the cleaning session (apply route: three DRT-1231 stops, then stalled at 238); routing, DRC and LVS pass
      - 9,445 um2, 54,433 cells, 1.92% hold-fix
      - ``047-eco-retry.rst``
+   * - 048
+     - 7d94cd1, ``make signoff`` from the clock stage on run 044's detailed placement (Prim-Dijkstra clock topologies); ``signoff run`` again at 1cdbd45 (frozen list without the clock muxes)
+     - whole sign-off run, SIGNOFF FAIL: frozen (an exception that matched no change); at 1cdbd45 SIGNOFF PASS (28 passed); project checks 14 of 14; clock slew 43.2 ps at TT; lane edge 108.9 ps of 150 at SS
+     - +20.2
+     - 0
+     - +4.5 (shift, SS)
+     - 0
+     - 0 after the ECO stage's cleaning session (apply route: one DRT-1231 stop, then stalled at 19); routing, DRC and LVS pass
+     - 9,435 um2, 54,311 cells, 1.83% hold-fix
+     - ``048-clock-topology.rst``

@@ -2,22 +2,23 @@
 
 `jtx_link` is one transmit link of an RF-sampling DAC, built in ASAP7 at 1.125 GHz and placed twice on the DAC. It packs a 256-bit sample stream on `dclk` into 10-bit symbols, protects every 514 symbols with an RS(528,514) code over GF(2^10), buffers four codewords at a time in sixteen 256x32 SRAMs as two ping-pong sets, and sends them interleaved over six 40-bit lanes on the serializer's word clock, each group behind a marker word aligned to SYSREF. A 512-bit observation bus passes through in two register stages. The first synthesis set the lane count to six (run 001).
 
-![jtx_link final database, run 047](runs/layout.png)
+![jtx_link final database, run 048](runs/layout.png)
 
-The final database of run 047 (commit 6d5b9e6, the head's layout), supply wires hidden: the eight SRAM columns of each set on the north and south edges, the west datapath and the encoder to the west, the east datapath to the east.
+The final database of run 048 (commit 7d94cd1, the head's layout), supply wires hidden: the eight SRAM columns of each set on the north and south edges, the west datapath and the encoder to the west, the east datapath to the east.
 
 ## State
 
 **Release 1.1 (commit bf6b618) is the named release, and its RTL has four defects that the head mends.** Run 040 signed it off (`SIGNOFF PASS jtx_link: 28 passed`, all 13 of the project's checks of that commit, `--release` 30 passed with the lock compared, CI passed). Its RTL loses an AXI write whose address and data handshakes fall in different cycles, can lose the lane start edge through overlapping resets, can start the lanes on a stale detector result after a short reset of `lclk`, `dclk` and `aclk`, and can put reset values in force when an `aclk` reset meets a pending commit (`runs/044-rtl-repair.rst`). Integration should not take release 1.1 for silicon.
 
-**The head (6d5b9e6 and later records) fails the sign-off command on clock slew, and passes all the project's checks.** Commit 0d9ee15 mends the four defects and a fifth reset crossing of the same kind, each with a test that fails before and passes after (`runs/044-rtl-repair.rst`). Since run 045 the clock stage's scan restitch keeps the lane start split buffer (71b4653, `runs/046-restitch-split.rst`), the ECO stage's route starts again up to six times on DRT-1231 (6d5b9e6), the bench's short-reset rounds catch the old detector fault at every seed, the register reset check delays the `aclk` reset at the `lclk` side alone and sweeps overlapping `lclk` and `aclk` resets, and the interface specification states the outcome of overlapping `lclk` and `aclk` resets and a minimum reset width. Run 047, `make signoff` at 6d5b9e6 on run 046's routed database (`runs/047-eco-retry.rst`), gave:
+**The head's layout, run 048, passes the sign-off command and all the project's checks; the release judge has not run on it yet.** Commit 0d9ee15 mends the four defects and a fifth reset crossing of the same kind, each with a test that fails before and passes after (`runs/044-rtl-repair.rst`). Since then the clock stage's scan restitch keeps the lane start split buffer (71b4653, `runs/046-restitch-split.rst`), the ECO stage's route starts again up to six times on DRT-1231 (6d5b9e6), and the clock nets take Prim-Dijkstra global route topologies, which brought the clock slew at TT back under its limit (7d94cd1, `runs/048-clock-topology.rst`). Run 048, `make signoff` at 7d94cd1 from the clock stage on run 044's detailed placement, gave:
 
-- `SIGNOFF FAIL jtx_link (not signed off): 27 passed; failed: clocks`: clock slew at TT reads 63.1 ps against 60 ps on five loads of one `lclk` leaf, whose route in run 046's detailed route stage already read 62.9 ps (run 045: 46.3 ps at the same pin). `signoff/pending` lists it as `clock_slew`, so the head is not a release;
-- 14 of 14 other project checks, `make check-lane-edge` among them: |d| at most 125.3 ps at SS, 100.7 at TT and 85.1 at FF against 150 ps (run 045: 151.9 ps at SS, over);
-- setup +12.2 ps at SS and hold +4.2 ps (shift, SS);
-- CI (`bash .ci/run` from an empty home) passed on 6d5b9e6 and on b753810, which holds 6d5b9e6 and the run records (9 passed, 0 failed each); CI's flow stops at global placement, so it does not run the ECO stage.
+- `SIGNOFF FAIL jtx_link (not signed off): 27 passed; failed: frozen`: the frozen list still named the clock muxes, which this layout's ECO stage did not swap, and the sign-off command fails an exception that matches no change. 1cdbd45 names the pads alone, and the whole `signoff run` again at 1cdbd45 on run 048's build gave `SIGNOFF PASS jtx_link: 28 passed`;
+- clock slew at TT 43.2 ps at worst against 60 ps (run 047: 63.1 ps);
+- 14 of 14 project checks, `make check-lane-edge` among them: |d| at most 108.9 ps at SS, 86.6 at TT and 71.8 at FF against 150 ps;
+- setup +20.2 ps at SS and hold +4.5 ps (shift, SS);
+- `signoff/pending` is empty.
 
-The integration notes keep release 1.1's figures, except where they describe the head's resets and recovery.
+CI (`bash .ci/run` from an empty home) last passed on b753810 (9 passed, 0 failed). CI's flow stops at global placement, so it does not run the clock stage or later. The integration notes keep release 1.1's figures, except where they describe the head's resets and recovery.
 
 ## Releases
 
@@ -37,39 +38,40 @@ signoff run signoff/jtx_link.toml --release --out build/signoff/release
 
 ## Targets
 
-Figures of run 047 (the head's layout, commit 6d5b9e6) and of run 040 (release 1.1, commit bf6b618), from each run's whole `signoff run` (`runs/signoff.csv` holds run 047's) and the project's layout, clock and lane edge checks on its final database. Figures on SRAM paths and the power rest on the SRAM's typical-only view and are estimates.
+Figures of run 048 (the head's layout, commit 7d94cd1, sign-off at 1cdbd45) and of run 040 (release 1.1, commit bf6b618), from each run's whole `signoff run` (`runs/signoff.csv` holds run 048's) and the project's layout, clock and lane edge checks on its final database. Figures on SRAM paths and the power rest on the SRAM's typical-only view and are estimates.
 
-| Target | Requirement | Run 047, head | Run 040, release 1.1 |
+| Target | Requirement | Run 048, head | Run 040, release 1.1 |
 | --- | --- | --- | --- |
 | Lanes | 4 planned, 3, 4 or 6 after trial synthesis | 6: 45,576 cells against 34,538 at four (run 001) | same |
-| Instances | about 50,000 | 46,817 synthesized, 54,433 standard cells in the final database without fill, decap and taps | 46,514 and 54,306 |
+| Instances | about 50,000 | 46,817 synthesized, 54,311 standard cells in the final database without fill, decap and taps | 46,514 and 54,306 |
 | Throughput | 45 Gb/s a lane | one group per 89 `lclk` (45 Gb/s a lane) | same |
 | Latency, input register to lane pins | at most 156 `lclk`, the same after every reset | 102 in the workload; the same after every reset in the bench runs `latency` and `latency_phase` | same |
-| Setup at SS | slack not negative | +12.2 ps | +11.3 ps |
-| Hold at SS, TT, FF, both modes | slack not negative | +4.2 ps worst (shift, SS) | +5.0 ps (shift, SS) |
-| Clock insertion at SS | 330 to 350 ps mean, every domain | `lclk` 345.5, `dclk` 339.4, `aclk` 340.9, `wclk` 339.0 ps | 334.4, 341.5, 338.5, 338.7 ps |
-| Skew, spread | 80 ps a domain, `lclk`, `dclk`, `aclk` within 30 ps | skew 54.4, 54.1, 24.0, 46.3 ps at SS; spread 6.1 ps at SS, 9.8 at TT, 14.1 at FF | skew 46.9, 25.3, 23.7, 44.9 ps; spread 7.1, 9.7, 14.5 ps |
-| Lane start offset (the plan's detector budget) | at most 150 ps at SS, TT and FF | 125.3 ps at SS, 100.7 at TT, 85.1 at FF | 104.9, 78.3, 64.2 ps |
-| Signal slew | 0.32 ns (Liberty) | no pin over the limit in either mode, worst 0.292 ns (func, SS) | 0.298 ns |
-| Clock slew at TT | 60 ps | 63.1 ps on five loads of one `lclk` leaf (missed; run 045: 46.9 ps) | 50.5 ps |
-| Hold-fix cells | at most 8% of cell area | 1.92% | 2.04% |
+| Setup at SS | slack not negative | +20.2 ps | +11.3 ps |
+| Hold at SS, TT, FF, both modes | slack not negative | +4.5 ps worst (shift, SS) | +5.0 ps (shift, SS) |
+| Clock insertion at SS | 330 to 350 ps mean, every domain | `lclk` 334.3, `dclk` 339.7, `aclk` 340.1, `wclk` 339.8 ps | 334.4, 341.5, 338.5, 338.7 ps |
+| Skew, spread | 80 ps a domain, `lclk`, `dclk`, `aclk` within 30 ps | skew 50.4, 48.1, 24.9, 48.0 ps at SS; spread 5.8 ps at SS, 6.7 at TT, 11.2 at FF | skew 46.9, 25.3, 23.7, 44.9 ps; spread 7.1, 9.7, 14.5 ps |
+| Lane start offset (the plan's detector budget) | at most 150 ps at SS, TT and FF | 108.9 ps at SS, 86.6 at TT, 71.8 at FF | 104.9, 78.3, 64.2 ps |
+| Signal slew | 0.32 ns (Liberty) | no pin over the limit in either mode, worst 0.295 ns (func, SS) | 0.298 ns |
+| Clock slew at TT | 60 ps | 43.2 ps (run 047: 63.1 ps, missed) | 50.5 ps |
+| Hold-fix cells | at most 8% of cell area | 1.83% | 2.04% |
 | SLVT share | at most 28% of instances | 20.3% | 19.6% |
 | Outline, utilization | 2:1, 50%, 32,900 to 33,100 um2 | 257.04 x 128.52 um (33,034.8 um2), 48.5% | 48.4% |
 | Static IR drop | 2.5% per rail in the block, SRAM at 4 mW | 2.27% on the worse rail (15.9 mV, `VDD`) | 2.27% |
-| Routing | signals on M1 to M7 | routing, DRC (deck on 68 of 338 windows) and LVS pass; the ECO stage's cleaning session left 4 router markers, which those checks did not report | routing, DRC and LVS pass, no router violation |
-| Power | reported | 161.3 mW on the workload (estimate) | 160.9 mW |
+| Routing | signals on M1 to M7 | routing, DRC (deck on 68 of 338 windows) and LVS pass; the ECO stage's cleaning session ended at 0 router violations | routing, DRC and LVS pass, no router violation |
+| Power | reported | 161.2 mW on the workload (estimate) | 160.9 mW |
 
-The worst paths are in `runs/047-worst-paths.txt` and `runs/040-worst-paths.txt`.
+The worst paths are in `runs/048-worst-paths.txt` and `runs/040-worst-paths.txt`.
 
 ## Open
 
-- Clock slew at TT misses its 60 ps limit in the head (run 047: 63.1 ps on five loads of `clknet_leaf_9_pingpong.g_preload[2].preload_clk`; `clock_slew` in `signoff/pending`). Run 046's detailed route already gave that leaf 62.9 ps, with its driver and loads where run 044 placed them; its capacitance, its total resistance and its driver's slew changed little, so the rise lies in the wire's path to those five loads, which was not traced further. A scratch trial that routed the leaf alone again on the final database read 63.8 ps, so a new route of the net as the router chooses does not mend it (`runs/047-eco-retry.rst`). The ECO stage's cleaning session also left 4 router markers, which sign-off's routing and DRC checks did not report.
-- The lane start offset passes with 24.7 ps to spare at SS in run 047 (125.3 ps). The clock stage still aims it on placement estimates of the clock arrivals, and the offset fell 24.5 ps from the clock stage's database to the extracted routes (`runs/046-restitch-split.rst`). The check reads the `wclk` path shared by the two compared first stages at one derate, as clock reconvergence pessimism removal does.
+- The lane start offset passes with 41.1 ps to spare at SS in run 048 (108.9 ps). The clock stage still aims it on placement estimates of the clock arrivals, and the offset fell 24.5 ps from the clock stage's database to the extracted routes in run 046 (`runs/046-restitch-split.rst`). The check reads the `wclk` path shared by the two compared first stages at one derate, as clock reconvergence pessimism removal does.
+- The sign-off command's frozen list names what the ECO stage changed in the clock trees, and fails an exception that matches no change, so it must follow each layout: run 048's ECO stage swapped no clock mux, and the list that named the muxes failed `frozen` until 1cdbd45 took them out. A layout whose ECO stage swaps a mux again needs them back.
+- Clock slew at TT reads 43.2 ps at worst in run 048 against 60 ps. No stage fails on it before sign-off: the global-route stage lists its 20 slowest register clock pins (`reports/clock_slew_groute.txt`, the largest reading of the three corners), where run 046's global routes had read the leaf that missed in run 047 at 79.4 ps, but nothing acts on that list. The clock tree's cells are frozen from the detailed route on, so a leaf that misses once routed needs the clock stage to run again.
 - The head's worst setup path carries no hold cell, but the ECO stage's judge still sizes delay cells only on paths under 20 ps of setup at its own reading and logs no path that it left; run 043's worst path passed two hold cells that no endpoint behind them needed.
 - Release 1.1 carries the four RTL defects that the head mends (State). The mend of the fifth place, the sample buffer's `dclk` reset and write pointer, has no test, since the bench has no delays.
 - The register unit's reset check delays the `aclk` reset at its one `lclk` endpoint through a model of a first stage in place of the flop that a Yosys trace of the unit finds, so the real flop is not simulated there. Every `aclk` flop takes the reset at one instant, the overlap sweep of `lclk` and `aclk` resets runs with the clocks aligned only, and the aperture window of 20 ps is assumed, not taken from Liberty. The overlap sweep gives the reset values from a release 5 `lclk` cycles after `aclk_rst_n` on, inside the interface specification's eight. The bench's short-reset rounds take directed widths for the detector's present pipeline depth, and a change of that depth would leave only the drawn rounds. Split writes that the bench counts from idle still wait for both write readies in one cycle.
 - The shift constraints give no hold check at the D pins of the lane start synchronizers' first stages and of the lane FIFO read registers from their entries. Their proof is that chain flops store their scan input while `scan_en` is high; the gate-level shift test compares every chain's output with its input, which a chain flop that stored D would break. A capture cycle can race there, and the integration notes ask the test program to mask those flops. `sclk` reaches the `wclk` registers 86 to 113 ps after the others at SS (run 034). A balanced `sclk` distribution brought the spread to 35 ps at global route but moved the shift hold misses to the ports and the sample buffer, and was not kept (run 036).
-- The ECO stage's detailed route stops with DRT-1231 on a pin of a net that no edit touched and routes again (runs 019 to 043; runs 044 and 045 had no stop; run 046 stopped three times and failed at the old limit of three attempts, and run 047's apply route passed on its fourth attempt, stalled at 238 violations, and its cleaning session stopped once more). In runs 034 and 038 no new or resized cell lay within 3 um of the pin, and the router's pin access had given every pin an access point, so the stop does not come from where the new cells are placed; its cause inside the router was not found. In run 034 the apply route then stalled at 194 violations for 61 passes (30 minutes) before the cleaning session cleared them; in run 038 it went 321, 23, 7, 0 and the stage took 29.5 minutes, in run 040 353, 22, 7, 0 in 28.6 minutes, and in run 043 it stayed at 166 for most passes, and the stage took 48 minutes.
+- The ECO stage's detailed route stops with DRT-1231 on a pin of a net that no edit touched and routes again (runs 019 to 043; runs 044 and 045 had no stop; run 046 stopped three times and failed at the old limit of three attempts, run 047's apply route passed on its fourth attempt, stalled at 238 violations, and its cleaning session stopped once more, and run 048's apply route stopped once and its second attempt stalled at 19 violations, which the cleaning session cleared). In runs 034 and 038 no new or resized cell lay within 3 um of the pin, and the router's pin access had given every pin an access point, so the stop does not come from where the new cells are placed; its cause inside the router was not found. In run 034 the apply route then stalled at 194 violations for 61 passes (30 minutes) before the cleaning session cleared them; in run 038 it went 321, 23, 7, 0 and the stage took 29.5 minutes, in run 040 353, 22, 7, 0 in 28.6 minutes, and in run 043 it stayed at 166 for most passes, and the stage took 48 minutes.
 - A reset of `lclk`, `dclk` and `aclk` together decides the lane edge again, and at a `wclk` phase on the detector's threshold the latency can then move by one cycle unless software restores the edge through `CONTROL.lane_edge`.
 - The two falling-edge flops of the lane edge detector are not on a scan chain.
 - The lane FIFOs have no slip detection.
