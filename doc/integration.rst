@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``jtx_link`` is hardened once and placed twice on the DAC, one copy for each link. These notes give what chip integration needs beyond the interface specification. The clock arrivals, the IR drop, the power, the scan chains, the exceptions and the worst slacks below come from run 040, the ``make signoff`` of release 1.1 from an empty build folder (commit bf6b618); every other figure comes from run 017 (commit a35b985) unless another run is named. The run records and the README's table of targets hold their reports. The SRAM has a typical timing view only, so a figure that rests on it is marked as an estimate.
+``jtx_link`` is hardened once and placed twice on the DAC, one copy for each link. These notes give what chip integration needs beyond the interface specification. The clock arrivals, the IR drop, the power, the scan chains, the exceptions and the worst slacks below come from run 048, the layout of release 1.2 (``make signoff`` at commit 7d94cd1 from the clock stage on the detailed placement of run 044, which started from an empty build folder), and its sign-off at commit 1cdbd45; every other figure comes from run 017 (commit a35b985) unless another run is named. The run records and the README's table of targets hold their reports. The SRAM has a typical timing view only, so a figure that rests on it is marked as an estimate.
 
 Hand-off views
 --------------
@@ -195,9 +195,9 @@ Clocks
 
 The port budgets count from the block's own mean clock arrival at its registers, and each tree is built to the neighbours' insertion of 350 ps. The top must therefore deliver each clock edge at a copy's clock pin at the same time as at the clock pins of the neighbours on that interface, and balance its tree with the block's pin as a sink that has about 340 ps behind it. A top tree that takes the block's pin as a leaf with no insertion behind it clocks the block about 340 ps late against its neighbours and breaks hold at the input ports.
 
-``lclk``, ``dclk`` and ``aclk`` must be edge-aligned at each copy's pins, with rising edges together every six ``lclk`` cycles. Their crossings inside the block are timed as synchronous paths, so any offset between the three pins adds to those paths in full. The worst crossing at setup in run 040 is ``dclk`` to ``lclk`` in the sample buffer (+14.1 ps at SS), and a ``dclk`` edge that reaches the pin 14.1 ps after the ``lclk`` edge fails it; the worst setup path over all (+11.3 ps) lies inside ``lclk``. ``wclk`` has the frequency of ``lclk`` and any phase that stays fixed while the link runs. ``sclk`` is used only in shift mode and reaches every register through its domain's clock mux and tree.
+``lclk``, ``dclk`` and ``aclk`` must be edge-aligned at each copy's pins, with rising edges together every six ``lclk`` cycles. Their crossings inside the block are timed as synchronous paths, so any offset between the three pins adds to those paths in full. The worst setup path over all in run 048 is a crossing, ``dclk`` to ``lclk`` in the sample buffer (+20.2 ps at SS), and a ``dclk`` edge that reaches the pin 20.2 ps after the ``lclk`` edge fails it. ``wclk`` has the frequency of ``lclk`` and any phase that stays fixed while the link runs. ``sclk`` is used only in shift mode and reaches every register through its domain's clock mux and tree.
 
-Insertion at SS, pin to register clock pins, from the clock check on run 040's final database:
+Insertion at SS, pin to register clock pins, from the clock check on run 048's final database:
 
 .. list-table::
    :header-rows: 1
@@ -211,27 +211,27 @@ Insertion at SS, pin to register clock pins, from the clock check on run 040's f
    * - ``lclk``
      - south, M5
      - 1125 MHz
-     - 334.4 ps
-     - 306.9 to 353.8 ps, SRAM clock pins 334.0 to 357.1 ps (estimate)
-     - 46.9 ps
+     - 334.3 ps
+     - 311.3 to 361.7 ps, SRAM clock pins 334.7 to 365.3 ps (estimate)
+     - 50.4 ps
    * - ``dclk``
      - south, M5
      - 750 MHz
-     - 341.5 ps
-     - 327.7 to 353.0 ps
-     - 25.3 ps
+     - 339.7 ps
+     - 319.0 to 367.1 ps
+     - 48.1 ps
    * - ``aclk``
      - south, M5
      - 562.5 MHz
-     - 338.5 ps
-     - 329.6 to 353.2 ps
-     - 23.7 ps
+     - 340.1 ps
+     - 331.1 to 356.0 ps
+     - 24.9 ps
    * - ``wclk``
      - east, M4
      - 1125 MHz
-     - 338.7 ps
-     - 299.5 to 344.4 ps
-     - 44.9 ps
+     - 339.8 ps
+     - 297.9 to 345.9 ps
+     - 48.0 ps
    * - ``sclk``
      - south, M5
      - 100 MHz
@@ -239,7 +239,7 @@ Insertion at SS, pin to register clock pins, from the clock check on run 040's f
      -
      -
 
-The block's targets are a mean of 330 to 350 ps at SS in every domain, skew of at most 80 ps, and the means of ``lclk``, ``dclk`` and ``aclk`` within 30 ps of each other. Those three means lie within 7.1 ps at SS, 9.7 ps at TT and 14.5 ps at FF. Against a neighbour built to 350 ps, the block's registers clock 15.6 ps (``lclk``), 8.5 ps (``dclk``), 11.5 ps (``aclk``) and 11.3 ps (``wclk``) early at SS. The earliest ``dclk`` and ``wclk`` registers are the lane start detector's two falling-edge flops, which the clock stage taps higher on their trees to centre the detector. That costs hold margin at the outputs and setup margin at the inputs, and only flat timing at the top shows the net effect.
+The block's targets are a mean of 330 to 350 ps at SS in every domain, skew of at most 80 ps, and the means of ``lclk``, ``dclk`` and ``aclk`` within 30 ps of each other. Those three means lie within 5.8 ps at SS, 6.7 ps at TT and 11.2 ps at FF. Against a neighbour built to 350 ps, the block's registers clock 15.7 ps (``lclk``), 10.3 ps (``dclk``), 9.9 ps (``aclk``) and 10.2 ps (``wclk``) early at SS. The earliest ``wclk`` register is the first stage of the lane run flag's falling-edge synchronizer, which the clock stage taps higher on its tree to centre the lane start detector, as it taps the ``dclk`` frame flop. That costs hold margin at the outputs and setup margin at the inputs, and only flat timing at the top shows the net effect.
 
 SYSREF
 ------
@@ -253,7 +253,7 @@ The supply nets are ``VDD`` and ``VSS``. Their pins are the M9 straps of the blo
 
 The specification's static IR drop limit of 3% per rail, with each SRAM at 4 mW, is the chip's. The drop of the top grid, from the bumps to the block's M9 straps, and the drop of the block's own grid add, so the limit is split as the plan derives it (section Power grid and IR drop). The block keeps 2.5% of the supply (17.5 mV at 0.7 V), measured with its supply fed at its M9 straps, and the top grid must keep its own drop to each copy's straps within 0.5% (3.5 mV).
 
-Run 040 measured 2.27% (15.9 mV) on ``VDD``, the worse rail, under the block's share by 0.23 points, and sign-off judged it against 2.5%. The analysis takes each SRAM at the specification's 4 mW, as the sign-off limits set it, and not from the SRAM model. The block's power on the workload is 160.9 mW in run 040 (estimate, typical-only SRAM model), about 0.23 A a copy at 0.7 V.
+Run 048 measured 2.27% (15.9 mV) on ``VDD``, the worse rail, under the block's share by 0.23 points, and sign-off judged it against 2.5%. The analysis takes each SRAM at the specification's 4 mW, as the sign-off limits set it, and not from the SRAM model. The block's power on the workload is 161.2 mW in run 048 (estimate, typical-only SRAM model), about 0.23 A a copy at 0.7 V.
 
 Resets
 ------
@@ -293,7 +293,7 @@ Test
      - ``wclk``
      - ``scan_in[15]``, ``scan_out[15]``
 
-A chain inverts where it holds an odd number of flops, because the ASAP7 scan flop has only an inverted output. The eight flops of the reset synchronizers are on no chain. The project's scan shift simulation shifted all 16 chains of run 040's final netlist. In run 040 chains 0 to 7 hold 1,011 flops each, chain 8 1,010, chains 9 to 12 318, chain 13 315, chain 14 747 and chain 15 285 (the clock stage's log; the flow also writes them to its scan chain report).
+A chain inverts where it holds an odd number of flops, because the ASAP7 scan flop has only an inverted output. The eight flops of the reset synchronizers are on no chain. The project's scan shift simulation shifted all 16 chains of run 048's final netlist. In run 048 chains 0 to 7 hold 1,012 flops each, chain 8 1,005, chains 9 to 12 319, chain 13 315, chain 14 801 and chain 15 287 (the clock stage's log; the flow also writes them to its scan chain report).
 
 Shift is the only test mode that the block times. Capture (``test_mode`` high, ``scan_en`` low) is not timed, and ``test_mode`` and ``scan_en`` are held constant in both modes, so neither is timed as a changing signal. ``scan_en`` reaches every scan flop and every clock gate's test enable, and its delay was not measured. In shift mode the D pins of ``lane_run_crossing.stage1_reg`` and ``lane_edge_choice.frame_crossing.stage1_reg`` have no hold check: both are chain flops that store their scan input while ``scan_en`` is high, and their D paths come from ``lclk`` and ``dclk`` registers whose trees reach ``sclk`` well before the ``wclk`` tree (86 to 113 ps at SS in run 034). A balanced ``sclk`` distribution was tried and not kept, because it moved the hold misses to the ports and the sample buffer (run 036). A capture cycle on ``sclk`` can race at those two flops, so a test program that captures must mask both, as for any synchronizer's first stage.
 
@@ -358,8 +358,8 @@ The port budgets are the specification's, counted from the block's mean clock ar
 
 The AXI write address, strobes and valids reach clock gate enables, and a gate is clocked earlier than the registers behind it, so those inputs have less time than the table shows. In shift mode every port is timed on ``sclk`` with 2000 ps and a minimum or receiver hold of 60 ps. In functional mode the scan ports carry nothing, and each is held to its chain's clock with a maximum of half that clock's period and a minimum of 0.
 
-The resets and the ``wclk`` crossings are exceptions, and the top's flat constraints must carry them for each copy under its instance path. Each reset pin is bounded by one period of its own clock, ignoring clock latency, with no hold check. The ``aclk`` and ``dclk`` bounds are part of the function: the commit request, the pending copy and the sample FIFO's write pointer take their reset two cycles of their own clock after it arrives, and the bound makes sure that the ``lclk`` synchronizers of those resets have seen it first. The lane FIFO words into ``wclk``, the lane edge decision into its ``lclk`` synchronizer, the lane edge select into its ``wclk`` synchronizer and the ``wclk`` reset into its ``lclk`` synchronizer are each bounded by one ``wclk`` period (888.9 ps), ignoring clock latency, with no hold check. The lane run flag into the first stages of its two ``wclk`` synchronizers and the ``dclk`` frame reference into its ``wclk`` synchronizer are bounded by 150 ps alike, ignoring clock latency, with no hold check, so that the lane start edge keeps its margin (Terrace-JTX design plan, Clocks). Sign-off counted 26 exceptions over 760 endpoints in run 040. In shift mode the reset pins are timed like any other input, because there they reach the registers through logic alone.
+The resets and the ``wclk`` crossings are exceptions, and the top's flat constraints must carry them for each copy under its instance path. Each reset pin is bounded by one period of its own clock, ignoring clock latency, with no hold check. The ``aclk`` and ``dclk`` bounds are part of the function: the commit request, the pending copy and the sample FIFO's write pointer take their reset two cycles of their own clock after it arrives, and the bound makes sure that the ``lclk`` synchronizers of those resets have seen it first. The lane FIFO words into ``wclk``, the lane edge decision into its ``lclk`` synchronizer, the lane edge select into its ``wclk`` synchronizer and the ``wclk`` reset into its ``lclk`` synchronizer are each bounded by one ``wclk`` period (888.9 ps), ignoring clock latency, with no hold check. The lane run flag into the first stages of its two ``wclk`` synchronizers and the ``dclk`` frame reference into its ``wclk`` synchronizer are bounded by 150 ps alike, ignoring clock latency, with no hold check, so that the lane start edge keeps its margin (Terrace-JTX design plan, Clocks). Sign-off counted 26 exceptions over 760 endpoints in run 048. In shift mode the reset pins are timed like any other input, because there they reach the registers through logic alone.
 
-Every port path met its budget under sign-off in run 040, whose worst slack over all endpoints, ports included, was +11.3 ps for setup at SS and +5.0 ps for hold over both modes and all three corners (shift mode at SS, at ``obs_west.q[6]_reg`` from ``obs_in[6]``). Those figures cover the SRAM paths, which are estimates. The run's records give no slack per port.
+Every port path met its budget under sign-off in run 048, whose worst slack over all endpoints, ports included, was +20.2 ps for setup at SS and +4.5 ps for hold over both modes and all three corners (shift mode at SS, at ``samples.beat_data[44]_reg`` from ``smp_data[44]``). Those figures cover the SRAM paths, which are estimates. The run's records give no slack per port.
 
-Hold inside the block binds at FF (+3.9 ps in the flow's report, on an ``lclk`` scan path of the ping-pong preload register). The sign-off command's notes report hold inside a block 4 to 6 ps worse in flat timing than alone, so flat timing may show small hold misses inside a copy that the block's own sign-off does not. Such a miss must go back to the block, because the block's views cannot show it. No flat timing of two copies has been run, because this repository has no top.
+Inside the block, the least hold slack in run 048's sign-off reports is at FF: +6.0 ps in shift mode and +6.9 ps in functional mode, from ``samples.drop_count[5]_reg`` to ``regs.drop_count_seen[5]_reg`` (the shift report at SS lists its ten worst paths, all from ports). The sign-off command's notes report hold inside a block 4 to 6 ps worse in flat timing than alone, so flat timing may show small hold misses inside a copy that the block's own sign-off does not. Such a miss must go back to the block, because the block's views cannot show it. No flat timing of two copies has been run, because this repository has no top.

@@ -111,3 +111,8 @@ Runs 045 and 047 had swapped the ``lclk`` mux to SLVT in their ECO stages; run 0
      - 2.27% (``VDD``), 161.2 mW
 
 ``lclk``'s mean insertion at SS lies 4.3 ps above the window's lower edge of 330 ps: the aim needed no pad for it (334.3 ps before and after). The worst paths are in ``048-worst-paths.txt``, the picture in ``048-layout.png``, and the figures in ``signoff.csv``.
+
+Release
+-------
+
+``signoff run signoff/jtx_link.toml --release`` in a worktree at 0bebea4 (``signoff/pending`` empty) on run 048's build folder, 13:04 to 13:17 UTC, gave ``SIGNOFF PASS jtx_link: 30 passed; not applicable: antenna, rebuilt, levels, faults``, with ``lock`` passed (2 of 2 items). CI (``bash .ci/run`` in a fresh clone with an empty home) passed on 0bebea4, 9 passed and 0 failed. 0bebea4 is release 1.2.

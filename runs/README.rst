@@ -568,7 +568,7 @@ Each row is one run that decided something. Figures are from the run's own repor
      - ``047-eco-retry.rst``
    * - 048
      - 7d94cd1, ``make signoff`` from the clock stage on run 044's detailed placement (Prim-Dijkstra clock topologies); ``signoff run`` again at 1cdbd45 (frozen list without the clock muxes)
-     - whole sign-off run, SIGNOFF FAIL: frozen (an exception that matched no change); at 1cdbd45 SIGNOFF PASS (28 passed); project checks 14 of 14; clock slew 43.2 ps at TT; lane edge 108.9 ps of 150 at SS
+     - whole sign-off run, SIGNOFF FAIL: frozen (an exception that matched no change); at 1cdbd45 SIGNOFF PASS (28 passed); ``--release`` at 0bebea4 SIGNOFF PASS (30 passed, lock compared), release 1.2; project checks 14 of 14; clock slew 43.2 ps at TT; lane edge 108.9 ps of 150 at SS
      - +20.2
      - 0
      - +4.5 (shift, SS)

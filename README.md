@@ -4,33 +4,38 @@
 
 ![jtx_link final database, run 048](runs/layout.png)
 
-The final database of run 048 (commit 7d94cd1, the head's layout), supply wires hidden: the eight SRAM columns of each set on the north and south edges, the west datapath and the encoder to the west, the east datapath to the east.
+The final database of run 048 (commit 7d94cd1, release 1.2's layout), supply wires hidden: the eight SRAM columns of each set on the north and south edges, the west datapath and the encoder to the west, the east datapath to the east.
 
 ## State
 
-**Release 1.1 (commit bf6b618) is the named release, and its RTL has four defects that the head mends.** Run 040 signed it off (`SIGNOFF PASS jtx_link: 28 passed`, all 13 of the project's checks of that commit, `--release` 30 passed with the lock compared, CI passed). Its RTL loses an AXI write whose address and data handshakes fall in different cycles, can lose the lane start edge through overlapping resets, can start the lanes on a stale detector result after a short reset of `lclk`, `dclk` and `aclk`, and can put reset values in force when an `aclk` reset meets a pending commit (`runs/044-rtl-repair.rst`). Integration should not take release 1.1 for silicon.
-
-**The head's layout, run 048, passes the sign-off command and all the project's checks; the release judge has not run on it yet.** Commit 0d9ee15 mends the four defects and a fifth reset crossing of the same kind, each with a test that fails before and passes after (`runs/044-rtl-repair.rst`). Since then the clock stage's scan restitch keeps the lane start split buffer (71b4653, `runs/046-restitch-split.rst`), the ECO stage's route starts again up to six times on DRT-1231 (6d5b9e6), and the clock nets take Prim-Dijkstra global route topologies, which brought the clock slew at TT back under its limit (7d94cd1, `runs/048-clock-topology.rst`). Run 048, `make signoff` at 7d94cd1 from the clock stage on run 044's detailed placement, gave:
+**Release 1.2 (commit 0bebea4) is the named release: the repaired RTL, laid out and signed off.** Commit 0d9ee15 mends the four RTL defects of release 1.1 and a fifth reset crossing of the same kind, each with a test that fails before and passes after (`runs/044-rtl-repair.rst`). Since then the clock stage's scan restitch keeps the lane start split buffer (71b4653, `runs/046-restitch-split.rst`), the ECO stage's route starts again up to six times on DRT-1231 (6d5b9e6), and the clock nets take Prim-Dijkstra global route topologies, which brought the clock slew at TT back under its limit (7d94cd1, `runs/048-clock-topology.rst`). Run 048, `make signoff` at 7d94cd1 from the clock stage on run 044's detailed placement, gave:
 
 - `SIGNOFF FAIL jtx_link (not signed off): 27 passed; failed: frozen`: the frozen list still named the clock muxes, which this layout's ECO stage did not swap, and the sign-off command fails an exception that matches no change. 1cdbd45 names the pads alone, and the whole `signoff run` again at 1cdbd45 on run 048's build gave `SIGNOFF PASS jtx_link: 28 passed`;
+- `signoff run --release` at 0bebea4 on run 048's build: `SIGNOFF PASS jtx_link: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with the lock compared;
 - clock slew at TT 43.2 ps at worst against 60 ps (run 047: 63.1 ps);
 - 14 of 14 project checks, `make check-lane-edge` among them: |d| at most 108.9 ps at SS, 86.6 at TT and 71.8 at FF against 150 ps;
 - setup +20.2 ps at SS and hold +4.5 ps (shift, SS);
-- `signoff/pending` is empty.
+- `signoff/pending` is empty;
+- CI (`bash .ci/run` from an empty home) passed on 0bebea4 (9 passed, 0 failed). CI's flow stops at global placement, so it does not run the clock stage or later.
 
-CI (`bash .ci/run` from an empty home) last passed on b753810 (9 passed, 0 failed). CI's flow stops at global placement, so it does not run the clock stage or later. The integration notes keep release 1.1's figures, except where they describe the head's resets and recovery.
+Run 048 started from run 044's detailed placement, whose inputs 7d94cd1 does not change, and not from an empty build folder; a rebuild of release 1.2 from an empty build folder has not run.
+
+**Release 1.1 (commit bf6b618) has four RTL defects that release 1.2 mends.** It loses an AXI write whose address and data handshakes fall in different cycles, can lose the lane start edge through overlapping resets, can start the lanes on a stale detector result after a short reset of `lclk`, `dclk` and `aclk`, and can put reset values in force when an `aclk` reset meets a pending commit (`runs/044-rtl-repair.rst`). Integration should not take release 1.1 for silicon.
+
+The integration notes give release 1.2's figures (run 048).
 
 ## Releases
 
 | Release | Commit | Run | Verdict | Open in the release |
 | --- | --- | --- | --- | --- |
 | 1.0 | ddba610 | 032, then `--release` on its build | `SIGNOFF PASS` (28 passed; `--release` 30 passed, lock compared); project checks 12 of 13 | the view check at `lane_data[13]` (3.27 ps early at SS against 3 ps) |
-| 1.1 | bf6b618 | 040, then `--release` on its build | `SIGNOFF PASS` (28 passed; `--release` 30 passed, lock compared); project checks 13 of 13; CI passed on bf6b618 (7 passed, 0 failed) | nothing in `signoff/pending`; the weaknesses under Open below |
+| 1.1 | bf6b618 | 040, then `--release` on its build | `SIGNOFF PASS` (28 passed; `--release` 30 passed, lock compared); project checks 13 of 13; CI passed on bf6b618 (7 passed, 0 failed) | the four RTL defects that release 1.2 mends (`runs/044-rtl-repair.rst`) |
+| 1.2 | 0bebea4 | 048 (from run 044's detailed placement), `signoff run` at 1cdbd45, then `--release` on its build | `SIGNOFF PASS` (28 passed; `--release` 30 passed, lock compared); project checks 14 of 14; CI passed on 0bebea4 (9 passed, 0 failed) | nothing in `signoff/pending`; the weaknesses under Open below |
 
 A release is rebuilt and judged from its commit with an empty build folder:
 
 ```
-git checkout bf6b618
+git checkout 0bebea4
 mkdir -p /var/cache/jtx/build && ln -sfn /var/cache/jtx/build build
 SIGNOFF_RECORD=1 make signoff
 signoff run signoff/jtx_link.toml --release --out build/signoff/release
@@ -38,9 +43,9 @@ signoff run signoff/jtx_link.toml --release --out build/signoff/release
 
 ## Targets
 
-Figures of run 048 (the head's layout, commit 7d94cd1, sign-off at 1cdbd45) and of run 040 (release 1.1, commit bf6b618), from each run's whole `signoff run` (`runs/signoff.csv` holds run 048's) and the project's layout, clock and lane edge checks on its final database. Figures on SRAM paths and the power rest on the SRAM's typical-only view and are estimates.
+Figures of run 048 (release 1.2, commit 7d94cd1, sign-off at 1cdbd45) and of run 040 (release 1.1, commit bf6b618), from each run's whole `signoff run` (`runs/signoff.csv` holds run 048's) and the project's layout, clock and lane edge checks on its final database. Figures on SRAM paths and the power rest on the SRAM's typical-only view and are estimates.
 
-| Target | Requirement | Run 048, head | Run 040, release 1.1 |
+| Target | Requirement | Run 048, release 1.2 | Run 040, release 1.1 |
 | --- | --- | --- | --- |
 | Lanes | 4 planned, 3, 4 or 6 after trial synthesis | 6: 45,576 cells against 34,538 at four (run 001) | same |
 | Instances | about 50,000 | 46,817 synthesized, 54,311 standard cells in the final database without fill, decap and taps | 46,514 and 54,306 |
@@ -67,8 +72,8 @@ The worst paths are in `runs/048-worst-paths.txt` and `runs/040-worst-paths.txt`
 - The lane start offset passes with 41.1 ps to spare at SS in run 048 (108.9 ps). The clock stage still aims it on placement estimates of the clock arrivals, and the offset fell 24.5 ps from the clock stage's database to the extracted routes in run 046 (`runs/046-restitch-split.rst`). The check reads the `wclk` path shared by the two compared first stages at one derate, as clock reconvergence pessimism removal does.
 - The sign-off command's frozen list names what the ECO stage changed in the clock trees, and fails an exception that matches no change, so it must follow each layout: run 048's ECO stage swapped no clock mux, and the list that named the muxes failed `frozen` until 1cdbd45 took them out. A layout whose ECO stage swaps a mux again needs them back.
 - Clock slew at TT reads 43.2 ps at worst in run 048 against 60 ps. No stage fails on it before sign-off: the global-route stage lists its 20 slowest register clock pins (`reports/clock_slew_groute.txt`, the largest reading of the three corners), where run 046's global routes had read the leaf that missed in run 047 at 79.4 ps, but nothing acts on that list. The clock tree's cells are frozen from the detailed route on, so a leaf that misses once routed needs the clock stage to run again.
-- The head's worst setup path carries no hold cell, but the ECO stage's judge still sizes delay cells only on paths under 20 ps of setup at its own reading and logs no path that it left; run 043's worst path passed two hold cells that no endpoint behind them needed.
-- Release 1.1 carries the four RTL defects that the head mends (State). The mend of the fifth place, the sample buffer's `dclk` reset and write pointer, has no test, since the bench has no delays.
+- Release 1.2's worst setup path (+20.2 ps at SS, `samples.hold_data[127]_reg` to `samples.entry[1151]_reg`) passes two hold cells (`hold10910` and `hold12457`, HB4xp67, 212 ps together at SS); whether its endpoint needs them for hold was not read. The ECO stage's judge sizes delay cells only on paths under 20 ps of setup at its own reading and logs no path that it left; run 043's worst path passed two hold cells that no endpoint behind them needed.
+- Release 1.1 carries the four RTL defects that release 1.2 mends (State). The mend of the fifth place, the sample buffer's `dclk` reset and write pointer, has no test, since the bench has no delays.
 - The register unit's reset check delays the `aclk` reset at its one `lclk` endpoint through a model of a first stage in place of the flop that a Yosys trace of the unit finds, so the real flop is not simulated there. Every `aclk` flop takes the reset at one instant, the overlap sweep of `lclk` and `aclk` resets runs with the clocks aligned only, and the aperture window of 20 ps is assumed, not taken from Liberty. The overlap sweep gives the reset values from a release 5 `lclk` cycles after `aclk_rst_n` on, inside the interface specification's eight. The bench's short-reset rounds take directed widths for the detector's present pipeline depth, and a change of that depth would leave only the drawn rounds. Split writes that the bench counts from idle still wait for both write readies in one cycle.
 - The shift constraints give no hold check at the D pins of the lane start synchronizers' first stages and of the lane FIFO read registers from their entries. Their proof is that chain flops store their scan input while `scan_en` is high; the gate-level shift test compares every chain's output with its input, which a chain flop that stored D would break. A capture cycle can race there, and the integration notes ask the test program to mask those flops. `sclk` reaches the `wclk` registers 86 to 113 ps after the others at SS (run 034). A balanced `sclk` distribution brought the spread to 35 ps at global route but moved the shift hold misses to the ports and the sample buffer, and was not kept (run 036).
 - The ECO stage's detailed route stops with DRT-1231 on a pin of a net that no edit touched and routes again (runs 019 to 043; runs 044 and 045 had no stop; run 046 stopped three times and failed at the old limit of three attempts, run 047's apply route passed on its fourth attempt, stalled at 238 violations, and its cleaning session stopped once more, and run 048's apply route stopped once and its second attempt stalled at 19 violations, which the cleaning session cleared). In runs 034 and 038 no new or resized cell lay within 3 um of the pin, and the router's pin access had given every pin an access point, so the stop does not come from where the new cells are placed; its cause inside the router was not found. In run 034 the apply route then stalled at 194 violations for 61 passes (30 minutes) before the cleaning session cleared them; in run 038 it went 321, 23, 7, 0 and the stage took 29.5 minutes, in run 040 353, 22, 7, 0 in 28.6 minutes, and in run 043 it stayed at 166 for most passes, and the stage took 48 minutes.
