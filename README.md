@@ -72,7 +72,7 @@ The worst paths are in `runs/048-worst-paths.txt` and `runs/040-worst-paths.txt`
 - The lane start offset passes with 41.1 ps to spare at SS in run 048 (108.9 ps). The clock stage still aims it on placement estimates of the clock arrivals, and the offset fell 24.5 ps from the clock stage's database to the extracted routes in run 046 (`runs/046-restitch-split.rst`). The check reads the `wclk` path shared by the two compared first stages at one derate, as clock reconvergence pessimism removal does.
 - The sign-off command's frozen list names what the ECO stage changed in the clock trees, and fails an exception that matches no change, so it must follow each layout: run 048's ECO stage swapped no clock mux, and the list that named the muxes failed `frozen` until 1cdbd45 took them out. A layout whose ECO stage swaps a mux again needs them back.
 - Clock slew at TT reads 43.2 ps at worst in run 048 against 60 ps. No stage fails on it before sign-off: the global-route stage lists its 20 slowest register clock pins (`reports/clock_slew_groute.txt`, the largest reading of the three corners), where run 046's global routes had read the leaf that missed in run 047 at 79.4 ps, but nothing acts on that list. The clock tree's cells are frozen from the detailed route on, so a leaf that misses once routed needs the clock stage to run again.
-- Release 1.2's worst setup path (+20.2 ps at SS, `samples.hold_data[127]_reg` to `samples.entry[1151]_reg`) passes two hold cells (`hold10910` and `hold12457`, HB4xp67, 212 ps together at SS); whether its endpoint needs them for hold was not read. The ECO stage's judge sizes delay cells only on paths under 20 ps of setup at its own reading and logs no path that it left; run 043's worst path passed two hold cells that no endpoint behind them needed.
+- Release 1.2's worst setup path (+20.2 ps at SS, `samples.hold_data[127]_reg` to `samples.entry[1151]_reg`) passes two hold cells (`hold10910` and `hold12457`, HB4xp67, 212 ps together at SS). A scratch session on run 048's final database (functional scenes, the clock checks' SPEF, whose three corners are the same extraction) read hold at that endpoint at +191.4 ps at SS, +115.7 at TT and +69.1 at FF with both cells, whose delays at FF are 35.9 and 46.1 ps: without both it would read about -13 ps at FF, so one of them would do, and the other costs about 100 ps of setup at SS on the worst path. The ECO stage's judge sizes delay cells only on paths under 20 ps of setup at its own reading and logs no path that it left; run 043's worst path passed two hold cells that no endpoint behind them needed.
 - Release 1.1 carries the four RTL defects that release 1.2 mends (State). The mend of the fifth place, the sample buffer's `dclk` reset and write pointer, has no test, since the bench has no delays.
 - The register unit's reset check delays the `aclk` reset at its one `lclk` endpoint through a model of a first stage in place of the flop that a Yosys trace of the unit finds, so the real flop is not simulated there. Every `aclk` flop takes the reset at one instant, the overlap sweep of `lclk` and `aclk` resets runs with the clocks aligned only, and the aperture window of 20 ps is assumed, not taken from Liberty. The overlap sweep gives the reset values from a release 5 `lclk` cycles after `aclk_rst_n` on, inside the interface specification's eight. The bench's short-reset rounds take directed widths for the detector's present pipeline depth, and a change of that depth would leave only the drawn rounds. Split writes that the bench counts from idle still wait for both write readies in one cycle.
 - The shift constraints give no hold check at the D pins of the lane start synchronizers' first stages and of the lane FIFO read registers from their entries. Their proof is that chain flops store their scan input while `scan_en` is high; the gate-level shift test compares every chain's output with its input, which a chain flop that stored D would break. A capture cycle can race there, and the integration notes ask the test program to mask those flops. `sclk` reaches the `wclk` registers 86 to 113 ps after the others at SS (run 034). A balanced `sclk` distribution brought the spread to 35 ps at global route but moved the shift hold misses to the ports and the sample buffer, and was not kept (run 036).
