@@ -18,7 +18,7 @@ The final database of run 048 (commit 7d94cd1, release 1.2's layout), supply wir
 - `signoff/pending` is empty;
 - CI (`bash .ci/run` from an empty home) passed on 0bebea4 (9 passed, 0 failed). CI's flow stops at global placement, so it does not run the clock stage or later.
 
-Run 048 started from run 044's detailed placement, whose inputs 7d94cd1 does not change, and not from an empty build folder; a rebuild of release 1.2 from an empty build folder has not run.
+Run 048 started from run 044's detailed placement, whose stages make found unchanged in content at 7d94cd1, and not from an empty build folder; a rebuild of release 1.2 from an empty build folder has not run.
 
 **Release 1.1 (commit bf6b618) has four RTL defects that release 1.2 mends.** It loses an AXI write whose address and data handshakes fall in different cycles, can lose the lane start edge through overlapping resets, can start the lanes on a stale detector result after a short reset of `lclk`, `dclk` and `aclk`, and can put reset values in force when an `aclk` reset meets a pending commit (`runs/044-rtl-repair.rst`). Integration should not take release 1.1 for silicon.
 
